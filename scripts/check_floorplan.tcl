@@ -142,7 +142,12 @@ foreach row [$block getRows] {
   incr row_intruders [in_keepout [$row getBBox] $boxes [expr {$halo - 1}]]
 }
 check [expr {$row_intruders == 0}] "no row inside a macro or its halo ($row_intruders found)"
+# Judge the cells only once they are legalized, since a global placement fails check_placement
+suppress_message DPL 6
+suppress_message DPL 33
 set legal [expr {![catch {check_placement} message]}]
+unsuppress_message DPL 6
+unsuppress_message DPL 33
 if {$legal} {
   set intruders 0
   foreach inst $cells {
@@ -302,7 +307,7 @@ check [expr {$high_supply == 0}] "no supply wire above $target_supply_pins"
 # Find the scan input that a net reaches, past any buffers
 proc scan_load {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach load [$net getITerms] {
@@ -324,7 +329,7 @@ proc scan_load {net} {
 # Find the net that reaches a port, past any buffers
 proc reaches_port {net name} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

@@ -11,7 +11,7 @@ optimize_mirroring
 
 # Repair what legalization cost, then legalize the changes
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -51,12 +51,10 @@ set m8_strap {1.6 1.6 25.0 4.0}
 set m9_strap {1.6 1.6 25.0 4.0}
 
 # Placement
+# Timing-driven placement needs slice views with a buffered scan_en. With the slice's 8,800
+# scan enables on one pin, buffering the top's scan_en net stopped the resizer (RSZ-2008).
 set place_density 0.60
-
-# Place the top without timing-driven passes, because their virtual
-# buffering stops on a spine-long input net (RSZ-2008); the repair stage
-# buffers and sizes it afterwards.
-set place_timing_driven 0
+set place_timing_driven 1
 
 # Scan chains: index, clock, share of the top's own flops, slice chains in order
 # Slice 7 follows slice 6 in its column, so chain 6 takes none of the top's own flops.
