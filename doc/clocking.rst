@@ -84,6 +84,14 @@ their box, and each half gets a BUFx12f at its middle. That adds one level
 below the net, so the registers of a split net come about 25 ps later than
 their neighbours.
 
+The tree builder balances the gated trees against the free one coarsely,
+and the moves and splits above shift them further. The stage therefore
+measures, at SS, the registers below each clock gate and then below each
+leaf buffer, and puts BUFx4 buffers ahead of any whose registers arrive
+more than 12 ps before the clock's mean, up to six each. Late branches
+stay as they are. On the first four-context tree this raised the earliest
+register from 203 to 218 ps and cut the spread from 92 to 70 ps at SS.
+
 Memory leaves
 ~~~~~~~~~~~~~
 
@@ -95,13 +103,20 @@ clock pin, and that buffer is fed from the net that feeds a nearby leaf
 buffer, so the memory sits one buffer below the same branch point as its
 neighbouring registers. The three nearest feeds and five buffer sizes
 (BUFx6f to BUFx16f) are tried. The one kept brings the memory's clock
-closest to the mean register arrival at SS while every pin on the
-changed nets stays within 50 ps. Where none lands within 10 ps of that
-mean, a relay buffer (BUFx8 or BUFx12f) halfway to the pin is tried as
-well, fed either from the same net, which clocks the memory one buffer
-later, or from the level above, which keeps it two buffers below that
-level like its neighbours. After legalization the stage fails if a memory
-buffer ended more than 10 um from its pin.
+closest to its target at SS while every pin on the changed nets stays
+within 50 ps. Where none lands within 10 ps of the target, a relay buffer
+(BUFx8 or BUFx12f) halfway to the pin is tried as well, fed from the same
+net or from any of the six levels above it. After legalization the stage
+fails if a memory buffer ended more than 10 um from its pin.
+
+The target is 60 ps before the mean register arrival. The memory's hold
+time is 50 ps, the largest of any endpoint, and its write inputs come
+straight from registers. Clocked with its registers, every one of its 74
+inputs needed hold buffers (the worst missed by 85 ps at FF). Clocked
+early, the write inputs give up setup slack they do not need, and the read
+path, whose 218 ps access time binds, gains the same amount. The relays
+do not always reach that far, and on the first tree the memories landed
+between 188 and 261 ps against a target of 176 ps.
 
 A memory never hangs on a shared leaf. A leaf of 20 registers is already
 loaded to its transition budget, and 25 fF more would break 60 ps.

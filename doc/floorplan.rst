@@ -1,14 +1,14 @@
 Floorplan and power
 ===================
 
-The engine is placed as one top of 2:1 with eight hardened slices in two
-rows of four. Each slice is a square with its eight CMB macros along the
-edge away from the spine, and all its pins on the edge that faces the
-spine. This chapter derives both outlines from the synthesized areas, and
-gives the macro array, the channels, the pin edges and the supply grids.
-The numbers below are those of the current netlists. The flow derives
-them again on every run, so a change of area moves the outlines and
-channels with it.
+The engine is one top of 2:1 with eight hardened slices in two rows of
+four. Each slice is a square with its eight CMB macros along the edge away
+from the spine, and all its pins on the edge that faces the spine. This
+chapter derives both outlines from the synthesized areas, and gives the
+macro array, the channels, the pin edges and the supply grids. The numbers
+below are those of the current netlists. The flow derives them again on
+every run, so when the area changes, you get new outlines and channels
+without editing anything.
 
 Slice outline
 -------------
@@ -25,13 +25,13 @@ with the north edge.
    * - quantity
      - value
    * - synthesized cell area
-     - 7,193 um2
+     - 5,817 um2
    * - macros, 8 x 16.72 x 42.0 um
      - 5,618 um2
-   * - side, sqrt(12,811 / 0.54) rounded to 2.16 um
-     - 153.36 um
+   * - side, sqrt(11,435 / 0.54) = 145.5 um, rounded to 2.16 um
+     - 144.72 um
    * - starting utilization
-     - 54.5%
+     - 54.6%
 
 The core stops one row short of the north and south edges. The outer rails
 then keep their vias inside the die, and the macros, which are placed by
@@ -41,10 +41,10 @@ Macro array
 -----------
 
 The macros form a 2 x 4 array: rows are banks 0 and 1, columns are lanes 0
-to 3, and bank 0 is the row at the north edge. Every macro has its pins on
-its west edge. Columns 0 and 2 are mirrored (``MY``), so that each pair of
-columns faces a logic channel, and the backs of columns 1 and 2 meet in the
-middle with a gap of 2.16 um. The same gap separates the two banks.
+to 3, and bank 0 is the row at the north edge. A macro has all its pins on
+its own west edge, so columns 0 and 2 are mirrored (``MY``). Each pair of
+columns then faces a logic channel, and the backs of columns 1 and 2 meet
+in the middle with a gap of 2.16 um. The same gap separates the two banks.
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +58,22 @@ middle with a gap of 2.16 um. The same gap separates the two banks.
      - ``MY``
      - west channel
    * - 1
-     - 58.88
+     - 54.56
      - ``R0``
      - west channel
    * - 2
-     - 77.76
+     - 73.44
      - ``MY``
      - east channel
    * - 3
-     - 136.64
+     - 128.00
      - ``R0``
      - east channel
 
-Bank 0 lies at y = 111.36 um and bank 1 at y = 67.20 um. Each channel is
-(153.36 - 4 x 16.72 - 2.16) / 2 = 42.16 um wide, and the check holds it to
+Bank 0 lies at y = 102.72 um and bank 1 at y = 58.56 um. Each channel is
+(144.72 - 4 x 16.72 - 2.16) / 2 = 37.84 um wide, and the check holds it to
 at least 30 um. The rows are cut 2 um around every macro, which is the
-halo, and the area south of the array (67 um deep) takes the rest of the
+halo, and the area south of the array (58.6 um deep) takes the rest of the
 logic.
 
 Slice pins
@@ -127,19 +127,19 @@ every slice starts on both grids.
    * - quantity
      - value
    * - slice side
-     - 153.36 um
+     - 144.72 um
    * - spine
      - 40.0 um
-   * - height, 2 x 153.36 + 40.0
-     - 346.72 um
+   * - height, 2 x 144.72 + 40.0
+     - 329.44 um
    * - width, 2 x height
-     - 693.44 um
+     - 658.88 um
    * - channels between slices
      - 10.8 um
-   * - west and east zones, (693.44 - 4 x 153.36 - 3 x 10.8) / 2
+   * - west and east zones, (658.88 - 4 x 144.72 - 3 x 10.8) / 2
      - 23.76 um
-   * - width as built, 2 x 23.76 + 4 x 153.36 + 3 x 10.8
-     - 693.36 um
+   * - width as built, 2 x 23.76 + 4 x 144.72 + 3 x 10.8
+     - 658.80 um
 
 The north row is ``u_slice0``, ``u_slice2``, ``u_slice4`` and ``u_slice6``
 in ``R0``, and the south row ``u_slice1``, ``u_slice3``, ``u_slice5`` and
@@ -175,7 +175,7 @@ M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 horizontal tracks a micron. At
 half of them for these buses, the rest going to local wiring, 706 wires need
 38.7 um, which is rounded up to a spine of 40 um. The cells fit easily: a
 column holds about 1,200 flops of the slice inputs and the column stage
-(440 um2), which fill 3 um of a 150 um wide spine.
+(440 um2), which fill 3 um of a 155 um wide spine.
 
 Top pins
 --------
@@ -224,9 +224,34 @@ Top grid
      - 25.0
 
 The vias between M6 and M7, and between M8 and M9, are given cut pitches
-of 0.078 and 0.114 um, since the default via arrays break the spacing of
-V6 and V8. The top routes its signals on M2 to M7. Feeding the mesh from a
-bump array is not modelled yet.
+of 0.078 and 0.114 um, because the default via arrays fail the V6 spacing
+rule and, between M8 and M9, the layout's wire check. The top routes its
+signals on M2 to M7.
+
+Supply sources
+--------------
+
+The static-drop limit of 2% a rail is split into 1.5% for the top and 0.5%
+for each slice, since their drops add. Each level's analysis is fed where
+its supply really arrives, never over whole straps.
+
+The top is fed by a bump array on M9. Its bumps sit on every other M9 strap
+of their rail, so each rail's bumps are 50 um apart in both directions, and
+the VSS rows are offset by 25 um from the VDD rows. The pitch follows from
+the die. With 25 um between a rail's M9 straps, a 50 um pitch puts a bump
+on each strap pair and gives 84 bumps a rail on the 658.8 x 329.4 um die,
+while a 150 um pitch would leave eight a rail. A bump's 16 um pad lands on its strap over 14 um, which the analysis
+counts as three feed points on the strap, 7 um apart.
+
+A slice is fed only where the top's M7 straps cross its M6 straps, which is
+where the top's via stacks land. These positions are the same in the
+``R0`` and ``MX`` copies (378 on VDD and 351 on VSS), so the drop along the
+M6 straps between stacks counts in the slice's share.
+
+Both tables are generated from the top's grid by
+``scripts/supply_sources.py`` into ``signoff/sqe_top.sources.toml`` and
+``signoff/sqe_slice.sources.toml`` (``make supply-sources``), and the
+release build fails while they differ from the grid.
 
 Scan chains
 -----------
@@ -269,13 +294,80 @@ The RTL feeds ``scan_in[0]`` to both ``u_slice0`` and ``u_slice7`` and
 leaves the slices' chain outputs open. The stitch replaces those
 connections, so every port chain runs through its slices in series.
 
+Once the clock tree is built, each chain's own flops are put in order
+again, this time by the leaf net that clocks them. Neighbours on a chain
+then share a leaf, so their scan path sees almost no skew. Ordered by
+position alone, neighbours on different branches needed hold buffers on
+1,179 scan inputs at FF (27.6 ns of padding in all) on the first slice
+tree, and 59 (1.3 ns) once ordered by leaf. A chain keeps its flops, its
+ends and its slices, and the leaves follow the same serpentine as before.
+
+Running the flow
+----------------
+
+Each stage reads the previous stage's database under ``build/LEVEL/`` and
+writes its own. A stage runs again only when the content of one of its
+inputs (netlist, database, scripts, settings or constraints) has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - writes
+   * - ``slice-floorplan``, ``top-floorplan``
+     - outline, macros or slices, pins, taps, scan flops
+   * - ``slice-pdn``, ``top-pdn``
+     - supply grid
+   * - ``slice-global-place``, ``top-global-place``
+     - timing-driven placement and the stitched chains
+   * - ``slice-repair``, ``top-repair``
+     - repaired slew, capacitance, fanout and setup
+   * - ``slice-place``, ``top-place``
+     - legal placement, repaired again after legalization
+   * - ``slice-report``, ``top-report``
+     - placed timing in both modes, and a picture
+   * - ``slice-views``
+     - early views of the placed slice, in ``views_placed/``
+   * - ``slice-cts``, ``top-cts``
+     - clock trees, chains in leaf order, setup and hold repair
+   * - ``slice-route``, ``top-route``
+     - global route with repair, detailed route, fill
+   * - ``slice-eco``, ``top-eco``
+     - repair on extracted parasitics, and a new route where anything changed
+   * - ``slice-finish``, ``top-finish``
+     - final database, DEF, netlist, parasitics, GDS and picture
+   * - ``slice-final-views``
+     - the finished slice's abstract and its three timing views, in ``views/``
+   * - ``signoff``
+     - everything above, then the sign-off command and the own checks at both levels
+   * - ``ci-flow``
+     - the slice through global placement, its early sign-off and the floorplan check
+
+The placement stages release ``scan_en`` and ``test_mode`` from the modes'
+case analysis, so that repair buffers the scan enable and times both modes
+in one run. The reports read the modes' SDCs as they are. The views are
+written one corner a session, without the derates, which the top applies
+to the slice again, and without the input drivers. The top is placed on
+the finished slice's views.
+
+Hold is repaired at each corner under that corner's own derates, the fast
+corner first. OpenSTA applies one set of derates to every corner of a
+session, and the slow corner's late cell derate (1.1025 against 1.05) on
+the capture clock overstates hold at FF. On the first four-context tree
+that overstatement alone added about 850 hold endpoints at FF. In the fast
+pass the slow corner's setup reads about 5% of a period too good, so that
+pass keeps 60 ps more setup margin. The kit's delay cells (``HB1xp67`` to
+``HB4xp67``), barred elsewhere with the other small cells, are allowed in
+hold repair.
+
 Checking a floorplan
 --------------------
 
-``scripts/check_floorplan LEVEL DATABASE`` holds a placed database and the
-level's flow settings to the targets of this chapter: the starting
-utilization, the outline's aspect, the macro array and its orientations,
-the halos, legal macros, the pin edges, the routing and supply layers,
-every supply pin on its net, and the scan chains. It exits with 1 on any
-failure. ``make flow-selftest`` runs it on the bad cases in
-``tests/cases/floorplan_*.tcl``, each of which must fail.
+You check a placed database with ``scripts/check_floorplan LEVEL
+DATABASE``. It holds the database and the level's flow settings to the
+targets of this chapter: the starting utilization, the outline's aspect,
+the macro array and its orientations, the halos, legal macros, the pin
+edges, the routing and supply layers, every supply pin on its net, and the
+scan chains. It exits with 1 on any failure. ``make flow-selftest`` runs it
+on the bad cases in ``tests/cases/floorplan_*.tcl``, each of which must
+fail.

@@ -17,7 +17,16 @@ set clock_tree_slew 50
 set clock_driver_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_split_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_slew 50
+# Early branches of the slice's tree get buffers of this size ahead of them, up to the
+# count, until their registers are within the tolerance of the mean, in ps at SS.
+set branch_delay_buffer BUFx4_ASAP7_75t_SL
+set branch_tolerance 12.0
+set branch_max_buffers 6
 set macro_balance_tolerance 10.0
+# The memories are clocked this far ahead of the mean register arrival at SS, in ps, and
+# their relays may tap the tree this many levels above the nearest leaf.
+set macro_clock_advance 60.0
+set macro_relay_levels 6
 
 # Top trunks
 # The top's hardened partitions; the slice has none.
@@ -48,3 +57,37 @@ foreach flavor {L SL} {
   }
 }
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Hold repair
+# The kit's delay cells are barred with the other small cells, but they pad a hold path
+# with far fewer cells than buffers do, so hold repair may use them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Repair hold at each corner under that corner's own derates
+# OpenSTA's derates hold for every corner of a session, and the slow corner's late cell
+# derate (1.1025) on the capture clock overstates hold at the fast corner, where sign-off
+# applies 1.05. The fast corner is repaired first under its own derates; the slow corner's
+# pass that follows still reads the fast corner with the slow derates, so it adds a few
+# buffers where the fast corner has less than the margin plus that overstatement. Under the
+# fast corner's derates the slow corner's setup reads about 5% of a period too good, so
+# that pass keeps the allowance on top of the setup margin.
+set hold_fast_setup_allowance 60
+proc repair_hold_by_corner {hold_margin setup_margin buffer_percent delay_cells} {
+  set delay_masters [get_lib_cells -quiet [lmap cell $delay_cells {string cat */ $cell}]]
+  if {[llength $delay_masters]} {
+    unset_dont_use $delay_masters
+  }
+  foreach role {fast slow} {
+    set ::SIGNOFF_ROLE $role
+    source build/automotive/derate.tcl
+    set margin [expr {$role eq "fast" ? $setup_margin + $::hold_fast_setup_allowance : $setup_margin}]
+    puts "repair_hold: hold repair under the $role corner's derates, setup margin $margin ps"
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $margin \
+      -max_buffer_percent $buffer_percent
+  }
+  unset ::SIGNOFF_ROLE
+  source build/automotive/derate.tcl
+  if {[llength $delay_masters]} {
+    set_dont_use $delay_masters
+  }
+}

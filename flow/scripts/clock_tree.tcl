@@ -435,3 +435,128 @@ proc guide_mixed_trunks {block partition horizontal vertical} {
     }
   }
 }
+
+# List the register clock pins below a clock net, through repeaters, gates and all
+proc register_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[is_clock_repeater $master] || ([is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [clock_output [$iterm getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {![is_clock_gate $master] && [$master getType] ne "BLOCK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Give the mean clock arrival over a sample of pins, in ps at one corner
+proc sample_arrival_ps {sinks corner count} {
+  set step [expr {max(1, [llength $sinks] / $count)}]
+  set total 0.0
+  set taken 0
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    set arrival [clock_arrival_ps [[lindex $sinks $index] getName] $corner]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr taken
+    }
+  }
+  if {!$taken} {
+    return ""
+  }
+  return [expr {$total / $taken}]
+}
+
+# Put one buffer ahead of a cell's clock input, beside the cell
+proc delay_clock_input {block iterm master name} {
+  set upstream [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  est::estimate_parasitic_net [get_nets [$upstream getName]]
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# Delay the branches of a clock whose registers are clocked early
+# The tree builder balances gated branches against free ones coarsely, and the edits after
+# it (gated roots moved beside their gates, slow nets sized and split) move the branches
+# apart again. Each clock gate, and then each leaf buffer, whose registers arrive earlier
+# than the clock's mean register arrival less the tolerance gets buffers ahead of its
+# clock input, one at a time, until it is within the tolerance. Late branches are left as
+# they are, so the spread closes from below.
+proc balance_early_branches {block port master corner tolerance max_buffers} {
+  set target [mean_arrival_ps $port $corner]
+  if {$target eq ""} {
+    error "clock_tree: no register arrival on $port"
+  }
+  set nets [all_clock_nets $block $port]
+  set gates {}
+  set leaves {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[is_clock_gate [$driver_inst getMaster]]} {
+      lappend gates [$driver_inst findITerm CLK]
+    }
+    if {[is_clock_repeater [$driver_inst getMaster]] && [llength [leaf_repeaters [list $net]]]} {
+      lappend leaves [$driver_inst findITerm A]
+    }
+  }
+  set added 0
+  foreach {kind inputs samples} [list gate $gates 8 leaf $leaves 4] {
+    set delayed 0
+    foreach input $inputs {
+      set inst [$input getInst]
+      set output_net [[clock_output $inst] getNet]
+      if {$kind eq "gate"} {
+        set sinks [register_sinks $output_net]
+      } else {
+        set sinks {}
+        foreach iterm [$output_net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && ![is_clock_repeater [$load getMaster]] && ![is_clock_gate [$load getMaster]]
+              && [[$load getMaster] getType] ne "BLOCK"} {
+            lappend sinks $iterm
+          }
+        }
+      }
+      if {![llength $sinks]} {
+        continue
+      }
+      set arrival [sample_arrival_ps $sinks $corner $samples]
+      set count 0
+      while {$arrival ne "" && $arrival < $target - $tolerance && $count < $max_buffers} {
+        delay_clock_input $block $input $master clkdelay_${port}_$added
+        incr added
+        incr count
+        set input [[$block findInst clkdelay_${port}_[expr {$added - 1}]] findITerm A]
+        set arrival [sample_arrival_ps $sinks $corner $samples]
+      }
+      if {$count} {
+        incr delayed
+      }
+    }
+    puts [format "clock_tree: %s %s branches delayed toward %.1f ps (%d buffers so far)" $port $kind $target $added]
+  }
+  return $added
+}

@@ -38,8 +38,6 @@ if {$level eq "sqe_top"} {
     balance_top_clock $block $port $columns $column_x $slice_feeds $latency $trunk_pad_buffer SS $balance_tolerance
   }
   estimate_parasitics -placement
-} else {
-  balance_macro_clocks $block $hung $macro_clock_pin $macro_clock_buffers $macro_relay_buffers SS $macro_clock_slew $macro_balance_tolerance
 }
 
 # Size up the clock buffers of slow nets
@@ -48,6 +46,21 @@ strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $clock_tree_sle
 
 # Split the nets that stay slow, whose wire is too long for any driver
 split_slow_clock_nets $block $clock_ports $clock_split_buffer $clock_tree_slew 2
+
+# Delay the early branches, then clock the memories ahead of their registers
+if {$level ne "sqe_top"} {
+  foreach port $clock_ports {
+    balance_early_branches $block $port $branch_delay_buffer SS $branch_tolerance $branch_max_buffers
+  }
+  estimate_parasitics -placement
+  balance_macro_clocks $block $hung $macro_clock_pin $macro_clock_buffers $macro_relay_buffers SS $macro_clock_slew \
+    $macro_balance_tolerance $macro_clock_advance $macro_relay_levels
+  strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $clock_tree_slew
+}
+
+# Order the chains by clock leaf, now that the leaves are known
+source flow/scripts/scan_procs.tcl
+reorder_chains_by_leaf $block $scan_chains $scan_stripes
 
 # Legalize the new buffers
 detailed_placement
@@ -63,8 +76,7 @@ write_db $build/cts/tree.odb
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
+repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
 
 # Legalize the repair
 detailed_placement

@@ -64,8 +64,7 @@ unset_case_analysis [get_ports $test_controls]
 repair_design
 set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
+repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
 
 # Legalize only the new and resized cells
 set locked {}

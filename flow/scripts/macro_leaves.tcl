@@ -123,17 +123,24 @@ proc macro_trial {nets pin_name corner target slew_limit} {
 }
 
 # Choose each memory buffer's feed and size so that the memory's clock lands closest to
-# the mean register arrival, within the clock slew limit
-# Where every nearby feed is too far for the slew limit, a relay buffer halfway to the pin
-# takes the memory from the level above, so that the memory still sits two buffers below
-# that level like its neighbouring registers.
-proc balance_macro_clocks {block hung clock_pin sizes relay_sizes corner slew_limit tolerance} {
+# its target, within the clock slew limit
+# The target is the mean register arrival less an advance. The memory's hold time (50 ps)
+# is the largest of any endpoint, and its write inputs come straight from registers, so a
+# memory clocked after its registers needs hold buffers on every input; clocked early, it
+# gives the write inputs' setup slack to the read path instead.
+# Where no nearby feed lands close enough, a relay buffer halfway to the pin takes the
+# memory from a net higher up the tree, up to $levels levels above the leaf.
+proc balance_macro_clocks {block hung clock_pin sizes relay_sizes corner slew_limit tolerance advance levels} {
   set targets {}
   set index 0
   foreach entry $hung {
     lassign $entry inst_name buffer_name port candidates
     if {![dict exists $targets $port]} {
-      dict set targets $port [mean_arrival_ps $port $corner]
+      set mean [mean_arrival_ps $port $corner]
+      if {$mean eq ""} {
+        error "macro_leaves: no register arrival on $port"
+      }
+      dict set targets $port [expr {$mean - $advance}]
     }
     set target [dict get $targets $port]
     set buffer [$block findInst $buffer_name]
@@ -170,9 +177,22 @@ proc balance_macro_clocks {block hung clock_pin sizes relay_sizes corner slew_li
       foreach candidate $candidates {
         lassign $candidate distance feed leaf_name
         set leaf [$block findInst $leaf_name]
-        set upper_driver [[$feed getFirstOutput] getInst]
-        set upper [[$upper_driver findITerm A] getNet]
-        foreach source [list [list $feed $leaf "beside leaf"] [list $upper $upper_driver "above leaf"]] {
+        set sources [list [list $feed $leaf "beside leaf"]]
+        set driver [[$feed getFirstOutput] getInst]
+        for {set level 1} {$level <= $levels} {incr level} {
+          set input_pin [$driver findITerm A]
+          if {$input_pin eq "NULL" || [$input_pin getNet] eq "NULL"} {
+            break
+          }
+          set upper [$input_pin getNet]
+          lappend sources [list $upper $driver "$level above leaf"]
+          set upper_output [$upper getFirstOutput]
+          if {$upper_output eq "NULL" || ![is_clock_repeater [[$upper_output getInst] getMaster]]} {
+            break
+          }
+          set driver [$upper_output getInst]
+        }
+        foreach source $sources {
           lassign $source source_net anchor how
           lassign [$anchor getLocation] x y
           set x [expr {([ord::dbu_to_microns $x] + $pin_x) / 2.0}]
@@ -216,8 +236,8 @@ proc balance_macro_clocks {block hung clock_pin sizes relay_sizes corner slew_li
       puts "macro_leaves: [$relay getName] on $relay_size relays the clock to $buffer_name"
     }
     lassign [macro_trial $nets $pin_name $corner $target $slew_limit] error arrival slew
-    puts [format "macro_leaves: %s on %s fed %s (%.1f um), clock at %.1f ps against a register mean of %.1f ps, slew %.1f ps" \
-      $pin_name $size $leaf_name $distance $arrival $target $slew]
+    puts [format "macro_leaves: %s on %s fed %s (%.1f um), clock at %.1f ps against a target of %.1f ps (register mean %.1f ps), slew %.1f ps" \
+      $pin_name $size $leaf_name $distance $arrival $target [expr {$target + $advance}] $slew]
     if {$slew > $slew_limit} {
       puts "macro_leaves: warning: $pin_name keeps a clock slew of [format %.1f $slew] ps"
     }

@@ -118,3 +118,170 @@ proc output_net {block iterm} {
   }
   return $net
 }
+
+# Follow a net through plain buffers to the scan pins it reaches
+# Gives one list {kind pin net entry} for each: kind is flop (an SI pin), block (a block's
+# scan input) or port (a scan output port), net is the net at the pin, and entry is the
+# load on the first net through which it is reached.
+proc scan_successors {net} {
+  set found {}
+  set queue [list [list $net ""]]
+  for {set index 0} {$index < [llength $queue] && $index < 64} {incr index} {
+    lassign [lindex $queue $index] current entry
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $current [expr {$entry eq "" ? $bterm : $entry}]]
+      }
+    }
+    foreach load [$current getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [[$load getMTerm] getName]
+      set reached_by [expr {$entry eq "" ? $load : $entry}]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        lappend found [list flop $load $current $reached_by]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list block $load $current $reached_by]
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $reached_by]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Walk one chain from its scan input to the first load that is not one of its own flops
+# Gives the chain's flops, the net at the first flop's SI, and the tail: the kind of load
+# after the last flop and the pin on the last flop's output net that leads to it.
+proc walk_chain {block index} {
+  set start [port_net [$block findBTerm "scan_in\[$index\]"]]
+  set successors [scan_successors $start]
+  set flops {}
+  set head ""
+  while 1 {
+    if {[llength $successors] != 1} {
+      error "scan_reorder: chain $index branches or ends early after [llength $flops] flops ([llength $successors] loads)"
+    }
+    lassign [lindex $successors 0] kind pin net entry
+    if {$kind ne "flop"} {
+      if {![llength $flops]} {
+        return [list {} "" {}]
+      }
+      return [list $flops $head [list [expr {$kind eq "port" && $entry eq $pin ? "port" : "pin"}] $entry]]
+    }
+    if {$head eq ""} {
+      set head $net
+    }
+    set flop [$pin getInst]
+    lappend flops $flop
+    set successors [scan_successors [output_net $block [$flop findITerm QN]]]
+  }
+}
+
+# Remove buffers left driving nothing, and their nets
+proc remove_dead_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # Dummy loads of the clock tree have no output net and are kept
+      set net [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || [$net getITermCount] > 1 || [$net getBTermCount] > 0
+          || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Order the flops of each chain by the clock leaf that drives them
+# After the tree is built, flops next to each other in the chain but on different
+# branches see the branches' skew on their scan path, and at the fast corner most of it
+# needs hold buffers. Each chain keeps its flops and its ends, and its flops are put in
+# order of their leaf nets, leaves along a serpentine over the die, flops along each
+# leaf by position, with every synchronizer's second stage right after its first.
+proc reorder_chains_by_leaf {block chains stripes} {
+  set die [$block getDieArea]
+  set stripe_width [expr {double([$die dx]) / $stripes}]
+  set total 0
+  foreach {index clock share segments} $chains {
+    lassign [walk_chain $block $index] flops head tail
+    if {![llength $flops]} {
+      continue
+    }
+    set followers {}
+    foreach inst $flops {
+      set partner [synchronizer_partner $inst]
+      if {$partner ne ""} {
+        dict set followers $inst $partner
+      }
+    }
+    set second_stages [dict values $followers]
+    set units {}
+    foreach inst $flops {
+      if {$inst in $second_stages} {
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      set driver [$leaf getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+      } else {
+        lassign [$inst getLocation] leaf_x leaf_y
+      }
+      set stripe [expr {min(int($leaf_x / $stripe_width), $stripes - 1)}]
+      set leaf_key [expr {$stripe % 2 == 0 ? $leaf_y : -$leaf_y}]
+      lassign [$inst getLocation] x y
+      lappend units [list $stripe $leaf_key [$leaf getName] $y $x $inst]
+    }
+    set units [lsort -integer -index 4 $units]
+    set units [lsort -integer -index 3 $units]
+    set units [lsort -index 2 $units]
+    set units [lsort -integer -index 1 $units]
+    set units [lsort -integer -index 0 $units]
+    set ordered {}
+    foreach unit $units {
+      set inst [lindex $unit 5]
+      lappend ordered $inst
+      if {[dict exists $followers $inst]} {
+        lappend ordered [dict get $followers $inst]
+      }
+    }
+    if {[llength $ordered] != [llength $flops]} {
+      error "scan_reorder: chain $index ordered [llength $ordered] of [llength $flops] flops"
+    }
+
+    # Relink the chain in the new order
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+    set net $head
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $net
+      set net [output_net $block [$inst findITerm QN]]
+    }
+    lassign $tail kind pin
+    $pin disconnect
+    $pin connect $net
+    puts "scan_reorder: chain $index on $clock, [llength $ordered] flops in leaf order"
+    incr total [llength $ordered]
+  }
+  puts "scan_reorder: removed [remove_dead_buffers $block] buffers left without loads"
+  return $total
+}
