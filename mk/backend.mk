@@ -2,6 +2,9 @@
 
 BACKEND_THREADS := 4
 BACKEND_OPENROAD := openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+# Detailed routing takes most of the time and uses every thread it is given
+BACKEND_ROUTE_THREADS := 8
+BACKEND_ROUTE_OPENROAD := NUM_CORES=$(BACKEND_ROUTE_THREADS) openroad -no_init -no_splash -threads $(BACKEND_ROUTE_THREADS) -exit
 BACKEND_STAGE := scripts/flow_stage
 BACKEND_PYTHON := $(or $(PYTHON_EXE),python3)
 BACKEND_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -28,20 +31,20 @@ BACKEND_SLICE_ENV := env FLOW_LEVEL=sqe_slice FLOW_BUILD=$(BACKEND_SLICE) FLOW_S
 slice-cts:
 	@$(BACKEND_STAGE) slice-cts --output $(BACKEND_SLICE)/cts/cts.odb \
 		$(addprefix --input ,$(BACKEND_SLICE_PLACED) $(BACKEND_SLICE_INPUTS) flow/scripts/cts.tcl \
-		flow/scripts/macro_leaves.tcl) -- \
+		flow/scripts/macro_leaves.tcl flow/scripts/scan_procs.tcl) -- \
 		$(BACKEND_SLICE_ENV) FLOW_INPUT_DB=$(BACKEND_SLICE_PLACED) $(BACKEND_OPENROAD) flow/scripts/cts.tcl
 
 slice-route: slice-cts
 	@$(BACKEND_STAGE) slice-route --output $(BACKEND_SLICE)/route/routed.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_SLICE_INPUTS) flow/scripts/route.tcl) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/cts/cts.odb \
-		$(BACKEND_OPENROAD) flow/scripts/route.tcl
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
 slice-eco: slice-route
 	@$(BACKEND_STAGE) slice-eco --output $(BACKEND_SLICE)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb \
-		$(BACKEND_OPENROAD) flow/scripts/eco.tcl
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
 	@$(BACKEND_STAGE) slice-finish --output $(BACKEND_SLICE)/final/6_final.odb \
@@ -73,32 +76,33 @@ clock-report-slice:
 		--log-dir $(BACKEND_SLICE)/final
 
 # Top
-BACKEND_TOP := build/sqe_top
+BACKEND_TOP ?= build/sqe_top
 BACKEND_TOP_PLACED ?= $(BACKEND_TOP)/place/placed.odb
-BACKEND_TOP_VIEWS := $(BACKEND_SLICE)/views/sqe_slice.lef $(BACKEND_SLICE)/views/sqe_slice_SS.lib \
-	$(BACKEND_SLICE)/views/sqe_slice_FF.lib
+BACKEND_TOP_VIEW_DIR ?= $(BACKEND_SLICE)/views
+BACKEND_TOP_VIEWS := $(BACKEND_TOP_VIEW_DIR)/sqe_slice.lef $(BACKEND_TOP_VIEW_DIR)/sqe_slice_SS.lib \
+	$(BACKEND_TOP_VIEW_DIR)/sqe_slice_FF.lib
 BACKEND_TOP_INPUTS := $(BACKEND_COMMON) flow/sqe_top/settings.tcl constraints/sqe_top_func.sdc \
 	constraints/sqe_top.tcl $(BACKEND_TOP_VIEWS)
 BACKEND_TOP_ENV := env FLOW_LEVEL=sqe_top FLOW_BUILD=$(BACKEND_TOP) FLOW_SDC=constraints/sqe_top_func.sdc \
-	FLOW_BLOCK_VIEWS=$(BACKEND_SLICE)/views NUM_CORES=$(BACKEND_THREADS)
+	FLOW_BLOCK_VIEWS=$(BACKEND_TOP_VIEW_DIR) NUM_CORES=$(BACKEND_THREADS)
 
 top-cts:
 	@$(BACKEND_STAGE) top-cts --output $(BACKEND_TOP)/cts/cts.odb \
 		$(addprefix --input ,$(BACKEND_TOP_PLACED) $(BACKEND_TOP_INPUTS) flow/scripts/cts.tcl \
-		flow/scripts/macro_leaves.tcl flow/scripts/top_trunk.tcl) -- \
+		flow/scripts/macro_leaves.tcl flow/scripts/top_trunk.tcl flow/scripts/scan_procs.tcl) -- \
 		$(BACKEND_TOP_ENV) FLOW_INPUT_DB=$(BACKEND_TOP_PLACED) $(BACKEND_OPENROAD) flow/scripts/cts.tcl
 
 top-route: top-cts
 	@$(BACKEND_STAGE) top-route --output $(BACKEND_TOP)/route/routed.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/cts/cts.odb $(BACKEND_TOP_INPUTS) flow/scripts/route.tcl) -- \
 		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/cts/cts.odb \
-		$(BACKEND_OPENROAD) flow/scripts/route.tcl
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
 top-eco: top-route
 	@$(BACKEND_STAGE) top-eco --output $(BACKEND_TOP)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP_INPUTS) flow/scripts/eco.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb \
-		$(BACKEND_OPENROAD) flow/scripts/eco.tcl
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
 	@$(BACKEND_STAGE) top-finish --output $(BACKEND_TOP)/final/6_final.odb \

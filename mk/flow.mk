@@ -73,10 +73,11 @@ slice-report: slice-place
 		$(FLOW_PYTHON) scripts/layout_image $(SLICE)/reports/placed.def $(SLICE)/reports/placed.png \
 		$(FLOW_PICTURE_LEFS) --lef $(FLOW_KIT)/lef/fakeram_256x64.lef --macro fakeram_256x64
 
-# Abstract and timing views of the placed slice, one corner a session
+# Early abstract and timing views of the placed slice, one corner a session
+# The top is placed on the finished slice's views (backend.mk); these serve a first look.
 slice-views: slice-place
 	@for corner in SS FF TT; do \
-		$(FLOW_STAGE) slice-views-$$corner --output $(SLICE)/views/sqe_slice_$$corner.lib \
+		$(FLOW_STAGE) slice-views-$$corner --output $(SLICE)/views_placed/sqe_slice_$$corner.lib \
 			$(addprefix --input ,$(SLICE)/place/placed.odb $(SLICE_SETUP) $(SLICE_SDC) $(FLOW_VIEWS)) -- \
 			$(SLICE_ENV) FLOW_CORNER=$$corner FLOW_INPUT_DB=$(SLICE)/place/placed.odb \
 			$(FLOW_OPENROAD) flow/scripts/views.tcl || exit 1; \
@@ -88,7 +89,7 @@ slice-check:
 # Top
 TOP := build/sqe_top
 TOP_NETLIST := $(TOP)/synth/1_synth.v
-TOP_VIEWS := $(SLICE)/views
+TOP_VIEWS ?= $(SLICE)/views
 TOP_SETUP := flow/scripts/setup.tcl flow/scripts/libraries.tcl flow/sqe_top/settings.tcl $(FLOW_AUTOMOTIVE) \
 	$(TOP_VIEWS)/sqe_slice_SS.lib
 TOP_SDC := constraints/sqe_top_func.sdc constraints/sqe_top.tcl constraints/sqe_automotive.tcl

@@ -1,4 +1,6 @@
-# Block views for the top
+# Early block views for the top, from the placed block
+# They go to their own folder, so that the finished block's views in views/ are never
+# overwritten by these.
 
 # Read the placed block in this session's one corner
 # The views are written from an SDC without set_driving_cell, since the timing model
@@ -6,7 +8,7 @@
 set ::writing_views 1
 source flow/scripts/setup.tcl
 source flow/scripts/constraints.tcl
-set views $build/views
+set views $build/views_placed
 file mkdir $views
 
 # Drop the derates, which the top applies to the block's arcs again
