@@ -1,4 +1,4 @@
-include = "signoff/sqe_slice.limits.toml"
+include = ["signoff/sqe_slice.limits.toml", "signoff/sqe_slice.sources.toml"]
 design = "designs/sqe_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/sqe_top.limits.toml"
+include = ["signoff/sqe_top.limits.toml", "signoff/sqe_top.sources.toml"]
 design = "design.json"
 patience = 4
 
