@@ -17,7 +17,7 @@ BACKEND_CELL_LEFS := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(BACKEND_KIT)/lef/fakeram_256x64.lef
 BACKEND_CELL_GDS := $(BACKEND_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(BACKEND_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: slice-cts slice-route slice-eco slice-finish slice-final-views top-cts top-route top-eco top-finish \
+.PHONY: slice-cts slice-route slice-eco slice-finish slice-final-views slice-tree-views top-cts top-route top-eco top-finish \
 	trunk-report trunk-report-slice trunk-report-top trunk-report-selftest clock-report-slice clock-report-top
 
 # Slice
@@ -68,7 +68,19 @@ slice-final-views: slice-finish
 			$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.odb $(BACKEND_SLICE)/final/6_final.spef \
 			$(BACKEND_SLICE_INPUTS) flow/scripts/block_views.tcl) -- \
 			$(BACKEND_SLICE_ENV) FLOW_CORNER=$$corner SIGNOFF_CORNER=$$corner FLOW_TREE_BUILT=1 \
+			FLOW_VIEWS=$(BACKEND_SLICE)/views FLOW_SPEF=$(BACKEND_SLICE)/final/6_final.spef \
 			FLOW_INPUT_DB=$(BACKEND_SLICE)/final/6_final.odb $(BACKEND_OPENROAD) flow/scripts/block_views.tcl || exit 1; \
+	done
+
+# Views of the slice once its tree is built, on which the top is floorplanned and placed
+# The top's own tree and everything after it read the finished slice's views.
+slice-tree-views: slice-cts
+	@for corner in SS FF TT; do \
+		$(BACKEND_STAGE) slice-tree-views-$$corner --output $(BACKEND_SLICE)/views_tree/sqe_slice_$$corner.lib \
+			$(addprefix --input ,$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_SLICE_INPUTS) flow/scripts/block_views.tcl) -- \
+			$(BACKEND_SLICE_ENV) FLOW_CORNER=$$corner SIGNOFF_CORNER=$$corner FLOW_TREE_BUILT=1 \
+			FLOW_VIEWS=$(BACKEND_SLICE)/views_tree \
+			FLOW_INPUT_DB=$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_OPENROAD) flow/scripts/block_views.tcl || exit 1; \
 	done
 
 clock-report-slice:

@@ -74,7 +74,7 @@ slice-report: slice-place
 		$(FLOW_PICTURE_LEFS) --lef $(FLOW_KIT)/lef/fakeram_256x64.lef --macro fakeram_256x64
 
 # Early abstract and timing views of the placed slice, one corner a session
-# The top is placed on the finished slice's views (backend.mk); these serve a first look.
+# The top is placed on the views of the slice's tree (backend.mk); these serve a first look.
 slice-views: slice-place
 	@for corner in SS FF TT; do \
 		$(FLOW_STAGE) slice-views-$$corner --output $(SLICE)/views_placed/sqe_slice_$$corner.lib \
@@ -89,7 +89,7 @@ slice-check:
 # Top
 TOP := build/sqe_top
 TOP_NETLIST := $(TOP)/synth/1_synth.v
-TOP_VIEWS ?= $(SLICE)/views
+TOP_VIEWS ?= $(SLICE)/views_tree
 TOP_SETUP := flow/scripts/setup.tcl flow/scripts/libraries.tcl flow/sqe_top/settings.tcl $(FLOW_AUTOMOTIVE) \
 	$(TOP_VIEWS)/sqe_slice_SS.lib
 TOP_SDC := constraints/sqe_top_func.sdc constraints/sqe_top.tcl constraints/sqe_automotive.tcl

@@ -20,8 +20,9 @@ signoff:
 signoff-build:
 	@$(MAKE) --no-print-directory automotive slice-synth top-synth
 	@$(MAKE) --no-print-directory slice-place
-	@$(MAKE) --no-print-directory slice-final-views
+	@$(MAKE) --no-print-directory slice-tree-views
 	@$(MAKE) --no-print-directory top-place
+	@$(MAKE) --no-print-directory slice-final-views
 	@$(MAKE) --no-print-directory supply-sources-check
 	@$(MAKE) --no-print-directory top-finish
 

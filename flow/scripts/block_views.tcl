@@ -1,6 +1,6 @@
-# Timing views and abstract of a finished block
+# Timing views and abstract of a hardened block
 
-# Read the finished block in this session's one corner
+# Read the block in this session's one corner
 # The views are written from an SDC without set_driving_cell, since the timing model
 # would count the driver into every arc.
 set ::writing_views 1
@@ -8,9 +8,15 @@ set ::clock_tree_built 1
 source flow/scripts/setup.tcl
 source flow/scripts/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/final/6_final.spef
-set views $build/views
+set views $::env(FLOW_VIEWS)
 file mkdir $views
+
+# Read the routed parasitics, or estimate them for a block that has its tree but no route
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Drop the derates, which the top applies to the block's arcs again
 set_timing_derate -early -cell_delay 1.0
