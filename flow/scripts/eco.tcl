@@ -55,7 +55,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted parasitics
+# The global router keeps its state through the repair, so that only the changed nets
+# get new guides.
 remove_fillers
+global_route -start_incremental
 
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
@@ -89,22 +92,54 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
 
-# Route every signal net again
-# An incremental detailed route over the kept wires stopped in the router's connectivity
-# check on nets that the repair had not touched, so the wires go and the routes are made
-# afresh, which also puts the stray trunks back on their layers.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Route the changed nets again
+# Only the nets on a new, resized or moved cell lose their wires, with the trunks that left
+# their layers.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $offenders {
+  dict set touched $name [$block findNet $name]
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build/eco/congestion.rpt
-guide_mixed_trunks $block $partition_master $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 foreach name $offenders {
   guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
 }
-detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+
+# Route in detail over the kept wires
+# Where the router still finds a pin it can't reach (DRT-1231, seen on untouched nets),
+# every signal wire goes and the block is routed afresh.
+if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+  puts "eco: the incremental route stopped ($message); routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $build/eco/congestion_full.rpt
+  guide_mixed_trunks $block $partition_master $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
+  foreach name $offenders {
+    guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
+  }
+  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+}
 
 # Fill again and tie every new cell to the supplies
 filler_placement $filler_cells
