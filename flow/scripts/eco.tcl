@@ -60,6 +60,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
+set eco_clock_slew 57
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $eco_clock_slew
+
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
 # load on every flop, unbuffered.
