@@ -69,3 +69,15 @@ sqe_slice-placed.png.
 
   head_data[17]                         100.00  120.96  -20.96 (VIOLATED)
   place14303/Y                          100.00  106.54   -6.54 (VIOLATED)
+
+slice-place-4, on commit cf5a680, is the placement that the clock tree
+starts from. Its repair after legalization keeps a 10% slew margin, which
+cleared the ten transition misses of slice-place-3. The worst setup slack
+fell from 43.7 to 36.3 ps, with hold still at 23.6 ps, ideal clocks.
+
+::
+
+  tns max 0.000
+  wns max 0.000
+  worst slack max 36.342
+  worst slack min 23.624

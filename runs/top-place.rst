@@ -69,3 +69,28 @@ sqe_top-placed.png.
 
   wire10901/A                           100.00  213.67 -113.67 (VIOLATED)
   wire10860/A                           100.00  209.28 -109.28 (VIOLATED)
+
+top-place-4 placed the top again on the views of the placed four-context
+slice, with the timing-driven passes on (the slice view's ``scan_en`` pin
+now buffered) and a 10% slew margin in the repair after legalization. The
+outline shrank to 658.80 x 329.44 um with the slice. It met setup by
+4.5 ps, and nine pins stayed over the transition limit (worst 193 ps on a
+long-wire buffer of ``scan_in[5]`` in the middle channel).
+
+top-place-5, on commit be04f9f, is the placement that the clock tree and
+route start from. It reads the views that the slice writes once its tree
+is built (``slice-tree-views``), whose clock pin loads one buffer and
+whose arcs carry the tree's latency. It met setup by 3.7 ps and hold by
+10.7 ps with ideal clocks, and all floorplan checks pass. Thirteen pins
+are over the transition limit, the worst a placement buffer at 306 ps;
+the repairs of the tree and route stages take them on.
+
+::
+
+  tns max 0.000
+  wns max 0.000
+  worst slack max 3.698
+  worst slack min 10.687
+  place28144/A                          100.00  306.03 -206.03 (VIOLATED)
+  wire31946/A                           100.00  185.63  -85.63 (VIOLATED)
+  check_floorplan: all passed
