@@ -128,9 +128,11 @@ foreach name $offenders {
 }
 
 # Route in detail over the kept wires
+# The router stops after three passes, and what is left stands in the records.
 # Where the router still finds a pin it can't reach (DRT-1231, seen on untouched nets),
 # every signal wire goes and the block is routed afresh.
-if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+set eco_route_passes 3
+if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]} {
   puts "eco: the incremental route stopped ($message); routing every signal net again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -143,7 +145,7 @@ if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} 
   foreach name $offenders {
     guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
   }
-  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
 }
 
 # Fill again and tie every new cell to the supplies

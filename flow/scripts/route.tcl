@@ -43,7 +43,13 @@ write_guides $build/route/route.guide
 write_db $build/route/global.odb
 
 # Route in detail
-detailed_route -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log -verbose 1
+# The top's router stops after three passes, since the trial top was still in its first
+# passes after an hour; the ECO and the records take what is left.
+set route_options {}
+if {$level eq "sqe_top"} {
+  lappend route_options -droute_end_iter 3
+}
+detailed_route -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log -verbose 1 {*}$route_options
 check_antennas -report_file $build/route/antennas_detail.rpt
 write_db $build/route/detailed.odb
 
