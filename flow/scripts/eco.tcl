@@ -48,6 +48,18 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 &&
   exit
 }
 
+# Keep the routed database while the changes can't be routed
+# The incremental detailed route stopped in the router's connectivity check on a net the
+# repair had only buffered (checkConnectivity break on in_addr[4] in the slice), and a
+# full route of the slice takes about two hours. Until that is solved the stage reports
+# and keeps the routed database, and what it would repair stays listed.
+set eco_apply 0
+if {!$eco_apply} {
+  puts "eco: repairs not applied; the routed database is kept"
+  write_db $build/eco/eco.odb
+  exit
+}
+
 # Record every cell before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -61,9 +73,24 @@ remove_fillers
 global_route -start_incremental
 
 # Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
+# The nets keep their extracted parasitics, since estimating one net in a session that
+# read a SPEF crashes the estimator.
 set eco_clock_slew 57
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
-strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $eco_clock_slew
+foreach port $clock_ports {
+  foreach net [all_clock_nets $block $port] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [[$driver getInst] getMaster]] || [net_load_slew $net] <= $eco_clock_slew} {
+      continue
+    }
+    set inst [$driver getInst]
+    set step [lsearch $clock_driver_sizes [[$inst getMaster] getName]]
+    if {$step >= 0 && $step < [llength $clock_driver_sizes] - 1} {
+      replace_cell [$inst getName] [lindex $clock_driver_sizes [expr {$step + 1}]]
+      puts "eco: [$inst getName] sized up for [$net getName]"
+    }
+  }
+}
 
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
@@ -98,8 +125,9 @@ foreach inst [$block getInsts] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
 
 # Route the changed nets again
-# Only the nets on a new, resized or moved cell lose their wires, with the trunks that left
-# their layers.
+# Only the nets on a new, resized or moved cell lose their wires. The trunks that left their
+# layers keep theirs: guides of their own, given after the incremental global route, stop
+# the detailed router (DRT-0218), so they stay listed by the trunk report instead.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,9 +141,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $offenders {
-  dict set touched $name [$block findNet $name]
-}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -123,14 +148,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-foreach name $offenders {
-  guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
-}
 
 # Route in detail over the kept wires
-# The router stops after three passes, and what is left stands in the records.
-# Where the router still finds a pin it can't reach (DRT-1231, seen on untouched nets),
-# every signal wire goes and the block is routed afresh.
+# The router stops after three passes, and what is left stands in the records. Where it
+# still finds a pin it can't reach (DRT-1231, seen on untouched nets), every signal wire
+# goes and the block is routed afresh, to the end.
 set eco_route_passes 3
 if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]} {
   puts "eco: the incremental route stopped ($message); routing every signal net again"
@@ -145,7 +167,7 @@ if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end
   foreach name $offenders {
     guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
   }
-  detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
 }
 
 # Fill again and tie every new cell to the supplies
