@@ -56,6 +56,35 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Scan: the flow swaps in scan flops after the floorplan, stitches the chains through the
+# slices after placement and orders the top's own flops by clock leaf after the tree
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Outputs that the specification fixes at 0
+[[allow]]
+what = "constant_output"
+names = ["dl_data[0]", "dl_data[1]"]
+reason = "descriptor address bits 1:0: data segments start at PRP1, whose bits 1:0 must be 0, or on a page, and error and abort descriptors carry address 0"
+
+[[allow]]
+what = "constant_output"
+names = ["dl_data[189]", "dl_data[190]", "dl_data[191]"]
+reason = "descriptor bits 191:189 are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["hu_data[8]", "hu_data[9]", "hu_data[10]", "hu_data[11]", "hu_data[12]", "hu_data[13]", "hu_data[14]", "hu_data[15]"]
+reason = "head bits 15:8: a head is an entry index below SQ_SIZE, which is at most 256"
+
+[[allow]]
+what = "constant_output"
+names = ["hu_data[21]", "hu_data[22]", "hu_data[23]", "hu_data[24]", "hu_data[25]", "hu_data[26]", "hu_data[27]", "hu_data[28]", "hu_data[29]", "hu_data[30]", "hu_data[31]"]
+reason = "head-update word bits 31:21 are 0"
+
 # The slice at twelve contexts, with the runs whose results do not depend on the count
 [[extra_bench]]
 top = "sqe_tb"
