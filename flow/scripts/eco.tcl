@@ -44,7 +44,7 @@ puts "eco: [llength $offenders] trunk nets leave the trunk layers"
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0
     && ![llength $offenders]} {
   puts "eco: nothing to repair, the routed database is kept"
-  write_db $build/eco/eco.odb
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
   exit
 }
 
@@ -53,10 +53,12 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 &&
 # repair had only buffered (checkConnectivity break on in_addr[4] in the slice), and a
 # full route of the slice takes about two hours. Until that is solved the stage reports
 # and keeps the routed database, and what it would repair stays listed.
+# The routed database is copied as it is, since this session's extraction dropped the
+# router's patches.
 set eco_apply 0
 if {!$eco_apply} {
   puts "eco: repairs not applied; the routed database is kept"
-  write_db $build/eco/eco.odb
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
   exit
 }
 
