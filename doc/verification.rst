@@ -305,3 +305,17 @@ enabled, which the interface chapter leaves open. A ring access that a ring
 reset abandons while a node's core side still waits for its answer cannot
 happen at 900 MHz: the core side answers within two core cycles, and the
 request can only drop at a ring edge, 10 ns after it rose.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cebfc31, the last change to ``rtl/``. The
+clock trees, routes and sign-off runs of both levels were made on that RTL
+and called for no further change. From here on, an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+names that reason.
+
+Coverage is judged in CI by ``signoff run --only coverage`` at both
+levels, against 90% of lines and branches. No code is excluded. The
+figures of the last landing are 99.4% of lines and 98.8% of branches at
+the top, and 99.3% and 98.4% in the slice.

@@ -91,18 +91,89 @@ global and a detailed route, which no run here has reached yet.
      - 0
      - n/a
      - 67% after 10,938 hold buffers
+   * - slice-place-4
+     - sqe_slice
+     - CONTEXTS 4, commit cf5a680
+     - detailed placement
+     - +36.3
+     - 0
+     - +23.6
+     - n/a
+     - n/a
+     - 12,530 (60%)
+   * - top-place-5
+     - sqe_top
+     - commit be04f9f, slice views of slice-cts-3
+     - detailed placement
+     - +3.7
+     - 0
+     - +10.7
+     - n/a
+     - n/a
+     - 173,235 (80%)
+   * - slice-cts-3
+     - sqe_slice
+     - slice-place-4, commit 0629e7e
+     - clock tree and repair
+     - met (placement parasitics)
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - 12,967 (62%) after 1,328 hold buffers
+   * - slice-route-1
+     - sqe_slice
+     - slice-cts-3
+     - global route, repair, detailed route
+     - +10.1 after repair (global-route parasitics)
+     - 0
+     - +11.7
+     - 0
+     - 0 after 8 router passes
+     - 12,999 (62%)
+   * - slice-finish-2
+     - sqe_slice
+     - slice-route-1, ECO kept the routed database, commit 2c27f15
+     - finish, GDS, views, sign-off
+     - -13.7 (extracted, sign-off)
+     - -450
+     - met
+     - 0
+     - see sign-off record
+     - 12,999 (62%)
+   * - top-cts-1
+     - sqe_top
+     - top-place-5, slice views of slice-cts-3
+     - clock tree and repair
+     - met (placement parasitics)
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - 173,457 (80%)
+   * - top-route-1
+     - sqe_top
+     - top-cts-1, commit 068fdfa
+     - global route, repair, three router passes, finish
+     - +11.6 (flow's extraction); met at sign-off
+     - 0
+     - +6.5
+     - 0
+     - 744 left by the router
+     - 173,499 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
-count as macros). Each run has a record below, with the lines of the
+count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
 report that decided it.
 
 .. toctree::
 
    slice-place
    top-place
+   slice-backend
+   top-backend
+   signoff
 
 The first clock-tree runs on the real slice are recorded in
-``2026-12-21-sqe_slice-cts.txt``. The run on the eight-context placement
-showed that the tree stage's hold repair, with both corners in one
-session, inserts too many hold buffers (10,938, utilization 61% to 67%),
-which has to be settled before the next route.
+``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of
+its 10,938 hold buffers apart.

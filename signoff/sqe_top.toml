@@ -60,16 +60,13 @@ output_ns = [0.0, 2.0]
 # slices after placement and orders the top's own flops by clock leaf after the tree
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis, and the stitch rewires the slices' scan inputs into the port chains"
 
 # Outputs that the specification fixes at 0
-[[allow]]
-what = "constant_output"
-names = ["dl_data[0]", "dl_data[1]"]
-reason = "descriptor address bits 1:0: data segments start at PRP1, whose bits 1:0 must be 0, or on a page, and error and abort descriptors carry address 0"
-
+# The descriptor's address bits 1:0 and the head's bits 15:8 are 0 too, but they come from
+# the slices' pins, so the top's netlist does not show them as constant.
 [[allow]]
 what = "constant_output"
 names = ["dl_data[189]", "dl_data[190]", "dl_data[191]"]
@@ -77,13 +74,59 @@ reason = "descriptor bits 191:189 are 0"
 
 [[allow]]
 what = "constant_output"
-names = ["hu_data[8]", "hu_data[9]", "hu_data[10]", "hu_data[11]", "hu_data[12]", "hu_data[13]", "hu_data[14]", "hu_data[15]"]
-reason = "head bits 15:8: a head is an entry index below SQ_SIZE, which is at most 256"
-
-[[allow]]
-what = "constant_output"
 names = ["hu_data[21]", "hu_data[22]", "hu_data[23]", "hu_data[24]", "hu_data[25]", "hu_data[26]", "hu_data[27]", "hu_data[28]", "hu_data[29]", "hu_data[30]", "hu_data[31]"]
 reason = "head-update word bits 31:21 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["hw_addr[0]", "hw_addr[1]", "hw_addr[2]", "hw_addr[3]", "hw_addr[4]"]
+reason = "beats are 32-byte aligned, so bits 4:0 of the beat address are ignored"
+
+# Resets: each pin through its own synchronizer, and the core's reset state into the ring node
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "asynchronous reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+reason = "asynchronous reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.top_stage"]
+reason = "the synchronized core reset into the ring node's core-up synchronizer"
+
+# Register ring: the top's ring node, as in the slice
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "the ring node's request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_register", "u_ring_node.held_payload"]
+reason = "the ring word is held until the acknowledge falls, and the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
+reason = "the read result is held until the request falls, and the ring side takes it on the synchronized acknowledge"
+
+# Slice outputs
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.desc_data", "u_slice*.head_data"]
+reason = "launched by the slices' core_clk registers (the views' arcs from core_clk) and captured by the top's core_clk merge stages, so not a crossing; the search cannot tell which of a slice's two clocks drives a pin"
+
+# Scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+reason = "tester inputs, cut in func where scan_en holds every scan flop on its functional input, and timed in the shift mode"
 
 # The slice at twelve contexts, with the runs whose results do not depend on the count
 [[extra_bench]]

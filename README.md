@@ -8,61 +8,81 @@ controller. It is `sqe_top` with eight hardened `sqe_slice` partitions
 (`u_slice0` to `u_slice7`), each with eight `fakeram_256x64` CMB macros, on
 ASAP7 at 900 MHz at SS with a 5% aging derate on top of 5% OCV.
 
-![placed top](runs/sqe_top-placed.png)
+![routed top](runs/sqe_top-routed.png)
 
-The top after placement (top-place-3): eight slices in two rows, the spine between them.
+The routed top (top-route-1) from its GDS: eight slices in two rows, the spine between them. The routed slice is in `runs/sqe_slice-routed.png`.
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-bench, models and constraints are in place and both levels are placed.
-Clock trees, routing and a full sign-off run are not done yet. The figures
-below come from commit cebfc31 (placement) and eb6ad89 (bench) and the runs named in `runs/`.
+**Status: not signed off.** Both levels have been taken through
+clock trees, routing, an ECO stage and GDS, and the sign-off command has
+run on the routed slice and, unfinished, on the routed top. The slice's
+sign-off run fails on setup (-13.7 ps at SS), transition and clock slew
+(one leaf at 138 ps), routing rules and the clock-trunk layers; the top
+was routed on early slice views with its router stopped after three
+passes. Every failing item is listed in `signoff/pending`. The figures
+below come from the RTL of commit cebfc31 (RTL freeze) and the flow of
+the commits named in `runs/`, run on 2026-12-21 and 2026-12-22.
 
 ## Targets
 
 | target | bound | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with aging and OCV | 1.111 ns, WNS >= 0 | slice +43.7 ps, top +4.1 ps after placement, ideal clocks, no route | slice-place-3, top-place-3 |
-| hold at SS and FF | >= 0 | slice +23.6 ps, top +10.9 ps after placement, ideal clocks | slice-place-3, top-place-3 |
-| clock uncertainty | 33 ps setup, 8 ps hold | in every SDC | `signoff run --early` |
-| max transition | 100 ps data, 60 ps clock | 10 slice pins over (worst 121 ps), 7 top nets over (worst 214 ps); no clock tree yet | slice-place-3, top-place-3 |
-| SLVT share | at most 35% of cells | 18.1% placed slice (eight contexts), 7.3% synthesized top | own script `slvt_share` |
+| core clock, setup at SS with aging and OCV | 1.111 ns, WNS >= 0 | slice -13.7 ps (110 endpoints, TNS -450 ps), routed and extracted; top met at every corner on the final slice views | slice and top sign-off runs, `runs/signoff.rst` |
+| hold at SS and FF | >= 0 | slice met; top met | same runs |
+| clock uncertainty | 33 ps setup, 8 ps hold | in every SDC, `sdc` check passes | slice sign-off run |
+| max transition | 100 ps data, 60 ps clock | slice 194 pins over at SS (worst 138 ps, the clock pins of one leaf); top 201 pins over at SS (worst 160 ps) | same runs |
+| clock skew at ports, insertion | ports near the mean arrival | slice `clocks` check: skew passes, 8 clock pins over 60 ps; slice registers at 213 / 240 / 292 ps (min / mean / max) at SS | slice sign-off run, `make clock-report-slice` |
+| SLVT share | at most 35% of cells | slice 7.7% (54,553 cells), top 5.6% (37,332 cells) | own script `slvt_share` on the final netlists |
+| scan chains | every flop in a chain, chains shift intact | slice: 2 chains, 6,884 flops, shift intact; top: not simulated yet | own script `scan_shift_sim` |
 | doorbell to first descriptor | at most 11 cycles | 11 | bench `workload` |
 | ingress acceptance | 1000 per 1000 cycles | 1000 | bench `workload` |
 | descriptor link use | at least 990 per 1000 cycles | 1000 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | `signoff run --only mutants` (CI) |
 | coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3% and 98.4% | `signoff run --only coverage` (CI) |
-| static IR drop | 0.5% slice, 1.5% top | not run | none |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below | not routed yet | none |
-| slice size (estimate) | 27,000 cells | 47,261 at CONTEXTS = 4 | `make slice-synth` |
-| top size (estimate) | 16,000 cells | 25,287 | `make top-synth` |
-| sign-off | SIGNOFF PASS at both levels | not run | none |
+| static IR drop | 0.5% slice, 1.5% top, fed at the via stacks and the bump array | see `runs/signoff.rst` | slice sign-off run |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below outside via stacks | slice: 292 shapes outside M5-M6 on 42 of 309 trunk nets; top: see `runs/signoff.rst` | `make trunk-report` |
+| slice size (estimate) | 27,000 cells | 47,261 at CONTEXTS = 4 after synthesis, 54,553 logic cells routed | `make slice-synth` |
+| top size (estimate) | 16,000 cells | 25,287 after synthesis, 37,332 logic cells routed | `make top-synth` |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL; top run unfinished | `make signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design
 review table, the reference model, the two Murphi models, the full RTL at
-size with `CONTEXTS = 4` (the legal value nearest the planned 27,000 cells;
-48,281 at 4, 57,715 at 8 and 66,995 at 12 on the RTL of the first count),
-the self-checking bench (12 runs, all passing, and a twelve-context build
-of three of them) with mutants and coverage at both levels,
-the constraints for both modes with the automotive derivation, and both
-levels placed on their designed floorplans with setup met at SS.
+size with `CONTEXTS = 4` (48,281 cells at 4, 57,715 at 8 and 66,995 at 12
+on the RTL of the first count), the self-checking bench (12 runs, all
+passing, and a twelve-context build of three of them) with mutants and
+coverage in CI at both levels, the constraints for both modes with the
+automotive derivation, and both levels placed, clock-tree built, routed
+and streamed to GDS.
+
+RTL freeze: the RTL is frozen at commit cebfc31. The routed runs called
+for no RTL change; a later change needs a reason from a report, a review
+finding or a failing test, named in its commit (`doc/verification.rst`,
+section "RTL freeze").
 
 Open, each listed in `signoff/pending`:
 
-- Clock trees, routing, the ECO stage, GDS and a full `signoff run` at
-  either level. The stage scripts exist (`mk/backend.mk`), and a first
-  clock tree and global route of the eight-context slice is recorded in
-  `runs/` (no overflow, but 10,938 hold buffers and -82.8 ps of setup on
-  global-route parasitics). No sign-off check beyond lock, design, bench,
-  mutants, coverage and the early constraint check has run.
-- Transition misses after placement at both levels (listed above).
-- The top was placed on the views of the eight-context slice. It has to be
-  placed again on the views of the present slice.
+- Slice setup at SS misses by 13.7 ps after routing (110 endpoints, the
+  CMB bank's offer register into the write check), and 194 pins are over
+  the 100 ps transition limit, the worst the clock pins of one tracker
+  leaf at 138 ps.
+- The ECO stage repairs both (setup back to +10 ps, 55 buffers for the
+  slews, 23 hold buffers), but its incremental detailed route stopped the
+  session in the router's connectivity check on a buffered port net
+  (`in_addr[4]`). Until that is solved the stage keeps the routed
+  database, at both levels.
+- Clock trunks: the router left 292 trunk shapes outside M5-M6 in the
+  slice and 297 outside M6-M7 at the top (`make trunk-report`). The ECO
+  was to route those trunks again.
+- The top was routed on the slice views of the slice's tree stage, not
+  the finished slice's, and its router was stopped after three passes
+  with 744 violations. Its first sign-off run did not finish in the
+  session; the checks it reported are in `runs/signoff.rst`. Setup and
+  hold pass there at every corner and mode.
+- Flat timing across the hierarchy and the scan shift simulation of the
+  top's chains have not run on the final netlists.
 - Both levels are well over their size estimates with the context count at
   its minimum. Nothing was padded or cut.
-- The flat timing, scan shift, trunk-layer and IR checks need routed
-  databases and have not run on them.
 - Weakness seen in the twelve-context bench: with a descriptor leaving
   every cycle, the release engine pauses in each cycle with an entry
   release, so a listed command's error descriptor waited up to about 200
@@ -73,15 +93,18 @@ Open, each listed in `signoff/pending`:
   30 (one slot or slot pair each), 98 (release owner) and 105 (claim
   address). Both levels still clear the bars.
 - CI takes longer than the 20 minutes aimed at, mostly in the mutant runs
-  (about 17 minutes for the slice and 27 for the top on a loaded machine)
-  and the slice's timing-driven global placement.
+  and the slice's timing-driven global placement (1024 s for the last
+  landing).
+- Run times: the slice's detailed route took 110 minutes on eight threads
+  (eight passes to no violation), the top's three passes 81 minutes, so
+  `make signoff` from a clean checkout takes about six hours.
 
 ## Use
 
 You need the tools of the machine image: `signoff` (the project's sign-off
 command, required), Yosys with `read_slang`, OpenROAD and OpenSTA,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and
-Python 3. `make model` also needs `rumur` (Debian package).
+OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Verilator, Icarus Verilog
+and Python 3. `make model` also needs `rumur` (Debian package).
 
 | command | what it does |
 |---|---|
@@ -90,7 +113,10 @@ Python 3. `make model` also needs `rumur` (Debian package).
 | `make model-test` | unit tests of the reference model |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make slice-place`, `make top-report` | the flow through placement |
-| `make own-checks` | four-state reset run, scan shift simulation, SLVT share, flat timing |
+| `make slice-final-views`, `make top-finish` | the flow through GDS (`mk/backend.mk`) |
+| `make signoff` | both levels from synthesis to GDS, the sign-off command at each level, then the own checks |
+| `make own-checks` | four-state reset run, scan shift simulation, SLVT share, flat timing, and each check's bad input |
+| `make clock-report-slice`, `make trunk-report` | clock tree figures and the clock-trunk layer report |
 
 The test command is `make test`.
 
@@ -98,6 +124,9 @@ The test command is `make test`.
 
 The specification is in `doc/`: `interface.rst` (ports, registers, formats
 and outcomes), `plan.rst` (structure and pipeline), `slice.rst` and
-`top.rst` (microarchitecture), `floorplan.rst`, `clocking.rst`,
+`top.rst` (microarchitecture), `floorplan.rst` (outlines, grids, supply
+sources, scan chains and the flow's stages), `clocking.rst`,
 `constraints.rst` (budgets and exceptions), `models.rst`,
-`verification.rst`, `own_checks.rst` and `design_review.rst`.
+`verification.rst` (bench, coverage and the RTL freeze), `own_checks.rst`
+and `design_review.rst`. Run records are in `runs/`, starting at
+`runs/runs.rst`.
