@@ -67,7 +67,26 @@ The same command after those fixes (configuration of commit 0f4317b, finish buil
           fail setup/func/SS: -0.013696 ns (at least 0), u_bank.g_bank[1].offer_slot_q[2]$_SDFF_PN0_/QN to u_tracker.g_group[4].g_slot[8].lane_q[5]$_SDFF_PN0_/D; 110 of 14390 endpoints miss, by 0.45 ns in all
   PASS  corners      11 of 11 items passed, 486 s
 
-SLICE_REST
+Later lines of the same run::
+
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  routing      5 of 5 items passed
+  FAIL  clocks       14 of 16 items passed, 1826 s
+          fail slew/func/TT: 135.14 ps (at most 60), u_tracker.g_group[4].g_slot[4].flight_q$_SDFF_PN0_/CLK; 8 of 6884 pins over
+  PASS  exceptions   3 of 3 items passed, 1826 s
+  PASS  constrained  19 of 19 items passed, 1826 s
+  PASS  sdc          23 of 23 items passed, 1828 s
+  FAIL  drc          3 of 4 items passed, 1901 s
+          fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (72.60, 0.13) in sqe_slice, (72.12, 0.13) in sqe_slice; stock blocks have none
+
+With the patches kept, the routing check passes and the GDS holds every
+wire. The two M6.W.3 markers are the ``core_clk`` pin, which the tree
+stage deepens to 0.256 um, eight times M6's minimum width. The run's
+mutants, power, gatesim, IR, goals, levels and record lines had not been
+printed when the session ended (power, gatesim and IR passed on the top's
+run), so its verdict is not known.
 
 Top, first run
 --------------
@@ -99,7 +118,24 @@ ended.
   PASS  sdc          23 of 23 items passed, 782 s
   PASS  macros       7 of 7 items passed, 799 s
 
-TOP_REST
+Later lines::
+
+  PASS  bench        16 of 16 items passed, 956 s
+  FAIL  rtl          5 of 6 items passed, 957 s
+  PASS  power        4 of 4 items passed, 1019 s
+  PASS  gatesim      24 of 24 items passed, 1124 s
+  PASS  coverage     3 of 3 items passed, 1148 s
+  PASS  ir           2 of 2 items passed, 1386 s
+          note: static, with ideal supplies: VDD at the 252 points of power.sources; VSS at the 252 points of power.sources
+  FAIL  routing      3 of 16 items passed, 1416 s
+          fail rules/Metal_Spacing/M4: 4 in .../routing/violations.txt: inst:u_slice1 and ring_in_data[15] at 23.754 0.108 um, ...
+          fail rules/Metal_Spacing/M7: 2 in .../routing/violations.txt: VSS and u_slice6_core_clk_buffer_net at 562.876 184.688 um, ...
+
+The static drop passes with the top fed only at its bump array. The
+routing check found 24 markers, where south-edge pins meet the south
+slices' corners, at three M3 wires beside VSS, and at two slice clock
+buffers, although the router had stopped with 744 of its own; that
+difference was not looked into.
 
 Causes, and what was changed after the run:
 

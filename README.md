@@ -16,9 +16,11 @@ The routed top (top-route-1) from its GDS: eight slices in two rows, the spine b
 clock trees, routing, an ECO stage and GDS, and the sign-off command has
 run on the routed slice and, unfinished, on the routed top. The slice's
 sign-off run fails on setup (-13.7 ps at SS), transition and clock slew
-(one leaf at 138 ps), routing rules and the clock-trunk layers; the top
-was routed on early slice views with its router stopped after three
-passes. Every failing item is listed in `signoff/pending`. The figures
+(one leaf at 138 ps), two DRC markers at its clock pin and the
+clock-trunk layers; routing, LVS, equivalence, crossings, bench and
+coverage pass. The top was routed on early slice views with its router
+stopped after three passes; setup, hold, clocks, power, IR and gatesim
+pass in its first run, which did not finish. Every failing item is listed in `signoff/pending`. The figures
 below come from the RTL of commit cebfc31 (RTL freeze) and the flow of
 the commits named in `runs/`, run on 2026-12-21 and 2026-12-22.
 
@@ -38,11 +40,11 @@ the commits named in `runs/`, run on 2026-12-21 and 2026-12-22.
 | descriptor link use | at least 990 per 1000 cycles | 1000 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | `signoff run --only mutants` (CI) |
 | coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 99.3% and 98.4% | `signoff run --only coverage` (CI) |
-| static IR drop | 0.5% slice, 1.5% top, fed at the via stacks and the bump array | see `runs/signoff.rst` | slice sign-off run |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below outside via stacks | slice: 292 shapes outside M5-M6 on 42 of 309 trunk nets; top: see `runs/signoff.rst` | `make trunk-report` |
+| static IR drop | 0.5% slice, 1.5% top, fed at the via stacks and the bump array | top passes, fed at its 84 bumps a rail; the slice's line was not reported before the session ended | top sign-off run, `runs/signoff.rst` |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below outside via stacks | slice: 292 shapes outside M5-M6 (309 trunk nets); top: 297 outside M6-M7 (196 trunk nets); the report fails its bad case as it must | `make trunk-report` |
 | slice size (estimate) | 27,000 cells | 47,261 at CONTEXTS = 4 after synthesis, 54,553 logic cells routed | `make slice-synth` |
 | top size (estimate) | 16,000 cells | 25,287 after synthesis, 37,332 logic cells routed | `make top-synth` |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL; top run unfinished | `make signoff` |
+| sign-off | SIGNOFF PASS at both levels | not reached: both runs unfinished at the end of the session, each with failing checks | `make signoff`, `runs/signoff.rst` |
 
 ## What is closed and what is open
 
