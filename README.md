@@ -97,9 +97,10 @@ Open, each listed in `signoff/pending`:
 - CI takes longer than the 20 minutes aimed at, mostly in the mutant runs
   and the slice's timing-driven global placement (1024 s for the last
   landing).
-- Run times: the slice's detailed route took 110 minutes on eight threads
-  (eight passes to no violation), the top's three passes 81 minutes, so
-  `make signoff` from a clean checkout takes about six hours.
+- Run times: the slice's route stage took 110 minutes on eight threads
+  (eight router passes to no violation) and the top's 100 minutes (three
+  passes). By the stage times of these runs, `make signoff` from a clean
+  checkout takes six hours or more.
 
 ## Use
 
