@@ -60,9 +60,10 @@ Slice tree
 ----------
 
 ``core_clk`` enters on M6 at the middle of the spine edge and ``ring_clk``
-on M5 beside it. The stage first deepens the M6 pin to 0.256 um, since a
+on M5 beside it. The stage first deepens the M6 pin to 0.288 um, since a
 pin one wire width deep on an edge that its layer runs along leaves the
-router no legal via. The tree builder then makes an H-tree from each port:
+router no legal via. The depth is nine times M6's minimum width, because
+the deck bars an even multiple (M6.W.3 at 0.256 um). The tree builder then makes an H-tree from each port:
 clusters of up to 20 registers within 40 um, leaf buffers of BUFx8 and
 branch buffers of BUFx12f, all SLVT. The buffers that the port drives are
 moved 5 um inside the pin, so that the wire from the pin is driven by a

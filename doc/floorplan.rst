@@ -331,9 +331,9 @@ inputs (netlist, database, scripts, settings or constraints) has changed.
    * - ``slice-cts``, ``top-cts``
      - clock trees, chains in leaf order, setup and hold repair
    * - ``slice-route``, ``top-route``
-     - global route with repair, detailed route, fill
+     - global route, slow slice clock nets sized or split, repair, detailed route, fill
    * - ``slice-eco``, ``top-eco``
-     - repair on extracted parasitics, and a new route where anything changed
+     - extraction, repair on extracted parasitics, and a new route where anything changed
    * - ``slice-finish``, ``top-finish``
      - final database, DEF, netlist, parasitics, GDS and picture
    * - ``slice-final-views``
@@ -347,8 +347,26 @@ The placement stages release ``scan_en`` and ``test_mode`` from the modes'
 case analysis, so that repair buffers the scan enable and times both modes
 in one run. The reports read the modes' SDCs as they are. The views are
 written one corner a session, without the derates, which the top applies
-to the slice again, and without the input drivers. The top is placed on
-the finished slice's views.
+to the slice again, and without the input drivers. The top is placed, and
+its tree built and routed, on the views of the slice's tree stage, so that
+both levels route at the same time. Its ECO, finish and sign-off read the
+finished slice's views.
+
+The repair on the global routes keeps 30 ps of setup margin and keeps
+signal slews 20% under their limit. On the first routed slice the global
+routes read setup up to 24 ps better than extraction did (+10 ps against
+-13.7 ps), and 194 pins came out up to 22% over the slew limit. The slice's
+clock nets are sized or split there to 45 ps, since a tracker leaf that met
+the tree's 50 ps on placement estimates reached 138 ps once routed.
+
+The ECO stage reads parasitics that a session of its own extracted, because
+extraction drops the router's patches from the database in memory and the
+ECO writes the database again. It repairs on them, takes the wires off
+every net of a new, resized or moved cell, and routes those nets again
+over the kept wires. Where the router stops on a net that it can't
+connect, that net is routed again from its guides, up to three times. If
+it still stops, the routed database is kept as it is and
+``eco/status.txt`` says why.
 
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a

@@ -41,9 +41,14 @@ slice-route: slice-cts
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
 slice-eco: slice-route
+	@$(BACKEND_STAGE) slice-extract --output $(BACKEND_SLICE)/eco/routed.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/routed.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco --output $(BACKEND_SLICE)/eco/eco.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl scripts/clock_trunk_report) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE)/eco/routed.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
+		scripts/clock_trunk_report) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
@@ -90,13 +95,19 @@ clock-report-slice:
 # Top
 BACKEND_TOP ?= build/sqe_top
 BACKEND_TOP_PLACED ?= $(BACKEND_TOP)/place/placed.odb
-BACKEND_TOP_VIEW_DIR ?= $(BACKEND_SLICE)/views
-BACKEND_TOP_VIEWS := $(BACKEND_TOP_VIEW_DIR)/sqe_slice.lef $(BACKEND_TOP_VIEW_DIR)/sqe_slice_SS.lib \
-	$(BACKEND_TOP_VIEW_DIR)/sqe_slice_FF.lib
-BACKEND_TOP_INPUTS := $(BACKEND_COMMON) flow/sqe_top/settings.tcl constraints/sqe_top_func.sdc \
-	constraints/sqe_top.tcl $(BACKEND_TOP_VIEWS)
-BACKEND_TOP_ENV := env FLOW_LEVEL=sqe_top FLOW_BUILD=$(BACKEND_TOP) FLOW_SDC=constraints/sqe_top_func.sdc \
-	FLOW_BLOCK_VIEWS=$(BACKEND_TOP_VIEW_DIR) NUM_CORES=$(BACKEND_THREADS)
+# The top's tree and route read the slice's tree views, so that both levels route at the
+# same time; its ECO and finish read the finished slice's views, so that the ECO repairs
+# what the slice's routing changed.
+BACKEND_TOP_VIEW_DIR ?= $(BACKEND_SLICE)/views_tree
+BACKEND_TOP_FINAL_VIEW_DIR ?= $(BACKEND_SLICE)/views
+BACKEND_TOP_COMMON := $(BACKEND_COMMON) flow/sqe_top/settings.tcl constraints/sqe_top_func.sdc constraints/sqe_top.tcl
+BACKEND_TOP_INPUTS := $(BACKEND_TOP_COMMON) $(addprefix $(BACKEND_TOP_VIEW_DIR)/,sqe_slice.lef sqe_slice_SS.lib sqe_slice_FF.lib)
+BACKEND_TOP_FINAL_INPUTS := $(BACKEND_TOP_COMMON) \
+	$(addprefix $(BACKEND_TOP_FINAL_VIEW_DIR)/,sqe_slice.lef sqe_slice_SS.lib sqe_slice_FF.lib)
+BACKEND_TOP_BASE_ENV := env FLOW_LEVEL=sqe_top FLOW_BUILD=$(BACKEND_TOP) FLOW_SDC=constraints/sqe_top_func.sdc \
+	NUM_CORES=$(BACKEND_THREADS)
+BACKEND_TOP_ENV := $(BACKEND_TOP_BASE_ENV) FLOW_BLOCK_VIEWS=$(BACKEND_TOP_VIEW_DIR)
+BACKEND_TOP_FINAL_ENV := $(BACKEND_TOP_BASE_ENV) FLOW_BLOCK_VIEWS=$(BACKEND_TOP_FINAL_VIEW_DIR)
 
 top-cts:
 	@$(BACKEND_STAGE) top-cts --output $(BACKEND_TOP)/cts/cts.odb \
@@ -111,16 +122,21 @@ top-route: top-cts
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
 top-eco: top-route
+	@$(BACKEND_STAGE) top-extract --output $(BACKEND_TOP)/eco/routed.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb FLOW_SPEF=$(BACKEND_TOP)/eco/routed.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco --output $(BACKEND_TOP)/eco/eco.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP_INPUTS) flow/scripts/eco.tcl scripts/clock_trunk_report) -- \
-		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP)/eco/routed.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
+		scripts/clock_trunk_report) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb FLOW_SPEF=$(BACKEND_TOP)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
 	@$(BACKEND_STAGE) top-finish --output $(BACKEND_TOP)/final/6_final.odb \
 		--output $(BACKEND_TOP)/final/6_final.def --output $(BACKEND_TOP)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) top-gds --output $(BACKEND_TOP)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.def flow/scripts/stream_gds.sh \

@@ -16,13 +16,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# The slice to its final views, then the top on those views to GDS
+# The slice's tree views, the top's route beside the slice's, then the top's ECO and GDS on
+# the finished slice's views
 signoff-build:
 	@$(MAKE) --no-print-directory automotive slice-synth top-synth
 	@$(MAKE) --no-print-directory slice-place
 	@$(MAKE) --no-print-directory slice-tree-views
 	@$(MAKE) --no-print-directory top-place
-	@$(MAKE) --no-print-directory slice-final-views
+	@$(MAKE) --no-print-directory -j 2 top-route slice-final-views
 	@$(MAKE) --no-print-directory supply-sources-check
 	@$(MAKE) --no-print-directory top-finish
 

@@ -59,10 +59,10 @@ output_ns = [0.0, 2.0]
 # Scan: the flow swaps in scan flops after the floorplan, stitches the chains through the
 # slices after placement and orders the top's own flops by clock leaf after the tree
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis, and the stitch rewires the slices' scan inputs into the port chains"
+reason = "scan flops and chains are added by the flow after synthesis, and the stitch rewires the slices' scan inputs into the port chains; in functional mode the slices read their scan inputs only with scan_en high, so they are held at 0 on both sides"
 
 # Outputs that the specification fixes at 0
 # The descriptor's address bits 1:0 and the head's bits 15:8 are 0 too, but they come from

@@ -4,7 +4,9 @@
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_inset 5.0
-set edge_pin_depth 0.256
+# Pins on the die edge are deepened to this, in um. M6's width may not be an even multiple
+# of its minimum of 0.032 um (M6.W.3, which 0.256 broke), so the depth is nine times it.
+set edge_pin_depth 0.288
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_pin clk
@@ -45,6 +47,16 @@ set balance_tolerance 5.0
 # than the block alone.
 set setup_margin 10
 set hold_margin 12
+# The global routes read setup up to 24 ps better than the extracted route did on the
+# slice (slice-route-1: +10 ps at global route, -13.7 ps extracted), so the repair on
+# the global routes keeps a wider margin.
+set route_setup_margin 30
+# The repair on the global routes also keeps signal slews this far under the limit, in
+# percent: 194 pins came out up to 22% over it once extracted (slice-route-1).
+set route_slew_margin 20
+# Clock nets under the global routes are sized or split to this, in ps at SS: a tracker
+# leaf that met the tree's target on placement estimates came out at 138 ps once routed.
+set route_clock_slew 45
 set repair_tns_percent 100
 set hold_buffer_percent 40
 set test_controls {scan_en test_mode}

@@ -307,6 +307,16 @@ proc move_gate_loads {block} {
 }
 
 # Give the worst transition at the loads of a net
+# Estimate one changed net again on placement
+# A stage that edits the tree on global routes sets ::keep_net_parasitics, since those
+# nets get their parasitics from the incremental global route instead.
+proc estimate_clock_net {net} {
+  if {[info exists ::keep_net_parasitics] && $::keep_net_parasitics} {
+    return
+  }
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
 proc net_load_slew {net} {
   set slew 0.0
   foreach iterm [$net getITerms] {
@@ -336,8 +346,8 @@ proc strengthen_clock_drivers {block ports sizes target} {
           continue
         }
         replace_cell [$inst getName] [lindex $sizes [expr {$step + 1}]]
-        est::estimate_parasitic_net [get_nets [$net getName]]
-        est::estimate_parasitic_net [get_nets [[[$inst findITerm A] getNet] getName]]
+        estimate_clock_net $net
+        estimate_clock_net [[$inst findITerm A] getNet]
         incr changed
       }
     }
@@ -396,22 +406,22 @@ proc split_clock_net {block net master name} {
     }
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
-    est::estimate_parasitic_net [get_nets [$output getName]]
+    estimate_clock_net $output
     incr part
   }
-  est::estimate_parasitic_net [get_nets [$net getName]]
+  estimate_clock_net $net
   return 1
 }
 
 # Split every clock net that stays slower than the target after sizing
-proc split_slow_clock_nets {block ports master target passes} {
+proc split_slow_clock_nets {block ports master target passes {prefix clksplit}} {
   set count 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set split 0
     foreach port $ports {
       foreach net [all_clock_nets $block $port] {
         if {[net_load_slew $net] > $target} {
-          incr split [split_clock_net $block $net $master clksplit_$count]
+          incr split [split_clock_net $block $net $master ${prefix}_$count]
           incr count
         }
       }

@@ -7,11 +7,10 @@ file mkdir $build/eco
 set block [ord::get_db_block]
 
 # Read the routed parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco/routed.spef
+# They were extracted in a session of their own, since extraction drops the router's
+# patches from the database in memory, and this session writes the database.
 foreach corner $repair_corners {
-  read_spef -corner $corner $build/eco/routed.spef
+  read_spef -corner $corner $::env(FLOW_SPEF)
 }
 
 # Count what is left to repair
@@ -41,23 +40,19 @@ set offenders [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
 close $handle
 puts "eco: [llength $offenders] trunk nets leave the trunk layers"
 
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0
-    && ![llength $offenders]} {
-  puts "eco: nothing to repair, the routed database is kept"
-  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
-  exit
-}
+# List the clock nets over the ECO's clock slew target
+set eco_clock_slew 57
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+set slow_clocks [slow_clock_nets $block $clock_ports $eco_clock_slew]
+puts "eco: [llength $slow_clocks] clock nets over $eco_clock_slew ps"
 
-# Keep the routed database while the changes can't be routed
-# The incremental detailed route stopped in the router's connectivity check on a net the
-# repair had only buffered (checkConnectivity break on in_addr[4] in the slice), and a
-# full route of the slice takes about two hours. Until that is solved the stage reports
-# and keeps the routed database, and what it would repair stays listed.
-# The routed database is copied as it is, since this session's extraction dropped the
-# router's patches.
-set eco_apply 0
-if {!$eco_apply} {
-  puts "eco: repairs not applied; the routed database is kept"
+# The stray trunks are only reported, so they alone call for no repair
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0
+    && ![llength $slow_clocks]} {
+  puts "eco: nothing to repair, the routed database is kept"
+  set handle [open $build/eco/status.txt w]
+  puts $handle "nothing to repair"
+  close $handle
   file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
   exit
 }
@@ -77,8 +72,6 @@ global_route -start_incremental
 # Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
 # The nets keep their extracted parasitics, since estimating one net in a session that
 # read a SPEF crashes the estimator.
-set eco_clock_slew 57
-set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
 foreach port $clock_ports {
   foreach net [all_clock_nets $block $port] {
     set driver [$net getFirstOutput]
@@ -153,23 +146,43 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # Route in detail over the kept wires
 # The router stops after three passes, and what is left stands in the records. Where it
-# still finds a pin it can't reach (DRT-1231, seen on untouched nets), every signal wire
-# goes and the block is routed afresh, to the end.
+# stops on a net that it can't connect (DRT-1231 on untouched nets, or the connectivity
+# check on a buffered port net, both seen here), that net's wires go too and the route
+# is run again, up to three times. If it still stops, the routed database is kept
+# unrepaired and the stage says so in eco/status.txt.
 set eco_route_passes 3
-if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]} {
-  puts "eco: the incremental route stopped ($message); routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+set eco_route_attempts 3
+set status "applied"
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]} {
+    break
+  }
+  puts "eco: detailed route attempt $attempt stopped: $message"
+  set named {}
+  foreach {match name} [regexp -all -inline {[Nn]et:? +([^ ,;:]+)} $message] {
+    set net [$block findNet [string trim $name "'\""]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend named $net
+    }
+  }
+  if {$attempt >= $eco_route_attempts || ![llength $named]} {
+    set status "not applied: the incremental detailed route stopped ($message)"
+    break
+  }
+  foreach net $named {
+    puts "eco: routing [$net getName] again from its guides"
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $build/eco/congestion_full.rpt
-  guide_mixed_trunks $block $partition_master $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
-  foreach name $offenders {
-    guide_trunk [$block findNet $name] $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
-  }
-  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+}
+set handle [open $build/eco/status.txt w]
+puts $handle $status
+close $handle
+puts "eco: $status"
+if {$status ne "applied"} {
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
+  exit
 }
 
 # Fill again and tie every new cell to the supplies
