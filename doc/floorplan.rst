@@ -331,7 +331,7 @@ inputs (netlist, database, scripts, settings or constraints) has changed.
    * - ``slice-cts``, ``top-cts``
      - clock trees, chains in leaf order, setup and hold repair
    * - ``slice-route``, ``top-route``
-     - global route, slow slice clock nets sized or split, repair, detailed route, fill
+     - global route with repair, detailed route, fill
    * - ``slice-eco``, ``top-eco``
      - extraction, repair on extracted parasitics, and a new route where anything changed
    * - ``slice-finish``, ``top-finish``
@@ -355,13 +355,16 @@ finished slice's views.
 The repair on the global routes keeps 30 ps of setup margin and keeps
 signal slews 20% under their limit. On the first routed slice the global
 routes read setup up to 24 ps better than extraction did (+10 ps against
--13.7 ps), and 194 pins came out up to 22% over the slew limit. The slice's
-clock nets are sized or split there to 45 ps, since a tracker leaf that met
-the tree's 50 ps on placement estimates reached 138 ps once routed.
+-13.7 ps), and 194 pins came out up to 22% over the slew limit.
 
 The ECO stage reads parasitics that a session of its own extracted, because
 extraction drops the router's patches from the database in memory and the
-ECO writes the database again. It repairs on them, takes the wires off
+ECO writes the database again. It repairs on them, sizes up the clock
+buffers whose nets are over 57 ps and, in the slice, splits the nets that
+stay over it, since a tracker leaf that met the tree's 50 ps on placement
+estimates reached 138 ps once routed. The resizer stops (EST-0104) on
+cells swapped under global-route parasitics, so this is not done on the
+global routes. The stage then takes the wires off
 every net of a new, resized or moved cell, and routes those nets again
 over the kept wires. Where the router stops on a net that it can't
 connect, that net is routed again from its guides, up to three times. If

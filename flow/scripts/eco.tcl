@@ -96,6 +96,14 @@ set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
 
+# Split the slice's clock nets that stay slow with the largest driver
+# The new nets come from the database and not from the resizer, which would stop on them
+# (EST-0104), so the split follows the last repair. They have no parasitics until routed.
+if {$level ne "sqe_top"} {
+  set ::keep_net_parasitics 1
+  split_slow_clock_nets $block $clock_ports $clock_split_buffer $eco_clock_slew 1 ecosplit
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {

@@ -17,17 +17,6 @@ report_worst_slack -min
 # Repair on the global routes
 global_route -start_incremental
 
-# Size up or split the clock nets that the global routes made slow
-# repair_design leaves clock nets alone, and the tree stage judged them on placement
-# estimates, which read a routed leaf's slew far too low.
-# The top's trunks are balanced by hand and left as they are.
-set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
-if {$level ne "sqe_top"} {
-  set ::keep_net_parasitics 1
-  strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $route_clock_slew
-  split_slow_clock_nets $block $clock_ports $clock_split_buffer $route_clock_slew 1 routesplit
-}
-
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
 # load on every flop, unbuffered.
@@ -36,6 +25,7 @@ repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 repair_hold_by_corner $hold_margin $route_setup_margin $hold_buffer_percent $hold_delay_cells
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -43,9 +33,6 @@ report_tns
 report_wns
 report_worst_slack -min
 report_check_types -max_slew -violators
-foreach net [slow_clock_nets $block $clock_ports $route_clock_slew] {
-  puts "route: clock net over $route_clock_slew ps: $net"
-}
 
 # Repair antennas
 # The kit's LEF has no antenna rules, so this finds nothing unless the rules change.
