@@ -227,7 +227,11 @@ Runs
        through the last context while the other heads stay. A further walk
        then stalls in the last context, and a ready entry behind it must
        wait until the lists land. Meanwhile the free qwords after each held
-       list are written twice, which must count no drop.
+       list are written twice, which must count no drop. Two walks follow:
+       one whose page pointer lands inside a page that another context
+       holds, which must end in an error descriptor, and one aborted by a
+       queue disable while it waits on a page that ends in a pointer, whose
+       qwords must then count no drop.
      - DR-3
    * - ``disable``
      - a queue disabled with stalled walks (one abort each) and enabled again,
@@ -245,7 +249,12 @@ Runs
        pages, reuse of a cleared list page, a 1982-page command whose list
        covers slots 8 to 255 of slice 1 and whose pages are written only once
        the walk holds them, and pointers that are misaligned, outside the
-       window or over a live command
+       window or over a live command. Slice 0 then holds entries in flight
+       at slots 101 and 118, which must leave their heads still, gets an
+       entry whose lane 3 lands 60 cycles after its doorbell, lands a short
+       list while a 401-page release runs and reuses that page unwritten,
+       and sweeps a doorbell over eight cycles so that a page claim waits
+       behind entry fetches while another walk becomes ready to claim.
      - DR-4
    * - ``errors``
      - reset values and read-back of the queue bases and sizes and of

@@ -459,7 +459,11 @@ def write_stream(run):
 @case(name="contexts_12", contexts=12)
 @case
 def contexts(run):
-    """All contexts but one stalled on unwritten lists; the last one carries one SQ's entries (DR-3)."""
+    """All contexts but one stalled on unwritten lists; the last one carries one SQ's entries (DR-3).
+
+    Two walks of slice 3 follow: one whose page pointer lands in a page that another context holds,
+    and one aborted while it waits on a page that ends in a pointer.
+    """
     run.configure(slices=[3])
     count = run.engine.slices[3].context_count
     stalled = [12 + number % 3 for number in range(count - 1)]
@@ -509,6 +513,35 @@ def contexts(run):
     run.sync()
     for sq in (12, 13, 14, 15):
         run.read(4, queue_reg(sq, REG_SQ_STATE))
+    read_counters(run, slices=[3])
+
+    run.phase("pointer into a held page")
+    # The last context holds qwords 880 to 888, and the first walk's pointer lands inside them at 884
+    _, chained_values = list_command(run, 12, run.queue(12).tail, 6, 1532, write_list=False)
+    waiting = []
+    for number in range(count - 2):
+        sq = 13 + number % 2
+        list_qword = 1600 + number * 16
+        _, values = list_command(run, sq, run.queue(sq).tail, 10, list_qword, write_list=False)
+        waiting.append((list_qword, values))
+    _, values = list_command(run, 15, run.queue(15).tail, 10, 880, write_list=False)
+    waiting.append((880, values))
+    run.write_qwords(3, 1532, chained_values[:3] + [run.cmb_pointer(3, 884)])
+    run.sync()
+    for list_qword, values in waiting:
+        run.write_qwords(3, list_qword, values)
+    run.sync()
+
+    run.phase("abort past a page end")
+    # Abort a walk that waits on a page ending in a pointer. The page must be free after the
+    # abort, so writing its qwords twice counts no drop.
+    list_command(run, 14, run.queue(14).tail, 5, 1800, write_list=False)
+    _, values = list_command(run, 14, run.queue(14).tail, 11, 1020, write_list=False)
+    run.write_qwords(3, 1020, values[:3] + [run.cmb_pointer(3, 2044)])
+    run.sync()
+    run.disable_queue(14)
+    for _ in range(2):
+        run.write_qwords(3, 2044, run.list_values(4))
     read_counters(run, slices=[3])
 
 
@@ -608,7 +641,10 @@ def disable(run):
 
 @case
 def lists(run):
-    """Lists at qword offsets, outside the window, chained across pages, with bad pointers (DR-4)."""
+    """Lists at qword offsets, outside the window, chained across pages, with bad pointers (DR-4).
+
+    Slice 0 then holds stalled entries in flight and meets page releases and claims with other work.
+    """
     run.configure(slices=[0, 1])
     run.setup_queue(0, 0, 16)
     run.setup_queue(1, 16, 16)
@@ -721,6 +757,82 @@ def lists(run):
     run.write_qwords(1, 64 * 8, stalled_values)
     run.sync()
     read_counters(run, slices=[0, 1])
+    slot_corners(run)
+    release_races(run, index[1])
+
+
+def slot_corners(run):
+    """Stalled entries that must hold their heads, and an entry whose lane 3 lands well after its doorbell."""
+    run.phase("entries held in flight")
+    # Slots 101, 118 and 182 of slice 0 hold entries in no other case
+    run.disable_queue(0)
+    run.setup_queue(0, 118, 2)
+    run.setup_queue(2, 101, 2)
+    run.setup_queue(3, 182, 2)
+    stalled = []
+    for sq, list_qword in ((0, 1700), (2, 1720)):
+        _, values = list_command(run, sq, 0, 5, list_qword, write_list=False)
+        stalled.append((list_qword, values))
+    run.quiet(100)
+    for list_qword, values in stalled:
+        run.write_qwords(0, list_qword, values)
+    run.sync()
+
+    run.phase("last lane after the doorbell")
+    late = data_command(run, 1)
+    run.doorbell(3, 1)
+    run.write_entry(3, 0, late, order=[0, 1, 2, 4, 5, 6, 7], lanes_per_beat=1)
+    run.quiet(60)
+    run.write_half(0, 182, 0, [0, 0, 0, late.prp1], 0x8)
+    run.sync()
+
+
+def release_races(run, index):
+    """Page releases and page claims of slice 0 that meet other work of the slice in the same cycles."""
+    size = run.queue(1).size
+
+    run.phase("release behind a long release")
+    # Land the short list while the long page is still being released, so that the short
+    # page's release request arrives in the middle of it
+    short_qword = 1960
+    long_qword = 1536
+    _, short_values = list_command(run, 1, index % size, 4, short_qword, write_list=False)
+    _, long_values = list_command(run, 1, (index + 1) % size, 401, long_qword, write_list=False)
+    index += 2
+    run.write_qwords(0, long_qword, long_values)
+    run.wait_descriptors(run.totals()[0] - 1)
+    run.write_qwords(0, short_qword, short_values)
+    run.sync()
+
+    # Reuse the short page without writing it again
+    reuse = data_command(run, 4)
+    reuse.prp2 = run.cmb_pointer(0, short_qword)
+    run.write_entry(1, index % size, reuse)
+    run.doorbell(1, (index + 1) % size)
+    index += 1
+    run.quiet(100)
+    run.write_qwords(0, short_qword, run.list_values(3))
+    run.sync()
+
+    run.phase("claims behind entry fetches")
+    # Two walks move to their next pages a few cycles apart. Sweep the doorbell of two ready
+    # entries over those cycles, so that in one of the rounds a page claim waits behind their
+    # allocations while the other walk becomes ready to claim.
+    for delay in range(8):
+        walks = []
+        for step, (start, follow) in enumerate(((1020, 1400), (1532, 1408))):
+            _, values = list_command(run, 1, (index + step) % size, 6, start, write_list=False)
+            walks.append((start, follow, values))
+        for start, follow, values in walks:
+            run.write_qwords(0, follow, values[3:])
+        plain_command(run, 1, (index + 2) % size, doorbell=False)
+        plain_command(run, 1, (index + 3) % size, doorbell=False)
+        for start, follow, values in reversed(walks):
+            run.write_qwords(0, start, values[:3] + [run.cmb_pointer(0, follow)])
+        run.wait(delay)
+        run.doorbell(1, (index + 4) % size)
+        index += 4
+        run.sync()
 
 
 @case

@@ -163,6 +163,10 @@ class Case:
             for sq in range(SQ_COUNT):
                 self.waited_heads[sq] = self.head_count(sq)
 
+    def wait_descriptors(self, count):
+        """Wait until count descriptors of the epoch have arrived, whatever the head updates."""
+        self.op(OP_WAIT_TOTALS, b=count, c=0)
+
     def quiet(self, cycles=400):
         """Wait, then check that nothing beyond the model's results has arrived."""
         if self.heads_held_at is not None:
