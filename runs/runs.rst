@@ -154,12 +154,12 @@ global and a detailed route, which no run here has reached yet.
    * - top-route-1
      - sqe_top
      - top-cts-1, commit 068fdfa
-     - global route, repair, three router passes, finish
+     - global route, repair, four router passes, finish
      - +11.6 (flow's extraction); met at sign-off
      - 0
      - +6.5
      - 0
-     - 744 left by the router
+     - 40 left by the router
      - 173,499 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices

@@ -134,8 +134,8 @@ Later lines::
 The static drop passes with the top fed only at its bump array. The
 routing check found 24 markers, where south-edge pins meet the south
 slices' corners, at three M3 wires beside VSS, and at two slice clock
-buffers, although the router had stopped with 744 of its own; that
-difference was not looked into.
+buffers, against the router's own 40 after its last pass; that difference was
+not looked into.
 
 Causes, and what was changed after the run:
 

@@ -42,8 +42,8 @@ Route
 
 Global routing used 14% of the resources, without overflow. Repair on the
 global routes buffered 161 slew violations and left setup met and hold at
-+4.8 ps. The detailed router stops after three passes at the top, and it
-left 744 violations.
++4.8 ps. The detailed router was capped with ``-droute_end_iter 3``,
+which ran its passes 0 to 3, and it left 40 violations.
 
 ::
 
@@ -51,9 +51,11 @@ left 744 violations.
   [INFO DRT-0199]   Number of violations = 12759.
   [INFO DRT-0199]   Number of violations = 1381.
   [INFO DRT-0199]   Number of violations = 744.
+  [INFO DRT-0199]   Number of violations = 40.
 
-The stage took 100.5 minutes, most of it in the three passes of about
-27 minutes each.
+The stage took 100.5 minutes. The router's four passes took 27, 29, 11
+and 5 minutes. An earlier version of this record read the count after the
+third pass (744) as the last.
 
 ECO and finish
 --------------
