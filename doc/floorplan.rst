@@ -352,8 +352,11 @@ its tree built and routed, on the views of the slice's tree stage, so that
 both levels route at the same time. Its ECO, finish and sign-off read the
 finished slice's views.
 
-The repair on the global routes keeps 30 ps of setup margin and keeps
-signal slews 20% under their limit. On the first routed slice the global
+The repair on the global routes keeps 30 ps of setup margin and, in the
+slice, keeps signal slews 20% under their limit. At the top that margin
+made the repair add 1,152 buffers, after which the incremental global
+route ended congested (GRT-0116), so the top repairs slews to the limit
+and leaves the rest to its ECO. On the first routed slice the global
 routes read setup up to 24 ps better than extraction did (+10 ps against
 -13.7 ps), and 194 pins came out up to 22% over the slew limit.
 

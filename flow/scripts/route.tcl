@@ -20,6 +20,11 @@ global_route -start_incremental
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
 # load on every flop, unbuffered.
+# The top repairs to the limit itself: with the margin its repair added 1,152 buffers and
+# the incremental global route ended congested (GRT-0116), so the ECO takes its slews.
+if {$level eq "sqe_top"} {
+  set route_slew_margin 0
+}
 unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports $test_controls]
