@@ -54,9 +54,6 @@ set route_setup_margin 30
 # The repair on the global routes also keeps signal slews this far under the limit, in
 # percent: 194 pins came out up to 22% over it once extracted (slice-route-1).
 set route_slew_margin 20
-# Clock nets under the global routes are sized or split to this, in ps at SS: a tracker
-# leaf that met the tree's target on placement estimates came out at 138 ps once routed.
-set route_clock_slew 45
 set repair_tns_percent 100
 set hold_buffer_percent 40
 set test_controls {scan_en test_mode}

@@ -31,8 +31,12 @@ set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 repair_hold_by_corner $hold_margin $route_setup_margin $hold_buffer_percent $hold_delay_cells
 
+# Leave a few congested cells to the detailed router
+# The top's first global route needed extra passes to clear its overflow, and after the
+# repair the incremental route, which makes none by default, stopped on GRT-0116.
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_tns
 report_wns
