@@ -154,9 +154,9 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # Route in detail over the kept wires
 # The router stops after three passes, and what is left stands in the records. Where it
-# stops on a net that it can't connect (DRT-1231 on untouched nets, or the connectivity
-# check on a buffered port net, both seen here), that net's wires go too and the route
-# is run again, up to three times. If it still stops, the routed database is kept
+# stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
+# connectivity check on a buffered port net, both seen here), that net's wires go too and
+# the route is run again, up to three times. If it still stops, the routed database is kept
 # unrepaired and the stage says so in eco/status.txt.
 set eco_route_passes 3
 set eco_route_attempts 3
@@ -169,6 +169,29 @@ for {set attempt 1} {1} {incr attempt} {
   set named {}
   foreach {match name} [regexp -all -inline {[Nn]et:? +([^ ,;:]+)} $message] {
     set net [$block findNet [string trim $name "'\""]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend named $net
+    }
+  }
+  # DRT-1231 names a pin without an access point ("Pin INST/TERM does not have access
+  # point"), or a port by its name alone: its net is routed again.
+  foreach {match name} [regexp -all -inline {Pin +([^ ]+) +does not have access point} $message] {
+    set net NULL
+    set slash [string last "/" $name]
+    if {$slash > 0} {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    }
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend named $net
     }
