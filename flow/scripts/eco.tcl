@@ -57,17 +57,17 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 &&
   exit
 }
 
-# Record every cell before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair on the extracted parasitics
 # The global router keeps its state through the repair, so that only the changed nets
 # get new guides.
 remove_fillers
 global_route -start_incremental
+
+# Record every cell before the repair, fillers left out
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 # Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
 # The nets keep their extracted parasitics, since estimating one net in a session that
@@ -162,9 +162,15 @@ set eco_route_passes 3
 set eco_route_attempts 3
 set status "applied"
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]} {
+  # The router logs the pin or net that it stopped on, and the error carries only the
+  # message's number, so its output is kept to be read.
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]
+  set output [utl::teeStringEnd]
+  if {!$stopped} {
     break
   }
+  append message "\n" [join [lsearch -all -inline -regexp [split $output "\n"] {ERROR}] "\n"]
   puts "eco: detailed route attempt $attempt stopped: $message"
   set named {}
   foreach {match name} [regexp -all -inline {[Nn]et:? +([^ ,;:]+)} $message] {

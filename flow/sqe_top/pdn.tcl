@@ -27,5 +27,63 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# Keep M7 free over each slice's clock pin
+# The clock pin is the slice's only signal pin on M6, and the slice's abstract blocks M5
+# around it, so the top can reach it only from M7. Where an M7 strap lay over the pin
+# (slices 6 and 7), the router came up from M5 and shorted to the slice. Each strap and
+# via on M7 over the pin is cut for a short length across the slice's edge; the cut lies
+# outside the M6 straps that feed the slice.
+set clock_pin_clear_x 0.3
+set clock_pin_clear_y 1.2
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set cuts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $block_master} {
+    continue
+  }
+  set pin [[$inst findITerm $clock_pin] getBBox]
+  set clear_x [ord::microns_to_dbu $clock_pin_clear_x]
+  set clear_y [ord::microns_to_dbu $clock_pin_clear_y]
+  set x_lo [expr {[$pin xMin] - $clear_x}]
+  set x_hi [expr {[$pin xMax] + $clear_x}]
+  set y_lo [expr {[$pin yMin] - $clear_y}]
+  set y_hi [expr {[$pin yMax] + $clear_y}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] <= $x_lo || [$sbox xMin] >= $x_hi || [$sbox yMax] <= $y_lo || [$sbox yMin] >= $y_hi} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] in {M7 M8} || [[$via getBottomLayer] getName] eq "M7"} {
+            odb::dbSBox_destroy $sbox
+          }
+          continue
+        }
+        if {[$sbox getTechLayer] ne $m7} {
+          continue
+        }
+        set shape [$sbox getWireShapeType]
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
+        odb::dbSBox_destroy $sbox
+        if {$y1 < $y_lo} {
+          odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y_lo $shape
+        }
+        if {$y2 > $y_hi} {
+          odb::dbSBox_create $swire $m7 $x1 $y_hi $x2 $y2 $shape
+        }
+        incr cuts
+        puts "pdn: $net_name M7 strap at [format %.3f [ord::dbu_to_microns $x1]] um cut over [$inst getName]'s $clock_pin pin"
+      }
+    }
+  }
+}
+puts "pdn: $cuts M7 straps cut over the slices' clock pins"
+
 file mkdir $build/pdn
 write_db $build/pdn/pdn.odb

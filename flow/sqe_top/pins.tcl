@@ -25,13 +25,18 @@ set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 
-# Keep the south pins off the slices' edges
+# Keep the south pins off the slices' edges, and clear of their corners
+# A pin right beside a south slice's corner was joined by a jog that broke spacing or
+# end-of-line rules against the slice (top-route-2), so each span is widened.
+set slice_corner_clearance 2.0
 set excluded {}
 set slice_spans {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box yMin] < [$die dy] / 2} {
-    lappend excluded -exclude bottom:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
+    set low [expr {[ord::dbu_to_microns [$box xMin]] - $slice_corner_clearance}]
+    set high [expr {[ord::dbu_to_microns [$box xMax]] + $slice_corner_clearance}]
+    lappend excluded -exclude bottom:$low-$high
     lappend slice_spans [list [$box xMin] [$box xMax]]
   }
 }
