@@ -153,12 +153,14 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # Route in detail over the kept wires
-# The router stops after three passes, and what is left stands in the records. Where it
+# The router stops after twelve passes, and what is left stands in the records and in
+# eco/status.txt. Three were too few where a net had to be routed again: the slice's
+# ECO left 241 violations after them, falling by a third a pass (slice-eco-2). Where it
 # stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
 # connectivity check on a buffered port net, both seen here), that net's wires go too and
 # the route is run again, up to three times. If it still stops, the routed database is kept
 # unrepaired and the stage says so in eco/status.txt.
-set eco_route_passes 3
+set eco_route_passes 12
 set eco_route_attempts 3
 set status "applied"
 for {set attempt 1} {1} {incr attempt} {
@@ -213,11 +215,22 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
+# Count the router's violations left, from its report
+if {$status eq "applied"} {
+  if {[file exists $build/eco/drc.rpt]} {
+    set handle [open $build/eco/drc.rpt]
+    set left [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  } else {
+    set left "an unknown number of (no report)"
+  }
+  set status "applied, $left router violations left"
+}
 set handle [open $build/eco/status.txt w]
 puts $handle $status
 close $handle
 puts "eco: $status"
-if {$status ne "applied"} {
+if {![string match "applied*" $status]} {
   file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
   exit
 }
