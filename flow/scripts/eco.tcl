@@ -158,10 +158,12 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # ECO left 241 violations after them, falling by a third a pass (slice-eco-2). Where it
 # stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
 # connectivity check on a buffered port net, both seen here), that net's wires go too and
-# the route is run again, up to three times. If it still stops, the routed database is kept
-# unrepaired and the stage says so in eco/status.txt.
+# the route could be run again. That left the slice's ECO with 233 violations that nine
+# more passes did not reduce (slice-eco-3), so the route is run once. If it stops, or
+# leaves violations, the routed database is kept unrepaired and the stage says so in
+# eco/status.txt.
 set eco_route_passes 12
-set eco_route_attempts 3
+set eco_route_attempts 1
 set status "applied"
 for {set attempt 1} {1} {incr attempt} {
   # The router logs the pin or net that it stopped on, and the error carries only the
@@ -224,7 +226,11 @@ if {$status eq "applied"} {
   } else {
     set left "an unknown number of (no report)"
   }
-  set status "applied, $left router violations left"
+  if {$left eq "0"} {
+    set status "applied, no router violations left"
+  } else {
+    set status "not applied: the incremental detailed route left $left violations"
+  }
 }
 set handle [open $build/eco/status.txt w]
 puts $handle $status
