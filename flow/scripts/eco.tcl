@@ -159,9 +159,9 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
 # connectivity check on a buffered port net, both seen here), that net's wires go too and
 # the route could be run again. That left the slice's ECO with 233 violations that nine
-# more passes did not reduce (slice-eco-3), so the route is run once. If it stops, or
-# leaves violations, the routed database is kept unrepaired and the stage says so in
-# eco/status.txt.
+# more passes did not reduce (slice-eco-3), so the route is run once. If it stops, every
+# net is routed again from its guides (below). If that stops too, or leaves violations,
+# the routed database is kept unrepaired and the stage says so in eco/status.txt.
 set eco_route_passes 12
 set eco_route_attempts 1
 set status "applied"
@@ -217,6 +217,26 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
+# Route every signal net again from the kept guides where the incremental route stopped
+# Only the wires go; the guides of the global route stay, so the nets take the same
+# corridors. The route runs to its own end.
+set eco_full_route 1
+if {$eco_full_route && [string match "not applied: the incremental detailed route stopped*" $status]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed nets lose their wires and are routed again from their guides"
+  if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+    set status "not applied: the full detailed route stopped ($message)"
+  } else {
+    set status "applied"
+  }
+}
+
 # Count the router's violations left, from its report
 if {$status eq "applied"} {
   if {[file exists $build/eco/drc.rpt]} {
