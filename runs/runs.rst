@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something, in order. Timing is setup at SS with the
 aging derate, 5% OCV and 33 ps of uncertainty, hold at FF and SS with
-8 ps, from the flow's own report on the placed database (ideal clocks,
-parasitics estimated from placement). Overflow and DRC counts need a
-global and a detailed route, which no run here has reached yet.
+8 ps, from the flow's own reports: on placement runs with ideal clocks
+and parasitics estimated from placement, on tree runs with the built tree,
+on route runs from the global routes or, where the row says so, from the
+flow's own extraction. Hold is the worst hold slack at FF and SS. The
+sign-off command's figures are in the sign-off record.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,96 @@ global and a detailed route, which no run here has reached yet.
      - 0
      - 40 left by the router
      - 173,499 (80%)
+   * - slice-cts-4
+     - sqe_slice
+     - slice-place-4 rebuilt, commit 94ca301
+     - clock tree
+     - met
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - 12,967 (62%)
+   * - slice-route-2
+     - sqe_slice
+     - slice-cts-4, commit 94ca301
+     - global route, repair, detailed route to no violation, extraction
+     - +8.4 (flow's extraction)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 13,040 (62%)
+   * - slice-eco-1 to -4
+     - sqe_slice
+     - slice-route-2, commits f851243 to 0f7dbca
+     - ECO repair; its route stopped (DRT-1231) or left 233 to 241 violations, so the routed database is kept
+     - +8.4
+     - 0
+     - +4.8
+     - n/a
+     - 0 (routed database)
+     - 13,040 (62%)
+   * - top-cts-2
+     - sqe_top
+     - top-place rebuilt on slice-cts-4's views, commit 94ca301
+     - clock tree
+     - met
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 173,424 (80%)
+   * - top-route-2
+     - sqe_top
+     - top-cts-2, commit 94ca301
+     - global route, repair, 64 router passes
+     - met (global routes)
+     - 0
+     - -0.45
+     - 0
+     - 16 left by the router
+     - 173,467 (80%)
+   * - top-cts-3
+     - sqe_top
+     - top placement with the pin and strap changes, commit 4e83a7e
+     - clock tree
+     - met
+     - 0
+     - +12.1
+     - n/a
+     - n/a
+     - 173,418 (80%)
+   * - top-route-3
+     - sqe_top
+     - top-cts-3, commit 4e83a7e
+     - global route, repair, detailed route to no violation
+     - met (global routes)
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 173,459 (80%)
+   * - top-eco-1
+     - sqe_top
+     - top-route-3, commit 0f7dbca
+     - ECO repair; its route stopped (DRT-1231), so the routed database is kept and finished
+     - +18.1 (sign-off)
+     - 0
+     - -20.0 (sign-off, shift mode)
+     - n/a
+     - 0 (routed database)
+     - 173,459 (80%)
+   * - top-eco-2
+     - sqe_top
+     - top-route-3, commit 5a1c05e
+     - ECO repair, every net routed again from its guides, finish
+     - -7.8 (sign-off, one input path)
+     - -7.8
+     - -25.6 (sign-off, shift mode)
+     - n/a
+     - 0
+     - 173,469 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

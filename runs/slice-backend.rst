@@ -191,3 +191,79 @@ its extraction, which drops the router's patches, and sign-off's routing
 check then found 7,700 corner-spacing markers on M2 to M6 where the
 router had reported none. The ECO stage now copies the routed database
 instead of writing it again.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was lost with its machine, so every stage was run again
+from the committed files, four threads a stage and eight for routing.
+slice-cts-4 and slice-route-2 ran on the flow of commit 94ca301, which
+draws the clock pin on M6 0.288 um deep (an odd multiple of M6's minimum
+width), repairs on the global routes with 30 ps of setup margin and 20%
+of slew margin, and lets the router take as many passes as it needs.
+
+slice-cts-4 gave the tree of slice-cts-3 again: 1,328 hold buffers (970
+at FF, 358 at SS), hold +12.05 ps, setup met, 12,967 um2 (62%).
+
+slice-route-2 routed globally without overflow (33.5% of the
+resources). On the global routes it missed setup by 73.4 ps (1,999
+endpoints); the repair buffered 526 slew violations (540 buffers, 320
+cells resized), met setup with the 30 ps margin and added 82 hold
+buffers. The detailed router reached no violation in six passes and 51
+minutes; the stage took 61 minutes.
+
+::
+
+  Total          2097512        701532           33.45%             0 /  0 /  0
+  wns max -73.37
+  [INFO RSZ-0038] Inserted 540 buffers in 343 nets.
+  [INFO RSZ-0032] Inserted 20 hold buffers.
+  [INFO RSZ-0032] Inserted 62 hold buffers.
+  worst slack min 12.00
+  [INFO DRT-0199]   Number of violations = 20758.
+  [INFO DRT-0199]   Number of violations = 3297.
+  [INFO DRT-0199]   Number of violations = 2829.
+  [INFO DRT-0199]   Number of violations = 102.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+  Design area 13040 um^2 62% utilization.
+
+On its extracted parasitics the routed slice met setup by 8.4 ps and hold
+by 4.8 ps (against the 12 ps margin that the ECO repairs to), had 5 pins
+over the transition limit, one clock net over the ECO's 57 ps target, and
+46 trunk nets with shapes off M5 and M6:
+
+::
+
+  eco: setup 8.4 ps, hold 4.8 ps, 5 slew and 0 capacitance violations
+  eco: 46 trunk nets leave the trunk layers
+  eco: 1 clock nets over 57 ps
+
+The ECO's repair is small: one clock buffer sized up, 3 slew buffers, one
+cell resized for setup and 14 hold buffers, 19 cells added and 21 new,
+resized or moved, 40 nets to route again. Routing them did not succeed
+in four tries:
+
+- slice-eco-1 (commit f851243): the router stopped ten minutes in on
+  ``[ERROR DRT-1231] Pin u_tracker.g_group\[4\].g_slot\[0\].lane_q\[2\]$_SDFF_PN0_/SE
+  does not have access point``, a scan-enable pin of a flop that the ECO
+  did not touch. The error that the script catches carries only the
+  message's number, so the stage could not name the net, and kept the
+  routed database.
+- slice-eco-2 (commit 4e83a7e) reads the router's own error lines, and
+  routed the pin's net (``net16522``, a scan-enable branch) again from
+  its guides. The second route ran, but its three passes left 241
+  violations (627, 395, 373, 241).
+- slice-eco-3 (commit 73f11cb) allowed twelve passes. After the fourth
+  the count stood at 233 for eight passes: 95 metal spacing, 78 shorts,
+  34 end-of-line keep-out, 14 cut spacing, 7 end-of-line spacing and
+  5 cut shorts, 67 of them against VDD or VSS, spread over the whole
+  slice. Most pair a net that the ECO made (``net19691`` to ``net19704``,
+  ``ecosplit_0_1_net``) with a kept wire, at steps of about 4 um.
+- slice-eco-4 (commit 0f7dbca) routes once and keeps the routed database
+  when the route stops or leaves violations. It stopped on the same pin,
+  and the routed database of slice-route-2 is the slice's final one.
+
+So the small misses above go to sign-off unrepaired. Destroying every
+wire and routing again from the kept guides would take about the
+51 minutes of the first route; that was not run in this session.

@@ -158,10 +158,11 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # ECO left 241 violations after them, falling by a third a pass (slice-eco-2). Where it
 # stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
 # connectivity check on a buffered port net, both seen here), that net's wires go too and
-# the route could be run again. That left the slice's ECO with 233 violations that nine
+# the route could be run again. That left the slice's ECO with 233 violations that eight
 # more passes did not reduce (slice-eco-3), so the route is run once. If it stops, every
-# net is routed again from its guides (below). If that stops too, or leaves violations,
-# the routed database is kept unrepaired and the stage says so in eco/status.txt.
+# net can be routed again from its guides (below, switched off for now). If the route
+# stops or leaves violations, the routed database is kept unrepaired and the stage says
+# so in eco/status.txt.
 set eco_route_passes 12
 set eco_route_attempts 1
 set status "applied"
@@ -219,8 +220,11 @@ for {set attempt 1} {1} {incr attempt} {
 }
 # Route every signal net again from the kept guides where the incremental route stopped
 # Only the wires go; the guides of the global route stay, so the nets take the same
-# corridors. The route runs to its own end.
-set eco_full_route 1
+# corridors. The route runs to its own end. On the top (top-eco-2) it left no violation
+# and cut the slews at SS from 183 to 38, but the new route, which the repair had not
+# timed, missed setup by 7.8 ps on one input path and shift-mode hold by 25.6 ps. It stays
+# off until the stage extracts and repairs once more after it.
+set eco_full_route 0
 if {$eco_full_route && [string match "not applied: the incremental detailed route stopped*" $status]} {
   set destroyed 0
   foreach net [$block getNets] {
