@@ -160,6 +160,10 @@ views.
 Slice, whole run on the rebuilt layout
 --------------------------------------
 
+Both whole runs of 2026-12-22 were made with ``--record``, and the
+command wrote their main figures to ``runs/signoff.csv`` (18 a level); the
+file is the command's output, committed as written.
+
 ``signoff run signoff/sqe_slice.toml --out build/signoff/sqe_slice --record -j 6``
 on the finish of slice-route-2 (flow of commit 0f7dbca, the ECO not
 applied), 2026-12-22. It ran to its verdict in 29 minutes, beside the
