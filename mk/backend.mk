@@ -18,7 +18,8 @@ BACKEND_CELL_LEFS := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
 BACKEND_CELL_GDS := $(BACKEND_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(BACKEND_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: slice-cts slice-route slice-eco slice-finish slice-final-views slice-tree-views top-cts top-route top-eco top-finish \
-	trunk-report trunk-report-slice trunk-report-top trunk-report-selftest clock-report-slice clock-report-top
+	trunk-report trunk-report-slice trunk-report-top trunk-report-selftest clock-report-slice clock-report-top \
+	clock-report-selftest
 
 # Slice
 BACKEND_SLICE := build/sqe_slice
@@ -29,10 +30,16 @@ BACKEND_SLICE_ENV := env FLOW_LEVEL=sqe_slice FLOW_BUILD=$(BACKEND_SLICE) FLOW_S
 	NUM_CORES=$(BACKEND_THREADS)
 
 slice-cts:
-	@$(BACKEND_STAGE) slice-cts --output $(BACKEND_SLICE)/cts/cts.odb \
+	@$(BACKEND_STAGE) slice-cts --output $(BACKEND_SLICE)/cts/cts_func.odb \
 		$(addprefix --input ,$(BACKEND_SLICE_PLACED) $(BACKEND_SLICE_INPUTS) flow/scripts/cts.tcl \
 		flow/scripts/macro_leaves.tcl flow/scripts/scan_procs.tcl) -- \
 		$(BACKEND_SLICE_ENV) FLOW_INPUT_DB=$(BACKEND_SLICE_PLACED) $(BACKEND_OPENROAD) flow/scripts/cts.tcl
+	@$(BACKEND_STAGE) slice-cts-shift --output $(BACKEND_SLICE)/cts/cts.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/cts/cts_func.odb $(BACKEND_SLICE_INPUTS) constraints/sqe_slice_shift.sdc \
+		flow/scripts/mode_hold.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_SDC=constraints/sqe_slice_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/cts/cts_func.odb FLOW_OUTPUT_DB=$(BACKEND_SLICE)/cts/cts.odb \
+		$(BACKEND_OPENROAD) flow/scripts/mode_hold.tcl
 
 slice-route: slice-cts
 	@$(BACKEND_STAGE) slice-route --output $(BACKEND_SLICE)/route/routed.odb \
@@ -110,10 +117,16 @@ BACKEND_TOP_ENV := $(BACKEND_TOP_BASE_ENV) FLOW_BLOCK_VIEWS=$(BACKEND_TOP_VIEW_D
 BACKEND_TOP_FINAL_ENV := $(BACKEND_TOP_BASE_ENV) FLOW_BLOCK_VIEWS=$(BACKEND_TOP_FINAL_VIEW_DIR)
 
 top-cts:
-	@$(BACKEND_STAGE) top-cts --output $(BACKEND_TOP)/cts/cts.odb \
+	@$(BACKEND_STAGE) top-cts --output $(BACKEND_TOP)/cts/cts_func.odb \
 		$(addprefix --input ,$(BACKEND_TOP_PLACED) $(BACKEND_TOP_INPUTS) flow/scripts/cts.tcl \
 		flow/scripts/macro_leaves.tcl flow/scripts/top_trunk.tcl flow/scripts/scan_procs.tcl) -- \
 		$(BACKEND_TOP_ENV) FLOW_INPUT_DB=$(BACKEND_TOP_PLACED) $(BACKEND_OPENROAD) flow/scripts/cts.tcl
+	@$(BACKEND_STAGE) top-cts-shift --output $(BACKEND_TOP)/cts/cts.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/cts/cts_func.odb $(BACKEND_TOP_INPUTS) constraints/sqe_top_shift.sdc \
+		flow/scripts/mode_hold.tcl) -- \
+		$(BACKEND_TOP_ENV) FLOW_SDC=constraints/sqe_top_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/cts/cts_func.odb FLOW_OUTPUT_DB=$(BACKEND_TOP)/cts/cts.odb \
+		$(BACKEND_OPENROAD) flow/scripts/mode_hold.tcl
 
 top-route: top-cts
 	@$(BACKEND_STAGE) top-route --output $(BACKEND_TOP)/route/routed.odb \
@@ -152,6 +165,29 @@ top-finish: top-eco
 clock-report-top:
 	scripts/clock_report sqe_top $(BACKEND_TOP)/final/6_final.odb --spef $(BACKEND_TOP)/final/6_final.spef \
 		--log-dir $(BACKEND_TOP)/final
+
+# A slow clock leaf must fail the report
+# The slice's extracted parasitics still fit the swapped cell, whose pins and net are unchanged.
+BACKEND_CLOCK_SELFTEST ?= build/backend_scratch/clock_selftest
+
+clock-report-selftest:
+	@mkdir -p $(BACKEND_CLOCK_SELFTEST)
+	@echo "clock-report-selftest: slowing one clock leaf of $(BACKEND_SLICE)/final/6_final.odb"
+	@openroad -python -no_init -exit tests/cases/clock_slow_leaf.py $(BACKEND_SLICE)/final/6_final.odb \
+		$(BACKEND_CLOCK_SELFTEST)/slow_leaf.odb > $(BACKEND_CLOCK_SELFTEST)/swap.txt 2>&1 || \
+		{ tail -5 $(BACKEND_CLOCK_SELFTEST)/swap.txt; exit 1; }
+	@net=$$(sed -n 's/^clock_slow_leaf: \([^ ]*\) slowed.*/\1/p' $(BACKEND_CLOCK_SELFTEST)/swap.txt); \
+	grep "^clock_slow_leaf: .* slowed" $(BACKEND_CLOCK_SELFTEST)/swap.txt; \
+	echo "clock-report-selftest: timing the slowed slice at SS"; \
+	scripts/clock_report sqe_slice $(BACKEND_CLOCK_SELFTEST)/slow_leaf.odb --spef $(BACKEND_SLICE)/final/6_final.spef \
+		--corners SS --log-dir $(BACKEND_CLOCK_SELFTEST) > $(BACKEND_CLOCK_SELFTEST)/report.txt 2>&1; \
+	status=$$?; \
+	grep -F "  $$net " $(BACKEND_CLOCK_SELFTEST)/report.txt; grep "^FIGURE clock_slew" $(BACKEND_CLOCK_SELFTEST)/report.txt; \
+	if [ -z "$$net" ] || [ $$status -ne 1 ] || ! grep -qF "  $$net " $(BACKEND_CLOCK_SELFTEST)/report.txt \
+		|| ! grep -Eq "^FIGURE clock_slew_over_limit [1-9][0-9]*$$" $(BACKEND_CLOCK_SELFTEST)/report.txt; then \
+		echo "clock-report-selftest: FAIL, the report did not flag the slowed leaf (exit $$status)"; exit 1; \
+	fi; \
+	echo "clock-report-selftest: the report failed on the slowed leaf, as it must"
 
 # Clock trunk layers of both finished levels, and the report's own failure case
 trunk-report: trunk-report-slice trunk-report-top trunk-report-selftest

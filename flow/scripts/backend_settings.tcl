@@ -54,6 +54,13 @@ set route_setup_margin 30
 # The repair on the global routes also keeps signal slews this far under the limit, in
 # percent: 194 pins came out up to 22% over it once extracted (slice-route-1).
 set route_slew_margin 20
+# Drivers of nets over this slew on the global routes, in ps, are then sized up. Extracted
+# slews of the top's nets read 1.02 times their global-route slews at the median and 1.19 at
+# the 90th percentile, up to 1.54 on detoured nets (top-route-3).
+set route_sizing_slew 85
+# Clock nets are held this far under the limit on the global routes, in ps, since the
+# extracted leaf read 1.15 times its global-route slew (slice-route-2).
+set route_clock_slew 45
 set repair_tns_percent 100
 set hold_buffer_percent 40
 set test_controls {scan_en test_mode}
@@ -99,4 +106,60 @@ proc repair_hold_by_corner {hold_margin setup_margin buffer_percent delay_cells}
   if {[llength $delay_masters]} {
     set_dont_use $delay_masters
   }
+}
+
+# Size up the drivers of signal nets slower than the target, a step at a time
+# Each step takes the next stronger cell of the same function and threshold voltage.
+proc size_up_slow_drivers {block target passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[net_load_slew $net] <= $target} {
+        continue
+      }
+      set inst [$driver getInst]
+      set stronger [stronger_cell [[$inst getMaster] getName]]
+      if {$stronger ne "" && ![catch {replace_cell [$inst getName] $stronger}]} {
+        incr changed
+      }
+    }
+    puts "size_up: pass $pass sized up $changed drivers of nets over $target ps"
+    if {!$changed} {
+      break
+    }
+  }
+}
+
+proc stronger_cell {name} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_[A-Z]+)$} $name match base whole fraction fast suffix]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]") + ($fast eq "" ? 0 : 0.1)}]
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells -quiet */${base}x*$suffix] {
+    set candidate [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]x(\\d+)(p\\d+)?(f?)$suffix\$" $candidate match whole fraction fast]} {
+      continue
+    }
+    set used 1
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $candidate]} {
+        set used 0
+      }
+    }
+    set candidate_drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]") + ($fast eq "" ? 0 : 0.1)}]
+    if {$used && $candidate_drive > $drive && $candidate_drive < $best_drive} {
+      set best $candidate
+      set best_drive $candidate_drive
+    }
+  }
+  return $best
 }

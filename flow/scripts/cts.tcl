@@ -88,4 +88,4 @@ report_tns
 report_wns
 report_worst_slack -min
 report_design_area
-write_db $build/cts/cts.odb
+write_db $build/cts/cts_func.odb

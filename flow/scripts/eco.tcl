@@ -6,6 +6,13 @@ source flow/scripts/clock_tree.tcl
 file mkdir $build/eco
 set block [ord::get_db_block]
 
+# Name a net's pins, in order
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
 # Read the routed parasitics at both corners
 # They were extracted in a session of their own, since extraction drops the router's
 # patches from the database in memory, and this session writes the database.
@@ -63,10 +70,16 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 &&
 remove_fillers
 global_route -start_incremental
 
-# Record every cell before the repair, fillers left out
+# Record every cell and every net's pins before the repair, fillers left out
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
@@ -144,6 +157,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Route again every net that gained or lost a pin, even between untouched cells
+# Repair can move loads between existing nets, and a kept wire would then end on a pin of
+# another net.
+set repinned 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
+puts "eco: $repinned nets gained or lost pins on unchanged cells"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -151,6 +179,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+write_db $build/eco/repaired.odb
 
 # Route in detail over the kept wires
 # The router stops after twelve passes, and what is left stands in the records and in

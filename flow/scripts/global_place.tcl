@@ -17,7 +17,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 set_dont_touch $scan_nets
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_port_buffer
 if {$place_timing_driven} {
   global_placement -timing_driven -density $place_density
 } else {

@@ -17,17 +17,33 @@ report_worst_slack -min
 # Repair on the global routes
 global_route -start_incremental
 
+# Size up the clock buffers whose nets the global routes make slow
+# The tree was built on a model of M5 wires, and a leaf routed lower came out at 76.8 ps on
+# the global routes and 87.9 ps extracted (slice-route-2), against 60 ps. The changed nets
+# keep their global-route parasitics, and the slice splits what sizing can't mend.
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+set ::keep_net_parasitics 1
+strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $route_clock_slew
+if {$level ne "sqe_top"} {
+  split_slow_clock_nets $block $clock_ports $clock_split_buffer $route_clock_slew 1 routesplit
+}
+set ::keep_net_parasitics 0
+
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
 # load on every flop, unbuffered.
 # The top repairs to the limit itself: with the margin its repair added 1,152 buffers and
-# the incremental global route ended congested (GRT-0116), so the ECO takes its slews.
+# the incremental global route ended congested (GRT-0116), so its drivers are sized below.
 if {$level eq "sqe_top"} {
   set route_slew_margin 0
 }
 unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports $test_controls]
+
+# Size up the drivers that the global routes leave close to the limit
+# Sizing adds no cell, so it costs the incremental route little where buffers congested it.
+size_up_slow_drivers $block $route_sizing_slew 3
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 repair_hold_by_corner $hold_margin $route_setup_margin $hold_buffer_percent $hold_delay_cells
 

@@ -109,6 +109,47 @@ proc connect_scan_out {bterm chain_net} {
   }
 }
 
+# Put a buffer between a scan port and its chain, unless one is there
+proc buffer_scan_port {block bterm master_name} {
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  if {$input} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return 0
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [$net getITermCount] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+  set buffered [odb::dbNet_create $block ${name}_port_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  if {$input} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+  } else {
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $net
+  }
+
+  # Place it at the port, for legalization to settle
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 # Give an output its own net if it has none
 proc output_net {block iterm} {
   set net [$iterm getNet]

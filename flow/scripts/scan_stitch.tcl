@@ -113,3 +113,14 @@ foreach {index clock share segments} $scan_chains {
 if {$stitched != $scan_flops} {
   error "scan_stitch: stitched $stitched of $scan_flops scan flops"
 }
+
+# Buffer the scan ports
+# The chains were stitched after the ports were buffered, so each scan port gets its own
+# buffer here, to meet the port rule like every other port.
+set scan_port_buffers 0
+foreach {index clock share segments} $scan_chains {
+  incr scan_port_buffers [buffer_scan_port $block [$block findBTerm "scan_in\[$index\]"] $scan_port_buffer]
+  incr scan_port_buffers [buffer_scan_port $block [$block findBTerm "scan_out\[$index\]"] $scan_port_buffer]
+}
+puts "scan_stitch: $scan_port_buffers scan port buffers added"
+

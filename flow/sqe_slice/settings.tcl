@@ -50,3 +50,7 @@ set scan_chains {
   1 ring_clk 1 {}
 }
 set scan_stripes 8
+set scan_port_buffer BUFx2_ASAP7_75t_L
+# Slice outputs drive the top's nets between slices, up to 65 um, which the smallest
+# buffer left at up to 115 ps (top-route-3).
+set output_port_buffer BUFx4_ASAP7_75t_L

@@ -69,3 +69,5 @@ set scan_chains {
   7 ring_clk 1 {u_slice0 1 u_slice1 1 u_slice2 1 u_slice3 1 u_slice4 1 u_slice5 1 u_slice6 1 u_slice7 1}
 }
 set scan_stripes 16
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set output_port_buffer BUFx2_ASAP7_75t_L
