@@ -2,7 +2,7 @@
 # the project's own checks
 
 SIGNOFF_RUNS := build/signoff
-SIGNOFF_OWN := clock-report-slice clock-report-top trunk-report own-checks
+SIGNOFF_OWN := clock-report-slice clock-report-top clock-report-selftest trunk-report own-checks
 
 .PHONY: signoff signoff-build signoff-slice signoff-top signoff-own supply-sources supply-sources-check
 
