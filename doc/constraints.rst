@@ -51,47 +51,108 @@ and loads) and the level's interface file, ``sqe_slice.tcl`` or
 ``sqe_top.tcl`` (port budgets and clock crossings). What differs between
 the modes follows in the mode file.
 
-Derates
--------
+Settings derived from the kit
+-----------------------------
 
-The engine is signed off at SS (0.63 V, 100 C) with a 5% aging derate on
-top of 5% on-chip variation. The kit's Liberty files hold no variation or
-aging tables, so every factor below is applied with ``set_timing_derate``
-on the whole design, to data and clock paths alike. Aging slows the cells
-late in life, so it is applied only to late cell delays at the slow corner.
-Hold is checked fresh at FF, with variation alone.
+``scripts/derive_automotive`` reads the kit's SS cell libraries (LVT and
+SLVT), the Liberty file of ``fakeram_256x64`` and the technology LEF, and
+writes ``derate.tcl``, ``limits.tcl`` and ``trunk_layers.tcl`` to
+``build/automotive/``. It stops when an SS library is not at 0.63 V and
+100 C or not in ps and fF, because the SDC numbers assume both.
+``make automotive`` runs it again whenever the script or one of these kit
+files changes. The table gives every setting that it derives, the kit's own
+value, the value that the engine is timed and built with, and where the
+setting takes effect.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner role
-     - cell early
-     - cell late
-     - net early
-     - net late
-     - typical-only macro early
-     - typical-only macro late
-   * - slow (SS)
-     - 0.95
-     - 1.05 x 1.05 = 1.1025
-     - 0.95
-     - 1.05
-     - 0.90
-     - 1.10 x 1.05 = 1.155
-   * - typical (TT)
-     - 0.95
-     - 1.05
-     - 0.95
-     - 1.05
-     - 0.90
-     - 1.10
-   * - fast (FF)
-     - 0.95
-     - 1.05
-     - 0.95
-     - 1.05
-     - 0.90
-     - 1.10
+   * - setting
+     - kit's value
+     - automotive value
+     - written to
+     - applied in
+   * - cell delay derate at SS, early / late
+     - none (no OCV or aging tables)
+     - 0.95 / 1.1025 (1.05 x 1.05)
+     - ``derate.tcl``
+     - ``set_timing_derate -cell_delay`` through
+       ``constraints/sqe_automotive.tcl``, which every mode's SDC sources,
+       and hold repair (``repair_hold_by_corner`` in
+       ``flow/scripts/backend_settings.tcl``)
+   * - cell delay derate at TT and FF, early / late
+     - none
+     - 0.95 / 1.05
+     - ``derate.tcl``
+     - as at SS
+   * - net delay derate at every corner, early / late
+     - none
+     - 0.95 / 1.05
+     - ``derate.tcl``
+     - ``set_timing_derate -net_delay``, as for the cells
+   * - ``fakeram_256x64`` derate at SS, early / late
+     - typical view only (0.7 V, 25 C)
+     - 0.90 / 1.155 (1.10 x 1.05)
+     - ``derate.tcl``
+     - ``set_timing_derate -cell_delay`` on the macro's library cells, in
+       every session that loads its library
+   * - ``fakeram_256x64`` derate at TT and FF, early / late
+     - typical view only
+     - 0.90 / 1.10
+     - ``derate.tcl``
+     - as at SS
+   * - data transition limit
+     - 320 ps (cells, default and tightest pin), 227 ps
+       (``fakeram_256x64``)
+     - 100 ps
+     - ``limits.tcl``
+     - ``set_max_transition 100 [current_design]`` through
+       ``constraints/sqe_automotive.tcl``, which the flow's repairs read
+   * - clock transition limit
+     - as for data
+     - 60 ps
+     - ``limits.tcl``
+     - ``set_max_transition 60 -clock_path [all_clocks]`` through
+       ``constraints/sqe_automotive.tcl``, and ``scripts/clock_report``
+   * - clock trunk layers of ``sqe_slice``
+     - M5 vertical (0.048 um pitch), M6 horizontal (0.064 um pitch)
+     - M5 and M6
+     - ``trunk_layers.tcl``
+     - ``set_routing_layers -clock`` in ``flow/scripts/session.tcl``, the
+       trunk guides of ``flow/scripts/route.tcl`` and
+       ``scripts/clock_trunk_report``
+   * - clock trunk layers of ``sqe_top``
+     - M6 horizontal, M7 vertical (0.064 um pitch each)
+     - M6 and M7
+     - ``trunk_layers.tcl``
+     - as for the slice
+   * - clock wire model
+     - none
+     - the vertical trunk layer, M5 in the slice and M7 at the top
+     - ``trunk_layers.tcl`` (``clock_trunk_vertical``)
+     - ``set_wire_rc -clock -layer`` in ``flow/scripts/constraints.tcl``,
+       through ``clock_wire_layer`` in the level's ``settings.tcl``
+   * - top signal layer
+     - routing layers M1 to M9
+     - M6 in the slice, M7 at the top, with M8 and M9 kept for power
+     - ``trunk_layers.tcl`` (``signal_top_layer``)
+     - ``set_routing_layers -signal`` and ``-clock`` from M2 in
+       ``flow/scripts/constraints.tcl``, through ``signal_layers`` and
+       ``clock_layers`` in the level's ``settings.tcl``
+
+The levels' ``settings.tcl`` source ``trunk_layers.tcl`` and
+``constraints/sqe_automotive.tcl`` sources the other two, so a change of
+the kit reaches the flow and the SDC without an edit.
+
+Derates
+~~~~~~~
+
+The engine is signed off at SS (0.63 V, 100 C) with a 5% aging derate on
+top of 5% on-chip variation. The kit's Liberty files hold no variation or
+aging tables, so every factor is applied with ``set_timing_derate`` on the
+whole design, to data and clock paths alike. Aging slows the cells late in
+life, so it is applied only to late cell delays at the slow corner. Hold is
+checked fresh at FF, with variation alone.
 
 The kit characterizes ``fakeram_256x64`` only at 0.7 V and 25 C, so its own
 delays are not known at SS or FF. It is derated by 10% each way in place of
@@ -104,61 +165,27 @@ the whole design to the macro's factors.
 back to the slow role when neither is set. A flow that times both corners
 in one session therefore carries the slow factors. That is the safe side
 for setup, and it makes hold at FF pessimistic by the aging factor on the
-late paths. An unknown role stops the SDC with an error.
+late paths. Hold repair avoids this by sourcing ``derate.tcl`` once for
+each role, the fast one first. An unknown role stops the SDC with an error.
 
 Transition limits
------------------
+~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - project limit
-     - tightest in the kit at SS
-     - kept
-   * - data
-     - 100 ps
-     - 227 ps (``fakeram_256x64``), 320 ps (cells)
-     - 100 ps
-   * - clock
-     - 60 ps
-     - 227 ps (``fakeram_256x64``), 320 ps (cells)
-     - 60 ps
-
-``limits.tcl`` sets the data limit on the design and the clock limit on the
-clock paths of every clock, so it is sourced after the clocks are created.
-The script compares each project limit with the smallest
-``default_max_transition`` and pin ``max_transition`` of the SS libraries in
-use and keeps the tighter one.
+The limits of 100 ps on data and 60 ps on clocks are the specification's.
+The script compares each with the smallest ``default_max_transition`` and
+pin ``max_transition`` of the SS libraries in use and keeps the tighter
+one. ``limits.tcl`` sets the clock limit on the clock paths of every clock,
+so it must be sourced after the clocks are created.
 
 Clock trunk layers
-------------------
+~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - signal layers
-     - trunk layers
-     - horizontal
-     - vertical
-   * - ``sqe_slice``
-     - M1 to M6
-     - M5, M6
-     - M6
-     - M5
-   * - ``sqe_top``
-     - M1 to M7
-     - M6, M7
-     - M6
-     - M7
-
-Power uses M8 and M9 at both levels. ``trunk_layers.tcl`` sets the Tcl arrays
-``clock_trunk_layers``, ``clock_trunk_horizontal``, ``clock_trunk_vertical``
-and ``signal_top_layer``, indexed by the level's module name. The script
-checks against the technology LEF that each trunk pair has one layer of
-each direction and lies below the level's top signal layer, and that no
-signal layer reaches the power layers.
+``trunk_layers.tcl`` sets the Tcl arrays ``clock_trunk_layers``,
+``clock_trunk_horizontal``, ``clock_trunk_vertical`` and
+``signal_top_layer``, indexed by the level's module name. The script checks
+against the technology LEF that each trunk pair has one layer of each
+direction and lies below the level's top signal layer, and that no signal
+layer reaches the power layers. Power uses M8 and M9 at both levels.
 
 Port drive and load
 -------------------
