@@ -20,13 +20,11 @@ global_route -start_incremental
 # Size up the clock buffers whose nets the global routes make slow
 # The tree was built on a model of M5 wires, and a leaf routed lower came out at 76.8 ps on
 # the global routes and 87.9 ps extracted (slice-route-2), against 60 ps. The changed nets
-# keep their global-route parasitics, and the slice splits what sizing can't mend.
+# keep their global-route parasitics. Nets are not split here, since the resizer stops on
+# nets made by the database in this session (EST-0104).
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
 set ::keep_net_parasitics 1
 strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $route_clock_slew
-if {$level ne "sqe_top"} {
-  split_slow_clock_nets $block $clock_ports $clock_split_buffer $route_clock_slew 1 routesplit
-}
 set ::keep_net_parasitics 0
 
 # Buffer the test controls too
