@@ -200,22 +200,36 @@ The check times ``sqe_top`` flat with its eight slices in OpenSTA, in one
 
 Each session reads the kit's Liberty for the flavors in the netlists and
 ``fakeram_256x64.lib``, reads both netlists and links ``sqe_top``. It reads
-the slice's SPEF once for each copy with ``read_spef -path u_sliceK`` and
-then the top's SPEF. ASAP7 has one set of extraction rules, so the same
-SPEF serves both corners. With ``::clock_tree_built`` set, the session
-sources the mode's SDC (``constraints/sqe_top_func.sdc`` or
-``constraints/sqe_top_shift.sdc``) and reads the top's SPEF again, because
-OpenSTA times a load set after ``read_spef`` wrongly until the parasitics
-are read once more. The clocks are then propagated.
+the top's SPEF first and then the slice's SPEF once for each copy with
+``read_spef -path u_sliceK``. The order matters. The top's SPEF ends a net
+that crosses the slice boundary at the block pin, and the slice's SPEF
+starts it at the port, so OpenSTA joins the two halves when the slice is
+read second. Read the other way round, the top's SPEF replaces each crossing
+net by its own half, and a net driven from inside a slice loses all of its
+wire (``desc_data[0]`` read 0.00 fF instead of 16.35 fF). ASAP7 has one set
+of extraction rules, so the same SPEF serves both corners.
+
+With ``::clock_tree_built`` set, the session sources the mode's SDC
+(``constraints/sqe_top_func.sdc`` or ``constraints/sqe_top_shift.sdc``) and
+reads the top's SPEF again, because OpenSTA times a load set after
+``read_spef`` wrongly until the parasitics are read once more. That read
+drops the slice halves again, so the script then reads only the slices'
+port nets once more, from ``slice_ports.spef``, which it writes from the
+slice's SPEF. Reading the whole slice SPEF again would count the nets inside
+the slice twice. The clocks are then propagated.
 
 The script reports the worst setup and hold slack of each session, and the
 worst setup and hold path into the slices and out of them. It fails on a
-negative slack in any session, on a driver without parasitics, on a cell
-without a timing model (fill, tap and decap cells aside) and on a session
-that stops with an error. Each level's SPEF stops at the slice boundary,
-and OpenSTA reports the drivers of nets that cross it as partly annotated.
-On the bad input below these were exactly the three crossing nets. The
-script prints their number as a note and does not fail on them.
+negative slack in any session, on a driver with loads but without
+parasitics or with only part of them, on a cell without a timing model
+(fill, tap and decap cells aside) and on a session that stops with an
+error. Drivers without loads are counted apart with their reason: the
+clock tree's dummy loads, memory outputs of unread bits, input ports that
+the logic does not read (``hw_addr[4:0]``) and other outputs that drive
+nothing. ``FIGURE flat_unannotated_loaded_nets`` gives the count of loaded
+drivers without full parasitics, and ``FIGURE flat_worst_slack_ns`` the
+worst slack. A second bad input, the slice's SPEF with two nets taken out,
+must fail with 9 such drivers.
 
 The paths of the four inputs are set at the top of the script, and can be
 given on the command line. ``--no-spef`` is meant for development on

@@ -82,4 +82,8 @@ own-bad-inputs: automotive
 	  scripts/flat_timing --top-netlist tests/cases/own_flat_top.v --slice-netlist tests/cases/own_flat_slice.v \
 	  --top-spef tests/cases/own_flat_top.spef --slice-spef tests/cases/own_flat_slice.spef \
 	  --out $(OWN_DIR)/bad_inputs/flat_timing; \
+	expect flat_timing_unannotated 'flat_unannotated_loaded_nets 9' \
+	  scripts/flat_timing --top-netlist tests/cases/own_flat_top.v --slice-netlist tests/cases/own_flat_slice.v \
+	  --top-spef tests/cases/own_flat_top.spef --slice-spef tests/cases/own_flat_slice_unannotated.spef \
+	  --out $(OWN_DIR)/bad_inputs/flat_timing_unannotated; \
 	exit $$status
