@@ -6,6 +6,30 @@ source flow/scripts/clock_tree.tcl
 set block [ord::get_db_block]
 file mkdir $build/route
 
+# Size up the drivers of nets whose loads are slower than the target
+proc size_up_drivers {nets target sizes} {
+  set changed 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [net_load_slew $net] <= $target} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[llength $sizes]} {
+      set step [lsearch $sizes $name]
+      set stronger [expr {$step >= 0 ? [lindex $sizes [expr {$step + 1}]] : ""}]
+    } else {
+      set stronger [stronger_cell $name]
+    }
+    if {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # Route globally
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/route/congestion.rpt -verbose
@@ -16,16 +40,6 @@ report_worst_slack -min
 
 # Repair on the global routes
 global_route -start_incremental
-
-# Size up the clock buffers whose nets the global routes make slow
-# The tree was built on a model of M5 wires, and a leaf routed lower came out at 76.8 ps on
-# the global routes and 87.9 ps extracted (slice-route-2), against 60 ps. The changed nets
-# keep their global-route parasitics. Nets are not split here, since the resizer stops on
-# nets made by the database in this session (EST-0104).
-set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
-set ::keep_net_parasitics 1
-strengthen_clock_drivers $block $clock_ports $clock_driver_sizes $route_clock_slew
-set ::keep_net_parasitics 0
 
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
@@ -39,9 +53,6 @@ unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports $test_controls]
 
-# Size up the drivers that the global routes leave close to the limit
-# Sizing adds no cell, so it costs the incremental route little where buffers congested it.
-size_up_slow_drivers $block $route_sizing_slew 3
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent
 repair_hold_by_corner $hold_margin $route_setup_margin $hold_buffer_percent $hold_delay_cells
 
@@ -61,6 +72,48 @@ report_check_types -max_slew -violators
 # The kit's LEF has no antenna rules, so this finds nothing unless the rules change.
 repair_antennas
 check_antennas -report_file $build/route/antennas.rpt
+
+# Size up slow drivers on the repaired global routes
+# This follows the last repair, since any resizer command after a cell swap stops on the
+# swapped cells' stale parasitics (EST-0104). The swapped cells are legalized and their
+# nets routed again.
+global_route -start_incremental
+
+# Size up the clock buffers whose nets the global routes make slow
+# The tree was built on a model of M5 wires, and a leaf routed lower came out at 76.8 ps on
+# the global routes and 87.9 ps extracted (slice-route-2), against 60 ps.
+set clock_nets {}
+foreach clock [all_clocks] {
+  lappend clock_nets {*}[all_clock_nets $block [get_name [lindex [get_property $clock sources] 0]]]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changed [size_up_drivers $clock_nets $route_clock_slew $clock_driver_sizes]
+  puts "route: pass $pass sized up $changed clock buffers toward $route_clock_slew ps"
+  if {!$changed} {
+    break
+  }
+}
+
+# Size up the drivers that the global routes leave close to the limit
+# Sizing adds no cell, so it costs the incremental route little where the top's buffers
+# congested it.
+set signal_nets [lsearch -all -inline -not -exact [lmap net [$block getNets] {
+  expr {![$net isSpecial] && [$net getSigType] eq "SIGNAL" ? $net : ""}}] ""]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed [size_up_drivers $signal_nets $route_sizing_slew {}]
+  puts "route: pass $pass sized up $changed drivers of nets over $route_sizing_slew ps"
+  if {!$changed} {
+    break
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $build/route/congestion_sizing.rpt
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -violators
 
 # Hold the trunks that also drive a register or block pin to the trunk layers
 guide_mixed_trunks $block $partition_master $clock_trunk_horizontal($level) $clock_trunk_vertical($level)
