@@ -117,3 +117,136 @@ edge. Three ways were tried on the ECO of slice-route-2:
 
 The ECO therefore keeps the routed database when its route stops, as
 before, and the classes above are fixed in the stages that make them.
+
+Slice rebuild
+-------------
+
+slice-place-5 placed the slice with the scan port buffers and the BUFx4
+output buffers (setup -0.14 ps on placement parasitics, 12,536 um2, 60%).
+slice-cts-5 built the tree and repaired hold to +12.0 ps with 245 hold
+buffers (12,984 um2, 62%); its shift-mode stage found hold met to the
+margin in shift mode (+12.4 ps) and added no cell.
+
+slice-route-3 first stopped twice in the route stage on EST-0104, once
+after clock nets split by the database and once after cells resized by
+``replace_cell``, both ahead of ``repair_design``. The stage now sizes by
+swapping masters after its last repair. The third start routed globally
+without overflow (34.2% of the resources), missed setup by 197 ps on the
+global routes (1,902 endpoints), repaired it with 561 buffers and 114 hold
+buffers to met and +10.2 ps of hold, then sized 28 clock buffers and one
+signal driver, which left hold at +6.8 ps. The detailed router reached no
+violation in seven passes, 62 minutes, at 22 GB:
+
+::
+
+  Total          2097631        716851           34.17%             0 /  0 /  0
+  route: pass 1 sized up 18 clock buffers toward 45 ps
+  route: pass 1 sized up 1 drivers of nets over 85 ps
+  [INFO DRT-0199]   Number of violations = 21509.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+
+The ECO (slice-eco-5) found setup +9.4 ps, hold +3.8 ps, 7 slew
+violations and 2 clock nets over 57 ps on the extracted route, and its
+incremental route stopped on DRT-1231 again, at the scan-enable pin of
+another tracker flop (``u_tracker.g_group[3].g_slot[7].lane_q[1]``) on a
+net that the ECO had not touched. The routed database is the final one.
+
+The whole sign-off run of the slice ended SIGNOFF FAIL, with 26 checks
+passing:
+
+::
+
+  OPEN  electrical   7 of 13 items passed, 141 s
+  OPEN  clocks       14 of 16 items passed, 740 s
+  FAIL  ir           1 of 2 items passed, 1426 s
+  SIGNOFF FAIL sqe_slice (not signed off): 26 passed; failed: ir; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice at sign-off
+     - slice-route-2
+     - slice-route-3
+   * - setup at SS
+     - +8.4 ps
+     - +9.4 ps
+   * - hold
+     - +11.6 ps
+     - +9.4 ps (FF)
+   * - data pins over 100 ps at SS
+     - 5 (107.9 ps)
+     - 1 (102.5 ps, ``_49311_/B``)
+   * - clock pins over 60 ps at TT
+     - 2 (83.4 ps)
+     - 6 (255.5 ps), one leaf
+   * - port buffers
+     - ``scan_in[1]`` without
+     - pass
+   * - static drop on VSS
+     - within 0.5%
+     - 0.83% at ``clkload34``
+   * - clock nets over 60 ps at SS (clock report)
+     - 1 (87.9 ps)
+     - 1 (256.0 ps)
+
+Every remaining slew miss, data and clock, is on one clock leaf,
+``clknet_4_11__leaf_u_tracker.g_group[15].group_clk``: a BUFx24 at
+(48.1, 62.9) um drives eight loads up to 61.5 um away, and the router laid
+182 um of wire for it, all on M2 to M4 (40 um of M2, 84 of M3, 58 of M4)
+with 92 vias, so the flops at its far end see 256 ps. The leaf had no
+non-default rule. Sizing its driver on the global routes could not mend a
+wire of that resistance; splitting the leaf, which the ECO does, would.
+The drop on VSS at ``clkload34`` (a dummy load of the tree at 92.5,
+58.6 um) is new in this run and has not been looked into yet.
+
+Top rebuild
+-----------
+
+top-place-6 placed the top on the slice views of slice-cts-5 with setup
+met (173,183 um2, 80%). top-cts-4 built the trunks and repaired hold with
+920 buffers, but the slow corner's pass stopped short of the 12 ps margin
+(RSZ-0064) and left hold at +1.5 ps and setup at -3.4 ps on placement
+parasitics; top-route-3's tree had ended at +12.1 ps. The shift-mode stage
+then found hold in shift mode at +12.0 ps and added no cell.
+
+top-route-4 routed globally without overflow (14.2%), missed setup by
+53.2 ps on the global routes, and its repair buffered 188 nets (275
+buffers) to met setup. Hold repair stopped on RSZ-0064 at -9.8 ps, and
+the sizing that followed (41 clock buffers, 362 signal drivers) left it
+at -7.4 ps. The detailed router reached no violation in seven passes and
+32 minutes:
+
+::
+
+  Total          7215349       1023218           14.18%             0 /  0 /  0
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  worst slack min -9.82
+  route: pass 1 sized up 30 clock buffers toward 45 ps
+  route: pass 1 sized up 304 drivers of nets over 85 ps
+  worst slack min -7.44
+  [INFO DRT-0199]   Number of violations = 13188.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+
+On its extracted route the ECO (top-eco-3) read setup +54.3 ps and hold
+-24.8 ps (both corners in one session), 61 slew violations and 5 clock
+nets over 57 ps. Its repair added 337 cells, and its incremental route
+for the first time got past its first pass (1,310, then 187 violations)
+before it stopped on DRT-1231, again at a scan-enable pin
+(``u_ingress.capture_data[244]``). The routed database is the final one.
+
+The worst hold path at FF on the routed top runs from ``hw_data[248]``
+into ``u_ingress.capture_data[248]``: the port's budget refers to a
+register clocked at 298.1 ps, and the capture register is clocked at
+343.8 ps, so the 45.7 ps of skew eats the hold buffer that the path has
+(-11.9 ps against 8 ps of uncertainty). The hold repair stopped there on
+its setup margin, since the same inputs carry the top's tightest setup
+budget (722 ps).
+
+The clock report finds 3 top clock nets over 60 ps at SS, all of them
+spine trunks of about 156 um between two column buffers, driven by
+BUFx24 after the sizing: ``core_clk_trunk_east_2_net`` at 87.8 ps,
+``ring_clk_trunk_east_4_net`` at 81.5 ps and ``ring_clk_trunk_west_1_net``
+at 74.7 ps. The trunk report finds 485 trunk shapes below M6 (364 in
+top-route-3), so these trunks run partly on resistive lower layers.

@@ -253,6 +253,76 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0
      - 173,469 (80%)
+   * - slice-place-5
+     - sqe_slice
+     - CONTEXTS 4, commit 07cdaf0 (scan port and BUFx4 output buffers)
+     - detailed placement
+     - -0.1
+     - -0.1
+     - n/a
+     - n/a
+     - n/a
+     - 12,536 (60%)
+   * - slice-cts-5
+     - sqe_slice
+     - slice-place-5, commit 07cdaf0
+     - clock tree, repair, shift-mode hold (no cell added)
+     - met
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 12,984 (62%)
+   * - slice-route-3
+     - sqe_slice
+     - slice-cts-5, commit 07cdaf0
+     - global route, repair, sizing, detailed route to no violation (7 passes)
+     - -197.0 before repair, met after (global routes)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 13,073 (63%)
+   * - slice-eco-5
+     - sqe_slice
+     - slice-route-3, commit 07cdaf0
+     - ECO repair; its route stopped (DRT-1231), routed database kept and finished
+     - +9.4 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - n/a
+     - 0 (routed database)
+     - 13,073 (63%)
+   * - top-place-6
+     - sqe_top
+     - commit 07cdaf0, slice views of slice-cts-5
+     - detailed placement
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 173,183 (80%)
+   * - top-cts-4
+     - sqe_top
+     - top-place-6, commit 07cdaf0
+     - clock tree, repair (RSZ-0064), shift-mode hold (no cell added)
+     - -3.4
+     - -3.4
+     - +1.5
+     - n/a
+     - n/a
+     - 173,398 (80%)
+   * - top-route-4
+     - sqe_top
+     - top-cts-4, commit 07cdaf0
+     - global route, repair, sizing, detailed route to no violation (7 passes)
+     - -53.2 before repair, met after (global routes)
+     - 0
+     - -7.4 (RSZ-0064)
+     - 0
+     - 0
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
@@ -265,6 +335,7 @@ report that decided it.
    slice-backend
    top-backend
    signoff
+   closure
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of
