@@ -161,6 +161,16 @@ worst transition anywhere on the tree, the arrival at every macro clock
 pin, the setup and hold skew from ``report_clock_skew`` and the
 utilization.
 
+At SS it also judges every clock net, from the clock port to the register,
+macro and block clock pins, against the clock transition limit of the
+derived limits (60 ps). It reads the slew at the driver and at every load
+of each net, lists the nets over the limit with their driver, fanout, span
+and capacitance, prints ``FIGURE clock_slew_over_limit`` and
+``FIGURE clock_slew_worst_ps``, and exits with a failure when any pin is
+over. ``make clock-report-selftest`` swaps the largest leaf buffer of the
+finished slice for the smallest buffer and expects the report to fail on
+that leaf.
+
 Measured trees
 --------------
 

@@ -329,7 +329,7 @@ inputs (netlist, database, scripts, settings or constraints) has changed.
    * - ``slice-views``
      - early views of the placed slice, in ``views_placed/``
    * - ``slice-cts``, ``top-cts``
-     - clock trees, chains in leaf order, setup and hold repair
+     - clock trees, chains in leaf order, setup and hold repair, then hold repair under the shift constraints in a session of its own
    * - ``slice-route``, ``top-route``
      - global route with repair, detailed route, fill
    * - ``slice-eco``, ``top-eco``
@@ -355,23 +355,32 @@ finished slice's views.
 The repair on the global routes keeps 30 ps of setup margin and, in the
 slice, keeps signal slews 20% under their limit. At the top that margin
 made the repair add 1,152 buffers, after which the incremental global
-route ended congested (GRT-0116), so the top repairs slews to the limit
-and leaves the rest to its ECO. On the first routed slice the global
-routes read setup up to 24 ps better than extraction did (+10 ps against
--13.7 ps), and 194 pins came out up to 22% over the slew limit.
+route ended congested (GRT-0116), so the top repairs slews to the limit.
+On the first routed slice the global routes read setup up to 24 ps better
+than extraction did (+10 ps against -13.7 ps), and 194 pins came out up
+to 22% over the slew limit. After the last repair, each driver whose net
+is still over 85 ps on the global routes is sized up a step within its
+function and threshold voltage, and each clock buffer whose net is over
+45 ps a step along the tree's buffer list. The sizing swaps masters in the
+database and is followed by no resizer command, since the resizer stops
+(EST-0104) on cells changed under global-route parasitics. The sized cells
+are legalized and their nets routed again incrementally.
+
+Hold in shift mode is repaired after the tree in a session that reads the
+shift constraints alone (``slice-cts-shift``, ``top-cts-shift``), with
+every placed cell held in place. The func constraints make the reset pins'
+hold a false path into their synchronizers, and the tester drives those
+pins in shift mode with the scan inputs' budget.
 
 The ECO stage reads parasitics that a session of its own extracted, because
 extraction drops the router's patches from the database in memory and the
 ECO writes the database again. It repairs on them, sizes up the clock
 buffers whose nets are over 57 ps and, in the slice, splits the nets that
 stay over it, since a tracker leaf that met the tree's 50 ps on placement
-estimates reached 138 ps once routed. The resizer stops (EST-0104) on
-cells swapped under global-route parasitics, so this is not done on the
-global routes. The stage then takes the wires off
-every net of a new, resized or moved cell, and routes those nets again
-over the kept wires. Where the router stops on a net that it can't
-connect, that net is routed again from its guides, up to three times. If
-it still stops, the routed database is kept as it is and
+estimates reached 138 ps once routed. The stage then takes the wires off
+every net of a new, resized or moved cell and every net that gained or
+lost a pin, and routes those nets again over the kept wires. If the router
+stops or leaves violations, the routed database is kept as it is and
 ``eco/status.txt`` says why.
 
 Hold is repaired at each corner under that corner's own derates, the fast

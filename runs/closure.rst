@@ -250,3 +250,146 @@ BUFx24 after the sizing: ``core_clk_trunk_east_2_net`` at 87.8 ps,
 ``ring_clk_trunk_east_4_net`` at 81.5 ps and ``ring_clk_trunk_west_1_net``
 at 74.7 ps. The trunk report finds 485 trunk shapes below M6 (364 in
 top-route-3), so these trunks run partly on resistive lower layers.
+
+Clock-trunk layers
+------------------
+
+The trunk report found 291 trunk shapes below M5 in slice-route-3 (294 in
+slice-route-2) and 485 below M6 at the top (364 in top-route-3). The flow
+guides the trunks on their layers, but the detailed router takes them off.
+Experiments on the slice's tree of slice-route-2, each with four threads,
+measured by the trunk report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - experiment
+     - trunk shapes below M5
+     - finding
+   * - routed slice (slice-route-2)
+     - 294
+     - the baseline
+   * - the 309 trunks routed alone, every other net's guides removed
+     - 282
+     - the router leaves the trunk layers with no other net in its way,
+       mostly 0.1 to 0.5 um M4 jogs between two M5 tracks and a few long
+       M4 detours (28.6 um on one net)
+   * - the trunks alone, M2 to M4 barred by obstructions except 0.8 um
+       windows around the trunks' own pins
+     - 156 on 19 nets
+     - every remaining shape lies inside the window of another trunk's pin
+   * - the same in rounds, the trunks of a round frozen as special nets
+       before the next, trunks whose guides cross each other's pin windows
+       kept in separate rounds
+     - 0
+     - three rounds after the first, each of 4 to 6 minutes, no router
+       violation
+
+The last row holds only the trunks. Routing every other net around the
+frozen trunks, and turning them back into regular nets afterwards (OpenRCX
+extracts nothing from special wires: RCX-0107, "Nothing is extracted"),
+was started and stopped for lack of memory beside this session's
+sign-off run, so the whole method has not reached a routed slice yet.
+
+Top sign-off
+------------
+
+The first whole run of the top was ended about 15 minutes in when the
+machine ran out of memory (the kernel stopped the command's own process
+beside a flat-timing session and a trunk experiment). The second run,
+``signoff run signoff/sqe_top.toml --only`` every check but ``drc`` and
+``mutants`` with ``-j 8``, took 10 minutes. DRC has therefore not judged
+this layout. CI passed the mutants on the same RTL.
+
+::
+
+  OPEN  electrical   7 of 13 items passed, 139 s
+  OPEN  slack        24 of 30 items passed, 141 s
+  PASS  clocks       16 of 16 items passed, 341 s
+  PASS  lvs          7 of 7 items passed, 486 s
+  PASS  routing      5 of 5 items passed, 536 s
+  FAIL  ir           0 of 2 items passed, 589 s
+          fail drop/VDD: 1.7094 % (at most 1.5), 12 mV at u_slice2 (251.64, 220.064)
+          fail drop/VSS: 2.3287 % (at most 1.5), 16.3 mV at u_slice3 (251.64, 109.525)
+  OPEN  levels       0 of 1 items passed, 0 s
+  FAIL  record       17 of 19 items passed, 0 s
+          fail power_mw: 301.86, recorded as 13.216 (within 0.264)
+  SIGNOFF FAIL sqe_top (not signed off): 23 passed; failed: ir, record; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: mutants, drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at sign-off
+     - top-route-3 (top-eco-1)
+     - top-route-4 (top-eco-3)
+   * - setup at SS
+     - +18.1 ps
+     - +51.7 ps
+   * - hold, func
+     - met
+     - -10.3 ps at SS, -11.0 ps at FF (``hw_data[248]``)
+   * - hold, shift
+     - -20.0 ps at FF (``ring_rst_n``)
+     - -24.2 ps at FF (``ring_rst_n``)
+   * - data pins over 100 ps at SS
+     - 183 (134.6 ps)
+     - 61 (119.8 ps)
+   * - data pins over 100 ps at TT and FF
+     - 2
+     - 11
+   * - static drop
+     - within 1.5%
+     - 1.71% VDD, 2.33% VSS
+   * - power
+     - 13.2 mW
+     - 301.9 mW
+
+The power figure now counts the eight slices (8 x 36.1 mW beside the top's
+own 13 mW), which the previous run left out, and with their current the
+top's grid misses its share of the drop. The shift-mode hold stage after
+the tree read the ``ring_rst_n`` path at +12 ps on placement parasitics,
+and the extracted route reads it 36 ps lower, so that repair has to follow
+the route as well.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock report, slice
+     - FAIL: 1 net over 60 ps at SS (256.0 ps)
+   * - clock report, top
+     - FAIL: 3 nets over (87.8 ps)
+   * - trunk report
+     - FAIL: 291 shapes in the slice, 485 at the top
+   * - scan shift
+     - pass: slice 2 chains, 6,884 flops; top 8 chains, 62,665 flops
+   * - SLVT share
+     - pass: slice 8.1%, top 5.8%
+   * - four-state reset
+     - pass: 0 unknown samples
+   * - flat timing
+     - FAIL: hold -14.8 ps (shift, FF), -7.7 ps (func, SS), -6.2 ps (func, FF); setup +11.7 ps; 0 loaded nets without parasitics
+   * - bad inputs (four-state, scan, SLVT, flat timing twice, clock report, trunk report)
+     - each failed as it must
+
+The first flat-timing run lost its func SS session to the same shortage of
+memory (exit -9) and failed for that; the figures above are from the
+second run.
+
+Next steps
+----------
+
+- Split slow clock leaves before the route, on a wire model of the layers
+  that leaves take (M2 to M4), and keep the clock sizing ahead of the hold
+  repair.
+- Repeat the shift-mode hold repair on the global routes and on the
+  extracted route.
+- Balance the ingress capture registers' clock at the top against the
+  registers that the port budgets refer to.
+- Route the trunks first in rounds and the signal nets around them, and
+  turn the trunks back into regular nets for extraction.
+- Find why the ECO's route always stops on a scan-enable pin.

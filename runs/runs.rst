@@ -322,7 +322,17 @@ sign-off command's figures are in the sign-off record.
      - -7.4 (RSZ-0064)
      - 0
      - 0
+     - 173,431 (80%)
+   * - top-eco-3
+     - sqe_top
+     - top-route-4, commit 07cdaf0
+     - ECO repair (337 cells); its route stopped (DRT-1231) after two passes, routed database kept and finished
+     - +51.7 (sign-off)
+     - 0
+     - -24.2 (sign-off, shift mode at FF); -11.0 (func at FF)
      - n/a
+     - 0 (routed database)
+     - 173,431 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
