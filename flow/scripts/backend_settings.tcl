@@ -108,35 +108,7 @@ proc repair_hold_by_corner {hold_margin setup_margin buffer_percent delay_cells}
   }
 }
 
-# Size up the drivers of signal nets slower than the target, a step at a time
-# Each step takes the next stronger cell of the same function and threshold voltage.
-proc size_up_slow_drivers {block target passes} {
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set changed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-        continue
-      }
-      if {[net_load_slew $net] <= $target} {
-        continue
-      }
-      set inst [$driver getInst]
-      set stronger [stronger_cell [[$inst getMaster] getName]]
-      if {$stronger ne "" && ![catch {replace_cell [$inst getName] $stronger}]} {
-        incr changed
-      }
-    }
-    puts "size_up: pass $pass sized up $changed drivers of nets over $target ps"
-    if {!$changed} {
-      break
-    }
-  }
-}
-
+# Give the next stronger cell of the same function and threshold voltage
 proc stronger_cell {name} {
   if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_[A-Z]+)$} $name match base whole fraction fast suffix]} {
     return ""
