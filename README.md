@@ -19,7 +19,9 @@ and mutants. The figures below come from the RTL of
 commit cebfc31 (RTL freeze) and the flow of commit 07cdaf0, built on
 2026-12-22 from the placement stages on (slice-place-5 to slice-eco-5,
 top-place-6 to top-eco-3); the records are in `runs/`, this rebuild in
-`runs/closure.rst`.
+`runs/closure.rst`. Later commits change records and the floorplan
+check's broken-chain case, and remove an unused sizing procedure from the
+back-end settings, which makes `make` run the back-end stages again.
 
 - Slice (`signoff run signoff/sqe_slice.toml`, whole run, SIGNOFF FAIL):
   setup +9.4 ps and hold +9.4 ps at sign-off; 26 checks pass, among them
