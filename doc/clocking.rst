@@ -43,6 +43,30 @@ pin) therefore gets its route guides replaced after global routing: an L
 on the two trunk layers from the driver to each load, and a via stack at
 each pin.
 
+The detailed router still steps trunks down to a lower layer, between two
+tracks at the edge of its work regions and around blocked stretches, even
+with no other net in its way (282 of 294 shapes stayed when the slice's
+trunks were routed alone). The routing stage therefore routes the trunks
+first, in rounds, before any other net:
+
+1. Every other net's guides are set aside, and obstructions bar the layers
+   below the trunk pair, except a window 0.8 um around each trunk pin for
+   its via stack, and the layers above it.
+2. The router routes the trunks alone, and the trunk report lists those
+   that still left their layers. Those lose their wires.
+3. Later rounds route them again while the good trunks are held as special
+   nets. Trunks whose guides cross each other's pin windows go in separate
+   rounds, since routed together they repeat the same steps.
+4. Every trunk is then held as a special net, its wire copied into special
+   wires, and the router routes all other nets around them.
+5. The trunks become regular nets again, with their own wires, since
+   extraction reads only regular wires.
+
+A round whose trunks keep router violations, or a trunk still off its
+layers after eight rounds, is left to the full route, and the trunk report
+lists it. On the slice's tree of slice-route-3, five rounds left no trunk
+off its layers, and the full route around them ended with no violation.
+
 ``scripts/clock_trunk_report DATABASE`` checks a routed database. It walks
 each clock from its port through buffers, inverters and clock gates,
 classes every net as above, and lists every trunk wire, patch or via on a
@@ -236,7 +260,6 @@ Open points
 - Splitting slow nets adds a level below them, which widens the spread
   (92 ps in the slice). The tree builder's own gated trees leave 17 to 19
   nets over 50 ps, all wire-limited.
-- The routed slice still had trunk shapes off their layers: short M4
-  detours of 2 to 3 um where the router left a pin. The ECO stage routes
-  such nets again on trunk-only guides, which has not yet been seen to
-  clear them.
+- Routing the trunks first adds about an hour of trunk rounds to the
+  slice's routing stage, most of it pin access, which runs again each
+  round.

@@ -110,7 +110,16 @@ Slice grid
 
 The macros' supply pins are M4 rails across their width. A macro grid adds
 the M4 to M5 vias over each macro, and the M5 and M6 straps run over the
-macros, which block only M1 to M4. The slice routes its signals on M2 to
+macros, which block only M1 to M4.
+
+A row that ends at a macro's halo can end up to a strap pitch away from the
+next M5 strap of one rail, and the thin rails then carry a whole cluster's
+current to that strap. A BUFx24 clock buffer at such an end read 0.83% of
+drop on VSS (slice-route-3). The grid script therefore looks at every row
+end beside a macro, and where no M5 strap of a rail lies within 1 um inside
+the row, it adds one strap of that rail there, at least 0.2 um from any
+other strap (the grid builder drops a strap closer than that to another
+set's). The slice gets seven such straps. The slice routes its signals on M2 to
 M6, and nothing of the slice lies above M6.
 
 Top outline
@@ -218,10 +227,23 @@ Top grid
      - straps over everything, joined to the slices' M6 pins
      - 0.544
      - 10.8
-   * - M8, M9
-     - mesh, with the supply pins on M9
+   * - M8
+     - mesh
+     - 1.9
+     - 12.5
+   * - M9
+     - mesh, with the supply pins
      - 1.6
      - 25.0
+
+With M8 at 1.6 um on a 25 um pitch, the top read 1.71% on VDD and 2.33%
+on VSS once the slices' current was counted, and an analysis with each
+layer's resistance set to zero in turn put most of that drop in the M8 and
+M9 mesh, M8 first. M8 is therefore twice as dense and just under the
+deck's 2.0 um width limit. The same analysis on the rebuilt grid read
+1.12% on VDD and 1.10% on VSS with M8 at 2.0 um (1.22% and 1.17% at
+1.6 um), and the sign-off run of the rebuilt top gives the figure that
+counts.
 
 The vias between M6 and M7, and between M8 and M9, are given cut pitches
 of 0.078 and 0.114 um, because the default via arrays fail the V6 spacing

@@ -43,7 +43,8 @@ slice-cts:
 
 slice-route: slice-cts
 	@$(BACKEND_STAGE) slice-route --output $(BACKEND_SLICE)/route/routed.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_SLICE_INPUTS) flow/scripts/route.tcl) -- \
+		$(addprefix --input ,$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_SLICE_INPUTS) flow/scripts/route.tcl \
+		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/cts/cts.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
@@ -130,7 +131,8 @@ top-cts:
 
 top-route: top-cts
 	@$(BACKEND_STAGE) top-route --output $(BACKEND_TOP)/route/routed.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/cts/cts.odb $(BACKEND_TOP_INPUTS) flow/scripts/route.tcl) -- \
+		$(addprefix --input ,$(BACKEND_TOP)/cts/cts.odb $(BACKEND_TOP_INPUTS) flow/scripts/route.tcl \
+		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/cts/cts.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 

@@ -73,6 +73,10 @@ foreach flavor {L SL} {
   }
 }
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Trunk wires below the trunk layers stay this close to a trunk pin, in um. The trunk report
+# allows 1.0 um; the rest is room for the via enclosures.
+set trunk_pin_reach 0.8
+set trunk_route_rounds 8
 
 # Hold repair
 # The kit's delay cells are barred with the other small cells, but they pad a hold path

@@ -121,9 +121,11 @@ write_guides $build/route/route.guide
 write_db $build/route/global.odb
 
 # Route in detail, to the end
-# The top's first full route left 40 violations after four passes (top-route-1, 72 min,
-# the later passes shrinking from 29 to 5 min), so the router is no longer stopped early.
-detailed_route -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log -verbose 1
+# The trunks are routed first on their own layers and held while the rest is routed, since
+# the router otherwise steps them down to lower layers (291 shapes in slice-route-3). The
+# top's first full route left 40 violations after four passes (top-route-1), so the router
+# is not stopped early.
+source flow/scripts/route_trunks.tcl
 check_antennas -report_file $build/route/antennas_detail.rpt
 write_db $build/route/detailed.odb
 

@@ -39,6 +39,8 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
+# Row ends beside a macro get a strap of each rail within this reach, in um
+set rail_end_reach 1.0
 
 # Placement
 set place_density 0.65

@@ -47,7 +47,9 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
-set m8_strap {1.6 1.6 25.0 4.0}
+# M8 runs twice as dense as M9 and just under the deck's 2.0 um width limit, since the M8
+# mesh carried most of the drop into the slices (2.33% on VSS with 1.6 um at 25 um).
+set m8_strap {1.9 1.3 12.5 4.0}
 set m9_strap {1.6 1.6 25.0 4.0}
 
 # Placement
