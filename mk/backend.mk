@@ -55,15 +55,25 @@ slice-eco: slice-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco --output $(BACKEND_SLICE)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE)/eco/routed.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
-		scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/routed.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) slice-extract-eco --output $(BACKEND_SLICE)/eco/eco.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) slice-eco-shift --output $(BACKEND_SLICE)/eco/eco_shift.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE)/eco/eco.spef $(BACKEND_SLICE_INPUTS) \
+		constraints/sqe_slice_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_SLICE_ENV) FLOW_SDC=constraints/sqe_slice_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
 	@$(BACKEND_STAGE) slice-finish --output $(BACKEND_SLICE)/final/6_final.odb \
 		--output $(BACKEND_SLICE)/final/6_final.def --output $(BACKEND_SLICE)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_shift.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_shift.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) slice-gds --output $(BACKEND_SLICE)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.def flow/scripts/stream_gds.sh \
@@ -143,15 +153,25 @@ top-eco: top-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco --output $(BACKEND_TOP)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP)/eco/routed.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
-		scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb FLOW_SPEF=$(BACKEND_TOP)/eco/routed.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) top-extract-eco --output $(BACKEND_TOP)/eco/eco.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) top-eco-shift --output $(BACKEND_TOP)/eco/eco_shift.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP)/eco/eco.spef $(BACKEND_TOP_FINAL_INPUTS) \
+		constraints/sqe_top_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_SDC=constraints/sqe_top_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
 	@$(BACKEND_STAGE) top-finish --output $(BACKEND_TOP)/final/6_final.odb \
 		--output $(BACKEND_TOP)/final/6_final.def --output $(BACKEND_TOP)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_shift.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_shift.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) top-gds --output $(BACKEND_TOP)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.def flow/scripts/stream_gds.sh \

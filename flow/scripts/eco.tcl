@@ -3,8 +3,15 @@
 source flow/scripts/session.tcl
 source flow/scripts/backend_settings.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/trunk_procs.tcl
 file mkdir $build/eco
 set block [ord::get_db_block]
+
+# Name this pass's outputs by mode
+# The func pass repairs everything; the shift pass that follows repairs only hold, since
+# the other checks are the same in both modes or looser in shift mode.
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+set eco [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
 
 # Name a net's pins, in order
 proc net_pins {net} {
@@ -31,11 +38,16 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup_slack $hold_slack $slew_violations $capacitance_violations]
+puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $mode $setup_slack $hold_slack $slew_violations $capacitance_violations]
+if {$mode ne "func"} {
+  set setup_slack 0
+  set slew_violations 0
+  set capacitance_violations 0
+}
 
 # List the trunks that the router took off their layers
-set offenders_file $build/eco/trunk_offenders.txt
+set offenders_file $build/eco/${eco}_trunk_offenders.txt
 file delete $offenders_file
 if {[catch {exec scripts/clock_trunk_report $::env(FLOW_INPUT_DB) --offenders $offenders_file} report]} {
   if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1} {
@@ -50,17 +62,17 @@ puts "eco: [llength $offenders] trunk nets leave the trunk layers"
 # List the clock nets over the ECO's clock slew target
 set eco_clock_slew 57
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
-set slow_clocks [slow_clock_nets $block $clock_ports $eco_clock_slew]
+set slow_clocks [expr {$mode eq "func" ? [slow_clock_nets $block $clock_ports $eco_clock_slew] : {}}]
 puts "eco: [llength $slow_clocks] clock nets over $eco_clock_slew ps"
 
 # The stray trunks are only reported, so they alone call for no repair
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0
     && ![llength $slow_clocks]} {
   puts "eco: nothing to repair, the routed database is kept"
-  set handle [open $build/eco/status.txt w]
+  set handle [open $build/eco/${eco}_status.txt w]
   puts $handle "nothing to repair"
   close $handle
-  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/$eco.odb
   exit
 }
 
@@ -85,7 +97,7 @@ foreach net [$block getNets] {
 # Size up the clock buffers whose nets came out slow, since repair_design leaves clocks alone
 # The nets keep their extracted parasitics, since estimating one net in a session that
 # read a SPEF crashes the estimator.
-foreach port $clock_ports {
+foreach port [expr {$mode eq "func" ? $clock_ports : {}}] {
   foreach net [all_clock_nets $block $port] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_clock_repeater [[$driver getInst] getMaster]] || [net_load_slew $net] <= $eco_clock_slew} {
@@ -103,16 +115,18 @@ foreach port $clock_ports {
 # Buffer the test controls too
 # repair_design passes over nets held by case analysis, which would leave scan_en, with a
 # load on every flop, unbuffered.
-unset_case_analysis [get_ports $test_controls]
-repair_design
-set_case_analysis 0 [get_ports $test_controls]
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports $test_controls]
+  repair_design
+  set_case_analysis 0 [get_ports $test_controls]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+}
 repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
 
 # Split the slice's clock nets that stay slow with the largest driver
 # The new nets come from the database and not from the resizer, which would stop on them
 # (EST-0104), so the split follows the last repair. They have no parasitics until routed.
-if {$level ne "sqe_top"} {
+if {$level ne "sqe_top" && $mode eq "func"} {
   set ::keep_net_parasitics 1
   split_slow_clock_nets $block $clock_ports $clock_split_buffer $eco_clock_slew 1 ecosplit
 }
@@ -178,28 +192,134 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-write_db $build/eco/repaired.odb
+global_route -end_incremental -congestion_report_file $build/eco/${eco}_congestion.rpt
+write_db $build/eco/${eco}_repaired.odb
+
+# Route again the nets whose wires end inside their own pins on a gcell line
+# The router cuts wires at its workers' edges, which lie on gcell lines. Where such a cut
+# end sits on a pin whose access points all lie across the line, as on the long M2 strip
+# of SDFHx1's SE and SI pins, the incremental route stops on that pin (DRT-1231) at the
+# first worker that reads the kept wire, touched by the ECO or not.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell_step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set pin_bins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    for {set gx [expr {[$box xMin] / $gcell_step}]} {$gx <= [$box xMax] / $gcell_step} {incr gx} {
+      for {set gy [expr {[$box yMin] / $gcell_step}]} {$gy <= [$box yMax] / $gcell_step} {incr gy} {
+        dict lappend pin_bins "$gx,$gy" $iterm
+      }
+    }
+  }
+}
+set decoder [odb::new_dbWireDecoder]
+set cut_ends {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set ends {}
+  set layer ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+      if {$x % $gcell_step == 0 || $y % $gcell_step == 0} {
+        lappend ends [list $x $y [$layer getName]]
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$x % $gcell_step == 0 || $y % $gcell_step == 0} {
+        lappend ends [list $x $y [[$via getBottomLayer] getName]] [list $x $y [[$via getTopLayer] getName]]
+      }
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    }
+  }
+  foreach end [lsort -unique $ends] {
+    lassign $end x y layer
+    set key "[expr {$x / $gcell_step}],[expr {$y / $gcell_step}]"
+    if {![dict exists $pin_bins $key]} {
+      continue
+    }
+    foreach iterm [dict get $pin_bins $key] {
+      if {[$iterm getNet] ne $net} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        if {[$shape_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          dict set cut_ends [$net getName] $net
+          puts "eco: [$net getName] ends on a gcell line inside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+dict for {name net} $cut_ends {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $cut_ends] nets with wires cut inside their own pins are routed again"
+
+# Hold the untouched trunks as special nets
+# The incremental route would otherwise move trunks near the changes off their layers.
+set trunks {}
+foreach port $clock_ports {
+  foreach net [all_clock_nets $block $port] {
+    if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" && [is_clock_trunk $net $partition_master]} {
+      lappend trunks $net
+    }
+  }
+}
+set frozen [freeze_trunks $trunks]
+puts "eco: [llength $trunks] trunks held"
 
 # Route in detail over the kept wires
-# The router stops after twelve passes, and what is left stands in the records and in
-# eco/status.txt. Three were too few where a net had to be routed again: the slice's
-# ECO left 241 violations after them, falling by a third a pass (slice-eco-2). Where it
-# stops on a net that it can't connect (DRT-1231 on a pin of an untouched net, or the
-# connectivity check on a buffered port net, both seen here), that net's wires go too and
-# the route could be run again. That left the slice's ECO with 233 violations that eight
-# more passes did not reduce (slice-eco-3), so the route is run once. If it stops, every
-# net can be routed again from its guides (below, switched off for now). If the route
-# stops or leaves violations, the routed database is kept unrepaired and the stage says
-# so in eco/status.txt.
+# The router's own schedule runs three passes over every worker of the slice on an
+# incremental route, and its workers hold a copy of the kept wires around them until a
+# quarter of the slice is done: at four threads those passes went over the stage's 14 GB,
+# and so did its later passes over the workers with violations. The route therefore runs
+# in steps, all with workers three times the router's size, whose margins copy less: one
+# pass over every worker from the guides, then passes over the workers with violations
+# only. Where the route still stops on a pin without access point, that pin's net loses
+# its wire too and the route runs again.
 set eco_route_passes 12
-set eco_route_attempts 1
+set eco_route_attempts 4
+set eco_route_steps {
+  {21   0 8  8  0  8 3 1}
+  {21   0 8  8 32 16 0 0} {21  -7 8  8 32 16 0 0} {21 -14 8  8 32 16 0 0} {21  -3 8  8 32 16 0 0}
+  {21 -10 8  8 32 16 0 0} {21 -17 8  8 32 16 0 0} {21  -5 8  8 32 16 0 0}
+  {21   0 8 16 32 24 0 0} {21  -7 8 16 32 24 0 0} {21 -14 8 16 32 24 0 0} {21  -3 8 16 32 24 0 0}
+}
+pin_access
 set status "applied"
 for {set attempt 1} {1} {incr attempt} {
   # The router logs the pin or net that it stopped on, and the error carries only the
   # message's number, so its output is kept to be read.
+  set start [clock seconds]
   utl::teeStringBegin
-  set stopped [catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1 -droute_end_iter $eco_route_passes} message]
+  set stopped [catch {
+    detailed_route -single_step_dr -no_pin_access -output_drc $build/eco/${eco}_drc.rpt -verbose 1
+    set pass 0
+    foreach step [lrange $eco_route_steps 0 [expr {$eco_route_passes - 1}]] {
+      lassign $step size offset maze_passes drc_cost marker_cost fixed_cost ripup follow_guides
+      drt::detailed_route_step_drt $size $offset $maze_passes $drc_cost $marker_cost $fixed_cost 0.95 $ripup $follow_guides
+      incr pass
+      set left [detailed_route_num_drvs]
+      puts "eco: attempt $attempt pass $pass left $left violations after [expr {([clock seconds] - $start) / 60}] minutes"
+      if {$left == 0} {
+        break
+      }
+    }
+    drt::step_end
+  } message]
   set output [utl::teeStringEnd]
   if {!$stopped} {
     break
@@ -263,7 +383,7 @@ if {$eco_full_route && [string match "not applied: the incremental detailed rout
     }
   }
   puts "eco: $destroyed nets lose their wires and are routed again from their guides"
-  if {[catch {detailed_route -output_drc $build/eco/drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $build/eco/${eco}_drc.rpt -verbose 1} message]} {
     set status "not applied: the full detailed route stopped ($message)"
   } else {
     set status "applied"
@@ -272,8 +392,8 @@ if {$eco_full_route && [string match "not applied: the incremental detailed rout
 
 # Count the router's violations left, from its report
 if {$status eq "applied"} {
-  if {[file exists $build/eco/drc.rpt]} {
-    set handle [open $build/eco/drc.rpt]
+  if {[file exists $build/eco/${eco}_drc.rpt]} {
+    set handle [open $build/eco/${eco}_drc.rpt]
     set left [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   } else {
@@ -285,12 +405,13 @@ if {$status eq "applied"} {
     set status "not applied: the incremental detailed route left $left violations"
   }
 }
-set handle [open $build/eco/status.txt w]
+thaw_trunks $trunks $frozen
+set handle [open $build/eco/${eco}_status.txt w]
 puts $handle $status
 close $handle
 puts "eco: $status"
 if {![string match "applied*" $status]} {
-  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco.odb
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/$eco.odb
   exit
 }
 
@@ -300,4 +421,4 @@ global_connect
 check_placement -verbose
 
 report_design_area
-write_db $build/eco/eco.odb
+write_db $build/eco/$eco.odb
