@@ -355,7 +355,7 @@ inputs (netlist, database, scripts, settings or constraints) has changed.
    * - ``slice-route``, ``top-route``
      - global route with repair, detailed route, fill
    * - ``slice-eco``, ``top-eco``
-     - extraction, repair on extracted parasitics, and a new route where anything changed
+     - extraction, repair on extracted parasitics, and a new route where anything changed, then a second extraction and hold repair under the shift constraints
    * - ``slice-finish``, ``top-finish``
      - final database, DEF, netlist, parasitics, GDS and picture
    * - ``slice-final-views``
@@ -401,9 +401,26 @@ buffers whose nets are over 57 ps and, in the slice, splits the nets that
 stay over it, since a tracker leaf that met the tree's 50 ps on placement
 estimates reached 138 ps once routed. The stage then takes the wires off
 every net of a new, resized or moved cell and every net that gained or
-lost a pin, and routes those nets again over the kept wires. If the router
-stops or leaves violations, the routed database is kept as it is and
-``eco/status.txt`` says why.
+lost a pin, and routes those nets again over the kept wires, with the
+untouched trunks held as special nets so that they keep their layers.
+
+The route stage leaves some wires cut at a router worker's edge on top of
+a pin whose access points all lie across that edge, such as the long M2
+strip of an SDFHx1's SE and SI pins. A full route never revisits such a
+worker once it is clean, but an incremental route does, and it stopped
+there on DRT-1231 (no access point) with no change of the ECO anywhere
+near. The ECO therefore also takes the wires off every net that ends on a
+gcell line inside one of its own pins (32 nets on slice-route-3). It
+routes in steps with workers of 21 gcells, three times the router's own,
+since the router's schedule passed 14 GB on the slice: one pass over every
+worker from the guides, then passes over the workers with violations only,
+until none is left. If the router stops or leaves violations, the routed
+database is kept as it is and ``eco/eco_status.txt`` says why.
+
+A second pass of the stage reads a new extraction of the repaired database
+and the shift constraints, and repairs hold only (``eco/eco_shift.odb``),
+since on the routed top the reset pin's shift-mode hold came out 36 ps
+below what the tree stage had read.
 
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a
