@@ -396,7 +396,9 @@ pins in shift mode with the scan inputs' budget.
 
 The ECO stage reads parasitics that a session of its own extracted, because
 extraction drops the router's patches from the database in memory and the
-ECO writes the database again. It repairs on them, sizes up the clock
+ECO writes the database again. It repairs on them, sizes up the driver of
+each signal net whose loads stay over 98 ps (``repair_design`` passes over
+loads a few picoseconds over the 100 ps limit), sizes up the clock
 buffers whose nets are over 57 ps and, in the slice, splits the nets that
 stay over it, since a tracker leaf that met the tree's 50 ps on placement
 estimates reached 138 ps once routed. The stage then takes the wires off
@@ -418,9 +420,11 @@ until none is left. If the router stops or leaves violations, the routed
 database is kept as it is and ``eco/eco_status.txt`` says why.
 
 A second pass of the stage reads a new extraction of the repaired database
-and the shift constraints, and repairs hold only (``eco/eco_shift.odb``),
-since on the routed top the reset pin's shift-mode hold came out 36 ps
-below what the tree stage had read.
+and the shift constraints (``eco/eco_shift.odb``). It repairs hold, since
+on the routed top the reset pin's shift-mode hold came out 36 ps below what
+the tree stage had read, and the transitions that the first pass's own
+route left: on the slice, the first pass's route left 6 pins over 100 ps
+(119.4 ps worst), which this pass took to none on a trial of the stage.
 
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a

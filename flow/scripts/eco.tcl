@@ -8,10 +8,34 @@ file mkdir $build/eco
 set block [ord::get_db_block]
 
 # Name this pass's outputs by mode
-# The func pass repairs everything; the shift pass that follows repairs only hold, since
-# the other checks are the same in both modes or looser in shift mode.
+# The func pass repairs everything. The shift pass that follows reads the func pass's
+# extracted route and repairs hold under the shift constraints, and the transitions that
+# the func pass's own route left; setup is looser in shift mode.
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set eco [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
+
+# Size up the drivers of signal nets whose loads are slower than the target
+# repair_design passes over loads a few picoseconds over the limit (slice-eco: four
+# AND-OR inputs at 101.5 ps on one net). A stronger master of the same function and
+# threshold voltage changes no wire; the net is routed again as a touched one.
+proc size_slow_drivers {block target} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [net_load_slew $net] <= $target} {
+      continue
+    }
+    set stronger [stronger_cell [[[$driver getInst] getMaster] getName]]
+    if {$stronger ne ""} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
+      incr changed
+    }
+  }
+  return $changed
+}
 
 # Name a net's pins, in order
 proc net_pins {net} {
@@ -42,8 +66,6 @@ puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacita
   $mode $setup_slack $hold_slack $slew_violations $capacitance_violations]
 if {$mode ne "func"} {
   set setup_slack 0
-  set slew_violations 0
-  set capacitance_violations 0
 }
 
 # List the trunks that the router took off their layers
@@ -61,6 +83,8 @@ puts "eco: [llength $offenders] trunk nets leave the trunk layers"
 
 # List the clock nets over the ECO's clock slew target
 set eco_clock_slew 57
+# Drivers of signal nets whose loads stay over this on the extracted parasitics are sized up
+set eco_sizing_slew 98
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
 set slow_clocks [expr {$mode eq "func" ? [slow_clock_nets $block $clock_ports $eco_clock_slew] : {}}]
 puts "eco: [llength $slow_clocks] clock nets over $eco_clock_slew ps"
@@ -121,7 +145,19 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports $test_controls]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 }
+# The shift pass reads the func pass's extracted route, so it repairs the transitions that
+# the func pass's own route left, which are the same in both modes
+if {$mode ne "func" && ($slew_violations || $capacitance_violations)} {
+  repair_design
+}
 repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed [size_slow_drivers $block $eco_sizing_slew]
+  puts "eco: pass $pass sized up $changed drivers of nets over $eco_sizing_slew ps"
+  if {!$changed} {
+    break
+  }
+}
 
 # Split the slice's clock nets that stay slow with the largest driver
 # The new nets come from the database and not from the resizer, which would stop on them
