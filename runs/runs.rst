@@ -333,6 +333,86 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (routed database)
      - 173,431 (80%)
+   * - slice-place-6
+     - sqe_slice
+     - synthesis rebuilt on a new machine, commit eced71a
+     - detailed placement
+     - -0.14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,536 (60%)
+   * - slice-cts-6
+     - sqe_slice
+     - slice-place-6, commit eced71a
+     - clock tree, hold repair in both modes
+     - met
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 12,984 (62%)
+   * - slice-route-4
+     - sqe_slice
+     - slice-cts-6, commit eced71a
+     - global route, repair, trunks first in six rounds, detailed route to no violation
+     - -44.2 on the global routes, repaired
+     - 0
+     - +1.3 (global routes)
+     - 0
+     - 0
+     - 13,073 (63%)
+   * - slice-eco-6
+     - sqe_slice
+     - slice-route-4, commit 5be3ef6
+     - ECO in func mode (41 cells, 2 clock nets split, 2 drivers sized), then shift mode (1 cell resized); both routes to no violation
+     - +7.0 (sign-off)
+     - 0
+     - +12.1 (sign-off, FF)
+     - n/a
+     - 0 (SIGNOFF PASS)
+     - 13,078 (63%)
+   * - top-place-7
+     - sqe_top
+     - synthesis rebuilt, slice views of slice-cts-6, commit eced71a
+     - detailed placement
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 173,068 (80%)
+   * - top-cts-5
+     - sqe_top
+     - top-place-7, commit eced71a
+     - clock tree, hold repair in both modes
+     - met
+     - 0
+     - +1.5
+     - n/a
+     - n/a
+     - 173,398 (80%)
+   * - top-route-5
+     - sqe_top
+     - top-cts-5, commit eced71a
+     - global route, repair, trunks first in six rounds, detailed route to no violation
+     - -53.2 on the global routes, repaired
+     - 0
+     - -7.4 (global routes)
+     - 0
+     - 0
+     - 173,431 (80%)
+   * - top-eco-4
+     - sqe_top
+     - top-route-5, slice views of slice-eco-6, commit 5be3ef6
+     - ECO in func mode (338 cells, 14 drivers sized), then shift mode (11 cells); both routes to no violation
+     - -40.1 (sign-off, 46 endpoints after the shift pass's hold buffers)
+     - -434
+     - +12.1 (sign-off, FF)
+     - n/a
+     - 0 (sign-off DRC)
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
@@ -346,6 +426,7 @@ report that decided it.
    top-backend
    signoff
    closure
+   closure-2
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of
