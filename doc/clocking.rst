@@ -153,7 +153,10 @@ The top builds its trunks itself and leaves only the local trees to the
 tree builder. Each clock rises from its south pin (``core_clk`` on M7 in
 the middle channel) to the spine, splits west and east to the middle of
 each half, and then to the middle of each column, with a BUFx16f at least
-every 80 um. The H is symmetric about the middle channel, so the four
+every 80 um. At the split in each half, each column's run starts from a
+BUFx16f of its own: one BUFx24 driving both runs saw 155.8 um of wire and
+70.6 ps (``core_clk``) and 74.3 ps (``ring_clk``) at SS, over the 60 ps
+limit. The H is symmetric about the middle channel, so the four
 column taps of ``core_clk`` see the same insertion delay.
 
 Each column tap drives the two slice clock pins of its column and a local

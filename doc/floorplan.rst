@@ -396,9 +396,15 @@ pins in shift mode with the scan inputs' budget.
 
 The ECO stage reads parasitics that a session of its own extracted, because
 extraction drops the router's patches from the database in memory and the
-ECO writes the database again. It repairs on them, sizes up the driver of
-each signal net whose loads stay over 98 ps (``repair_design`` passes over
-loads a few picoseconds over the 100 ps limit), sizes up the clock
+ECO writes the database again. It repairs on them. It first sizes up the
+driver of each signal net whose loads, output ports included, stay over
+98 ps (``repair_design`` passes over loads a few picoseconds over the
+100 ps limit, and over output ports), since a stronger driver changes no
+wire. A net that stays over 98 ps and runs more than 30 um from its driver
+to the middle of its loads then gets a BUFx4 halfway: its transition comes
+from the wire's resistance, and ``repair_design`` had put a BUFx2 next to a
+BUFx24 on such an 86 um net, whose new net came out at 124 to 141 ps once
+routed. Only then does ``repair_design`` run. The stage sizes up the clock
 buffers whose nets are over 57 ps and, in the slice, splits the nets that
 stay over it, since a tracker leaf that met the tree's 50 ps on placement
 estimates reached 138 ps once routed. The stage then takes the wires off
@@ -419,12 +425,34 @@ worker from the guides, then passes over the workers with violations only,
 until none is left. If the router stops or leaves violations, the routed
 database is kept as it is and ``eco/eco_status.txt`` says why.
 
-A second pass of the stage reads a new extraction of the repaired database
-and the shift constraints (``eco/eco_shift.odb``). It repairs hold, since
-on the routed top the reset pin's shift-mode hold came out 36 ps below what
-the tree stage had read, and the transitions that the first pass's own
-route left: on the slice, the first pass's route left 6 pins over 100 ps
-(119.4 ps worst), which this pass took to none on a trial of the stage.
+A second pass of the stage, the trim pass, reads a new extraction of the
+repaired database under the func constraints (``eco/eco_trim.odb``). The
+hold repair judges setup before its buffers have wires, and its second
+round reads FF under the slow corner's derates (see below), so on inputs
+whose window between hold and setup is narrow it spends setup that hold
+did not need: on the top the func pass left the host-write capture
+registers 17 to 21 ps short. On the extracted route, each delay cell on a
+path under 20 ps of setup steps down to the next smaller delay cell, or
+out, as long as hold at every endpoint it reaches stays at the 12 ps
+margin at FF under the fast derates and at SS under the slow ones; a step
+that breaks hold is taken back. The 10 ps above the repair's setup margin
+cover sign-off's choice of the budgets' reference register, which it
+takes nearest the mean at SS alone, where a session with both corners
+loaded takes the register nearest the mean at both: on the top that read
+the host-write inputs 7.5 ps worse at sign-off. Where nothing is under the
+margin, the database is kept.
+
+A third pass reads an extraction of the trimmed database and the shift
+constraints (``eco/eco_shift.odb``). It repairs hold, since on the routed
+top the reset pin's shift-mode hold came out 36 ps below what the tree
+stage had read, and the transitions that the earlier routes left, by
+sizing and repeaters first as above. At the top it repairs hold to 8 ps
+instead of 12: it reads setup under the shift clock's 10 ns, so a delay
+cell that it adds to a path that the func pass left just under 12 ps
+spends func setup that it does not see (a third HB4xp67 on ``hw_data[98]``
+took func setup to -40.1 ps at sign-off). The slice keeps 12 ps in every
+pass, since flat timing reads hold inside it a few ps worse than the slice
+alone.
 
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a

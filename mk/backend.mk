@@ -62,11 +62,21 @@ slice-eco: slice-route
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) slice-eco-trim --output $(BACKEND_SLICE)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE)/eco/eco.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) slice-extract-trim --output $(BACKEND_SLICE)/eco/eco_trim.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco-shift --output $(BACKEND_SLICE)/eco/eco_shift.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE)/eco/eco.spef $(BACKEND_SLICE_INPUTS) \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE)/eco/eco_trim.spef $(BACKEND_SLICE_INPUTS) \
 		constraints/sqe_slice_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_SDC=constraints/sqe_slice_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
@@ -160,11 +170,21 @@ top-eco: top-route
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) top-eco-trim --output $(BACKEND_TOP)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP)/eco/eco.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) top-extract-trim --output $(BACKEND_TOP)/eco/eco_trim.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco-shift --output $(BACKEND_TOP)/eco/eco_shift.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP)/eco/eco.spef $(BACKEND_TOP_FINAL_INPUTS) \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP)/eco/eco_trim.spef $(BACKEND_TOP_FINAL_INPUTS) \
 		constraints/sqe_top_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_SDC=constraints/sqe_top_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
@@ -212,7 +232,15 @@ clock-report-selftest:
 	echo "clock-report-selftest: the report failed on the slowed leaf, as it must"
 
 # Clock trunk layers of both finished levels, and the report's own failure case
-trunk-report: trunk-report-slice trunk-report-top trunk-report-selftest
+# Every part runs, so that a level's miss does not hide the bad-input test; the target fails
+# if any part failed
+trunk-report:
+	@failed=""; \
+	for part in trunk-report-slice trunk-report-top trunk-report-selftest; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "trunk-report: FAIL:$$failed"; exit 1; fi; \
+	echo "trunk-report: pass"
 
 trunk-report-slice:
 	scripts/clock_trunk_report $(BACKEND_SLICE)/final/6_final.odb

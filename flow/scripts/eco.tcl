@@ -8,10 +8,15 @@ file mkdir $build/eco
 set block [ord::get_db_block]
 
 # Name this pass's outputs by mode
-# The func pass repairs everything. The shift pass that follows reads the func pass's
-# extracted route and repairs hold under the shift constraints, and the transitions that
-# the func pass's own route left; setup is looser in shift mode.
+# The func pass repairs everything. The trim pass reads the func pass's extracted route
+# under the func constraints and takes back delay cells that cost setup where hold allows
+# it. The shift pass that follows reads the trim pass's extracted route and repairs hold
+# under the shift constraints, and the transitions that the earlier routes left; setup is
+# looser in shift mode.
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+if {$mode ni {func trim shift}} {
+  error "eco: unknown pass $mode"
+}
 set eco [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
 
 # Size up the drivers of signal nets whose loads are slower than the target
@@ -25,7 +30,7 @@ proc size_slow_drivers {block target} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [net_load_slew $net] <= $target} {
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [signal_load_slew $net] <= $target} {
       continue
     }
     set stronger [stronger_cell [[[$driver getInst] getMaster] getName]]
@@ -35,6 +40,257 @@ proc size_slow_drivers {block target} {
     }
   }
   return $changed
+}
+
+# Give the timing endpoints that a cell's output reaches, through at most a few cells, as
+# pins and ports of the timer
+proc fanout_endpoints {inst {depth 6}} {
+  set found {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [get_property [get_pins [$load getName]] is_clock]} {
+            continue
+          }
+          if {[[[$load getInst] getMaster] isBlock] || [is_register [$load getInst]]} {
+            dict set found [$load getName] [get_pins [$load getName]]
+          } else {
+            lappend next [$load getInst]
+          }
+        }
+        foreach port [$net getBTerms] {
+          dict set found [$port getName] [get_ports [$port getName]]
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [dict values $found]
+}
+
+# Tell whether a cell is a register: one of its pins is a register's clock
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give an endpoint's worst slack at one corner, setup (max) or hold (min); a large number
+# when no path ends there
+proc endpoint_slack {endpoint kind corner} {
+  set path [find_timing_paths -to $endpoint -path_delay $kind -corner $corner]
+  if {![llength $path]} {
+    return 1e9
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+# Give the worst hold slack over a set of endpoints, each corner read under its own derates
+proc worst_hold_by_corner {endpoints} {
+  set worst 1e9
+  foreach {role corner} {fast FF slow SS} {
+    set ::SIGNOFF_ROLE $role
+    source build/automotive/derate.tcl
+    foreach endpoint $endpoints {
+      set worst [expr {min($worst, [endpoint_slack $endpoint min $corner])}]
+    }
+  }
+  unset ::SIGNOFF_ROLE
+  source build/automotive/derate.tcl
+  return $worst
+}
+
+# Take a buffer out, joining its loads to its input net; give what is needed to put it back
+proc remove_hold_buffer {block inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+  set undo [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$input getName] \
+    [$output getName] [lmap load $loads {list [[$load getInst] getName] [[$load getMTerm] getName]}]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $undo
+}
+
+# Put a removed buffer back as it was
+proc restore_hold_buffer {block undo} {
+  lassign $undo name master location input_name output_name loads
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $output_name]
+  [$inst findITerm A] connect [$block findNet $input_name]
+  [$inst findITerm Y] connect $output
+  foreach load $loads {
+    lassign $load load_inst load_term
+    set iterm [[$block findInst $load_inst] findITerm $load_term]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $inst
+}
+
+# Trim the delay cells on paths that miss setup
+# The hold repair reads the fast corner under the slow corner's derates in its second round,
+# which overstates hold there by 5% of the capture clock's latency, and it judges setup
+# before the new buffers have wires. On inputs whose window between the hold and setup
+# checks is narrow (the host-write inputs: top-eco-4, 46 capture registers up to 40.1 ps
+# short at sign-off), it so spends setup on hold that the fast corner did not need. On the
+# extracted route, each delay cell on a path under the setup margin steps down to the next
+# smaller delay cell, or out, as long as hold at every endpoint that it reaches stays at
+# the margin, each corner read under its own derates; a step that breaks hold is taken
+# back, and that cell is left as it is.
+proc trim_hold_buffers {block hold_margin setup_margin delay_cells} {
+  set ladder [lsort -command {apply {{a b} {expr {[string range $a 2 2] - [string range $b 2 2]}}}} $delay_cells]
+  set stepped 0
+  set removed 0
+  set kept 0
+  set tried {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set changed 0
+    # The paths are found again for each endpoint, since a path found before an edit may
+    # name cells that the edit removed
+    set endpoints_short [lmap path [find_timing_paths -path_delay max -corner SS -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
+    foreach endpoint $endpoints_short {
+      set path [find_timing_paths -to $endpoint -path_delay max -corner SS]
+      if {![llength $path] || [get_property $path slack] >= $setup_margin} {
+        continue
+      }
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $ladder && ![dict exists $tried [$inst getName]]} {
+          lappend cells [$inst getName]
+        }
+      }
+      foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set endpoints [fanout_endpoints $inst]
+        set master [[$inst getMaster] getName]
+        set step [lsearch $ladder $master]
+        if {$step > 0} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+          if {[worst_hold_by_corner $endpoints] >= $hold_margin} {
+            incr stepped
+            incr changed
+          } else {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict set tried $name 1
+            incr kept
+          }
+        } else {
+          set undo [remove_hold_buffer $block $inst]
+          if {[worst_hold_by_corner $endpoints] >= $hold_margin} {
+            dict set tried $name 1
+            incr removed
+            incr changed
+          } else {
+            restore_hold_buffer $block $undo
+            dict set tried $name 1
+            incr kept
+          }
+        }
+        if {[endpoint_slack $endpoint max SS] >= $setup_margin} {
+          break
+        }
+      }
+    }
+    puts "eco: trim round $round, [llength $endpoints_short] endpoints under the setup margin, $changed steps taken"
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: hold trim stepped $stepped delay cells down, removed $removed and kept $kept"
+  return [expr {$stepped + $removed}]
+}
+
+# Give the slowest transition at a signal net's loads, output ports included
+# repair_design passes over output ports (top-eco-4: dl_data[160] at 113.0 ps). A port's
+# slew_max gives its falling slew only (97.2 ps where the check reads 113.0 ps rising), so
+# both edges are read.
+proc signal_load_slew {net} {
+  set slew [net_load_slew $net]
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      set object [get_ports [$port getName]]
+      set slew [expr {max($slew, [get_property $object slew_max_rise], [get_property $object slew_max_fall])}]
+    }
+  }
+  return $slew
+}
+
+# Give the centre of a pin or port's box in database units
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put a repeater halfway along each signal net that stays slow once its driver is sized up
+# Such a net's transition comes from its wire's resistance, which no driver removes. On
+# the top (top-eco-4 and a trial of the stage) repair_design put a BUFx2 next to a BUFx24
+# on an 86 um net read at 102 ps, and the net behind it came out at 124 to 141 ps once
+# routed. The repeater stands midway between the driver and the middle of the loads.
+proc repeat_slow_nets {block target master min_length} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [signal_load_slew $net] <= $target} {
+      continue
+    }
+    lassign [box_center [$driver getBBox]] x0 y0
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [box_center [$iterm getBBox]]
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend points [box_center [$port getBBox]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x1 [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y1 [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$length < $min_length} {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+    # insert_buffer appends a number to the names that it is given
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -location [list $x $y] \
+      -buffer_name ecorepeat -net_name ecorepeat_net
+    puts [format "eco: a repeater on %s, %.1f um from its driver to its loads" [$net getName] $length]
+    incr count
+  }
+  return $count
 }
 
 # Name a net's pins, in order
@@ -64,8 +320,17 @@ set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $mode $setup_slack $hold_slack $slew_violations $capacitance_violations]
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
   set setup_slack 0
+}
+# The trim pass judges setup alone, against the margin
+if {$mode eq "trim"} {
+  set hold_slack $hold_margin
+  set slew_violations 0
+  set capacitance_violations 0
+  if {$setup_slack < $setup_margin} {
+    set setup_slack -1
+  }
 }
 
 # List the trunks that the router took off their layers
@@ -85,6 +350,9 @@ puts "eco: [llength $offenders] trunk nets leave the trunk layers"
 set eco_clock_slew 57
 # Drivers of signal nets whose loads stay over this on the extracted parasitics are sized up
 set eco_sizing_slew 98
+# Nets still over it once sized, and longer than this from driver to loads in um, get a repeater
+set eco_repeater BUFx4_ASAP7_75t_L
+set eco_repeat_length 30.0
 set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
 set slow_clocks [expr {$mode eq "func" ? [slow_clock_nets $block $clock_ports $eco_clock_slew] : {}}]
 puts "eco: [llength $slow_clocks] clock nets over $eco_clock_slew ps"
@@ -136,27 +404,67 @@ foreach port [expr {$mode eq "func" ? $clock_ports : {}}] {
   }
 }
 
-# Buffer the test controls too
-# repair_design passes over nets held by case analysis, which would leave scan_en, with a
-# load on every flop, unbuffered.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports $test_controls]
-  repair_design
-  set_case_analysis 0 [get_ports $test_controls]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-}
-# The shift pass reads the func pass's extracted route, so it repairs the transitions that
-# the func pass's own route left, which are the same in both modes
-if {$mode ne "func" && ($slew_violations || $capacitance_violations)} {
-  repair_design
-}
-repair_hold_by_corner $hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set changed [size_slow_drivers $block $eco_sizing_slew]
-  puts "eco: pass $pass sized up $changed drivers of nets over $eco_sizing_slew ps"
-  if {!$changed} {
-    break
+# Size up the drivers of slow nets, a few passes
+proc size_slow_drivers_passes {block target when} {
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set changed [size_slow_drivers $block $target]
+    puts "eco: pass $pass $when sized up $changed drivers of nets over $target ps"
+    if {!$changed} {
+      break
+    }
   }
+}
+
+if {$mode eq "trim"} {
+  # Trim only, on the extracted route; with nothing to take back, the database is kept
+  # The trim keeps 10 ps more setup than the repair: sign-off, timing one corner at a
+  # time, takes the port budgets' reference register nearest the mean at SS alone, which
+  # on top-eco-4 read the host-write inputs 7.5 ps worse than this session, where the
+  # register nearest the mean at both corners is taken.
+  set trim_setup_margin [expr {$setup_margin + 10}]
+  if {![trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]} {
+    puts "eco: nothing to trim, the database is kept"
+    set handle [open $build/eco/${eco}_status.txt w]
+    puts $handle "nothing to trim"
+    close $handle
+    file copy -force $::env(FLOW_INPUT_DB) $build/eco/$eco.odb
+    exit
+  }
+} else {
+  # Size up the drivers of slow nets first
+  # A stronger driver changes no wire, where a buffer from repair_design brings a new net
+  # whose route the repair cannot see: on the top (top-eco-4) such a buffer put in by the
+  # shift pass on a net read at 104 ps came out at 140.7 ps once routed.
+  size_slow_drivers_passes $block $eco_sizing_slew "before repair"
+  repeat_slow_nets $block $eco_sizing_slew $eco_repeater $eco_repeat_length
+
+  # Buffer the test controls too
+  # repair_design passes over nets held by case analysis, which would leave scan_en, with a
+  # load on every flop, unbuffered.
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports $test_controls]
+    repair_design
+    set_case_analysis 0 [get_ports $test_controls]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  }
+  # The shift pass reads the extracted route of the passes before it, so it repairs the
+  # transitions that their routes left, which are the same in both modes
+  if {$mode ne "func" && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count])} {
+    repair_design
+  }
+
+  # Repair hold
+  # The func pass repairs every path to the hold margin. At the top, the shift pass repairs
+  # only paths that the shift constraints alone make miss by more than a smaller margin: it
+  # reads setup under the shift clock's 10 ns, so each buffer that it adds to a path that the
+  # func pass had left a little under the margin (RSZ-0064) spends func setup that it does
+  # not see, as hold34451 did on hw_data[98] (top-eco-4, func setup -40.1 ps at sign-off).
+  # The slice keeps the full margin in both passes, since flat timing reads hold inside it
+  # a few ps worse than the slice alone.
+  set shift_hold_margin [expr {$level eq "sqe_top" ? $hold_margin - 4 : $hold_margin}]
+  set pass_hold_margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
+  repair_hold_by_corner $pass_hold_margin $setup_margin $hold_buffer_percent $hold_delay_cells
+  size_slow_drivers_passes $block $eco_sizing_slew "after hold repair"
 }
 
 # Split the slice's clock nets that stay slow with the largest driver

@@ -109,9 +109,13 @@ foreach port $trunk_clocks {
   foreach side {west east} half $half_columns {
     set half_x [expr {([dict get $column_x [lindex $half 0]] + [dict get $column_x [lindex $half 1]]) / 2.0}]
     set half_net [trunk_run $block $net ${port}_trunk_$side $trunk_buffer_master $pin_x $spine_y $half_x $spine_y $trunk_segment]
+    # Each column's run starts from a buffer of its own at the split
+    # One buffer driving both runs saw 155.8 um of wire and 70.6 ps (core) and 74.3 ps
+    # (ring) at SS, over the 60 ps limit (top-route-5).
     foreach column $half {
       set x [dict get $column_x $column]
-      dict set taps $port $column [trunk_run $block $half_net ${port}_trunk_column$column $trunk_buffer_master \
+      set branch [trunk_buffer $block $half_net ${port}_trunk_split$column $trunk_buffer_master $half_x $spine_y]
+      dict set taps $port $column [trunk_run $block $branch ${port}_trunk_column$column $trunk_buffer_master \
         $half_x $spine_y $x $spine_y $trunk_segment]
     }
   }
