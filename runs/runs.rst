@@ -413,6 +413,56 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (sign-off DRC)
      - n/a
+   * - top-eco-trial
+     - sqe_top
+     - top-route-5, slice views of slice-eco-6, a copy of the ECO script in a scratch folder
+     - func pass, trim pass (10 ps target), shift pass; routes to no violation
+     - +7.8 (flow extraction, after trim); -20.7 before it
+     - n/a
+     - +10.5 (flow extraction)
+     - n/a
+     - 0 (router)
+     - n/a
+   * - slice-eco-7
+     - sqe_slice
+     - slice-route-4, commit e08db09
+     - ECO func pass (9 drivers sized, 33 hold buffers, 2 clock nets split), trim pass (nothing to trim), shift pass (1 cell resized); routes to no violation
+     - +6.7 (sign-off)
+     - 0
+     - +12.0 (sign-off, FF)
+     - n/a
+     - 0 (SIGNOFF PASS, release run too)
+     - 13,078 (63%)
+   * - top-cts-6
+     - sqe_top
+     - top-place-7, commit e08db09
+     - clock tree with a buffer per column run at each split, hold repair in both modes
+     - -0.68
+     - -0.68
+     - +12.0
+     - n/a
+     - n/a
+     - 173,401 (80%)
+   * - top-route-6
+     - sqe_top
+     - top-cts-6, commit e08db09
+     - global route, repair, trunks first in four rounds, detailed route to no violation
+     - -6.95 (global routes, after sizing)
+     - -11.5
+     - +3.7 (global routes)
+     - 0
+     - 0
+     - 173,437 (80%)
+   * - top-eco-5
+     - sqe_top
+     - top-route-6, slice views of slice-eco-7, commit e08db09
+     - ECO func pass (339 cells, 41 drivers sized, 2 repeaters), trim pass (187 delay cells stepped down), shift pass (2 cells); routes to no violation
+     - +15.5 (sign-off)
+     - 0
+     - +12.1 (sign-off, FF)
+     - n/a
+     - 0 (sign-off DRC)
+     - 173,470 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
@@ -427,6 +477,8 @@ report that decided it.
    signoff
    closure
    closure-2
+   closure-3
+   release-1.0
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of

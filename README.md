@@ -10,63 +10,72 @@ ASAP7 at 900 MHz at SS with a 5% aging derate on top of 5% OCV.
 
 ![routed top](runs/sqe_top-routed.png)
 
-The routed top (top-eco-4) from its GDS: eight slices in two rows, the spine between them. The routed slice (slice-eco-6) is in `runs/sqe_slice-routed.png`.
+The routed top (top-eco-5) from its GDS: eight slices in two rows, the spine between them. The routed slice (slice-eco-7) is in `runs/sqe_slice-routed.png`.
 
-**Status: the slice is signed off, the top is not.** Both levels were
-built from synthesis in one empty build folder on 2026-12-23: the RTL of
-commit cebfc31 (RTL freeze), the flow of commit 5be3ef6, the stages
-slice-place-6 to slice-eco-6 and top-place-7 to top-eco-4. The records are
-in `runs/`, this build in `runs/closure-2.rst`. Later commits change only
-records, the README and `signoff/pending`.
+**Status: release 1.0. Both levels are signed off (SIGNOFF PASS in the
+release runs); one own hand-over check, the clock-trunk layers, is open.** The RTL is frozen at
+commit cebfc31. The finals come from the flow of commit e08db09, built on
+2026-12-23 in one build folder: the stages whose inputs that commit
+changed were run again (the slice from its ECO, the top from its tree:
+slice-eco-7, top-cts-6, top-route-6, top-eco-5), on the synthesis,
+placements and slice route of the build of commit 5be3ef6 from an empty
+folder the same day. The records are in `runs/`, these runs in
+`runs/closure-3.rst`.
 
 - Slice (`signoff run signoff/sqe_slice.toml`, whole run, `--record`):
-  **SIGNOFF PASS**, 28 checks passed, among them slack (setup +7.0 ps,
-  hold +12.1 ps), electrical, clocks, ir (0.37%), DRC, LVS, routing,
-  equivalence, gatesim, coverage and mutants.
-- Top (`signoff run signoff/sqe_top.toml`, whole run, `--record`):
-  **SIGNOFF FAIL**, 25 checks passed, among them DRC, LVS, routing, clocks,
-  ir (1.12%), levels, power, gatesim, coverage, mutants and the outline
-  goal. Open: setup at SS in func mode misses by 40.1 ps on 46 host-write
-  capture registers, and 5 data pins are over 100 ps at SS (140.7 ps
-  worst). Its `ir`, `levels` and `record` checks failed only because their
-  pending rows had nothing left under them; the rows are removed.
-- Own checks on the same finals: the clock-trunk layer report passes at
-  the top and fails in the slice (21 shapes on three nets that the ECO
-  made trunks); the clock report passes in the slice and fails at the top
-  (2 spine trunks at 74.3 and 70.6 ps); scan shift, four-state reset and
-  the SLVT share pass; flat timing is given in the table.
+  **SIGNOFF PASS**, 28 checks passed: setup +6.7 ps, hold +12.0 ps, 0 data
+  pins over 100 ps, clock pins 36.7 ps at TT, ir 0.32%/0.37%, DRC 0 on 45
+  windows, LVS, routing, equivalence, gatesim, coverage and mutants. The
+  release run (`--release`) gives **SIGNOFF PASS**, 29 checks passed, and
+  the DRC check alone with `--seed 2` and `--seed 3` passes on two more
+  draws of 45 windows.
+- Top (`signoff run signoff/sqe_top.toml`, whole run, `--record`): every
+  check item passed: setup +15.5 ps, hold +12.1 ps in both modes at SS,
+  TT and FF, 0 data pins over 100 ps (98.3 ps worst), clocks, ir
+  1.12%/1.11%, DRC 0 on 436 windows, LVS, levels, goals, mutants and
+  coverage. Its verdict was SIGNOFF FAIL only because the pending rows
+  `sqe_top:slack` and `sqe_top:electrical` had nothing left under them;
+  they are removed. The release run (`--release`), judging the same
+  databases with its figures compared with that record, gives **SIGNOFF
+  PASS**, 30 checks passed.
+- Own checks on the same finals: the clock report passes at both levels
+  (56.3 and 55.1 ps at SS); flat timing passes in both modes at SS and FF
+  (+5.8 ps setup, +12.0 ps hold, every loaded net annotated); scan shift,
+  four-state reset and the SLVT share pass; every bad input fails as it
+  must. The clock-trunk layer report fails: 40 shapes in the slice and 41
+  at the top, all on trunks that the ECO touched (see below).
 
-Every failing item is listed in `signoff/pending` with its figure and cause.
+`signoff/pending` lists the open item with its figure and cause.
 
 ## Targets
 
-Figures from the build of 2026-12-23 on commit 5be3ef6 (sign-off runs and
-own checks on its finals); records in `runs/closure-2.rst`.
+Figures from the runs of 2026-12-23 on commit e08db09 (sign-off runs and
+own checks on its finals); records in `runs/closure-3.rst`.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with aging and OCV | 1.111 ns, WNS >= 0 | slice +7.0 ps; top -40.1 ps in func mode (46 endpoints, `hw_data` into `u_ingress.capture_data`) | slice-eco-6, top-eco-4 sign-off runs |
-| hold at SS, TT and FF, both modes | >= 0 | slice +12.1 ps; top +12.1 ps | same runs |
+| core clock, setup at SS with aging and OCV | 1.111 ns, WNS >= 0 | slice +6.7 ps; top +15.5 ps (`hw_data[236]` into `u_ingress.capture_data[236]`) | slice-eco-7, top-eco-5 sign-off runs |
+| hold at SS, TT and FF, both modes | >= 0 | slice +12.0 ps; top +12.1 ps | same runs |
 | clock uncertainty | 33 ps setup, 8 ps hold | in every SDC, `sdc` check passes at both levels | same runs |
-| data transition | 100 ps | slice: 0 pins over; top: 5 pins over at SS (140.7 ps, behind the ECO's buffer `wire34441`; ports `dl_data[160]` 113.0 ps and `hu_data[15]` 105.4 ps), 2 at TT | same runs |
-| clock transition at SS | 60 ps | slice: 0 nets over (56.3 ps); top: 2 nets over (74.3 and 70.6 ps, east spine trunks of 155.8 um) | `make clock-report-slice`, `make clock-report-top` |
-| clock skew at ports, insertion | ports near the mean arrival | `clocks` check passes at both levels | sign-off runs |
+| data transition | 100 ps | 0 pins over at both levels (slice 96.1 ps, top 98.3 ps worst at SS) | same runs |
+| clock transition at SS | 60 ps | slice 56.3 ps, top 55.1 ps worst; 0 nets over | `make clock-report-slice`, `make clock-report-top` |
+| clock skew at ports, insertion | ports near the mean arrival | `clocks` check passes at both levels (top port registers within 46.0 ps of the mean, 55.6 ps allowed) | sign-off runs |
 | port buffers | every port buffered | pass at both levels | sign-off runs |
-| static IR drop | 0.5% slice, 1.5% top | slice 0.32% VDD, 0.37% VSS; top 1.12% VDD, 1.11% VSS with the slices' 288 mW | sign-off runs |
-| DRC | no violation on the drawn windows | 0 at both levels (slice 45 of 225 windows, top 436 of 2,178; one draw each) | sign-off runs |
+| static IR drop | 0.5% slice, 1.5% top | slice 0.32% VDD, 0.37% VSS; top 1.12% VDD, 1.11% VSS with the slices' power | sign-off runs |
+| DRC | no violation on the drawn windows | 0 at both levels (slice 45 of 225 windows in each of three draws; top 436 of 2,178 windows in its whole-run draw; a second top draw with `--seed 2` had not finished when these figures were written) | sign-off runs, `--seed` runs |
 | outline | slice at most 20,944 um2, top at most 217,100 um2 | slice 20,943.9 um2 (144.72 um square), top 217,035 um2 | sign-off runs (`goals`) |
-| SLVT share | at most 35% of cells | slice 8.2% (55,074 cells), top 5.8% (37,088) | own script `slvt_share` on the final netlists |
+| SLVT share | at most 35% of cells | slice 8.2%, top 5.8% | own script `slvt_share` on the final netlists |
 | scan chains | every flop in a chain, chains shift intact | slice: 2 chains, 6,884 flops; top: 8 chains through the slices, 62,665 flops; all shift intact | own script `scan_shift_sim` |
 | four-state reset | no unknown control output after reset | 0 unknown samples of 4,068 | own script `four_state_reset` |
-| flat timing across the hierarchy | WNS >= 0, both modes, SS and FF; every loaded net annotated | every loaded net annotated (0 without parasitics; 2,806 unloaded outputs counted apart); hold passes in both modes at SS and FF (+12.1 ps worst); setup -48.2 ps in func mode at SS (the top's host-write inputs), +156.3 ps at FF | own script `flat_timing` |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below outside via stacks | slice: 21 shapes on the 3 nets made by the ECO's leaf split; top: 0 (pass) | `make trunk-report` |
+| flat timing across the hierarchy | WNS >= 0, both modes, SS and FF; every loaded net annotated | setup +5.8 ps (func, SS), hold +12.0 ps (FF); 0 loaded nets without parasitics, 2,806 unloaded outputs counted apart | own script `flat_timing` |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no segment below outside via stacks | slice 40 shapes, top 41, all on trunks that the ECO rerouted; the route stage leaves 0 at both | `make trunk-report` |
 | doorbell to first descriptor | at most 11 cycles | 11 | bench `workload` |
 | ingress acceptance | 1000 per 1000 cycles | 1000 | bench `workload` |
 | descriptor link use | at least 990 per 1000 cycles | 1000 | bench `workload` |
 | mutants | 85% of 30, 70% of 20 in control | slice 100% and 100%; top 100% and 95% | sign-off runs |
 | coverage | 90% of lines and branches | slice 99.3% lines, 98.4% branches; top 99.4% lines, 98.8% branches | sign-off runs |
 | size | estimate 27,000 cells a slice, 16,000 for the top, 232,000 in all | 47,261 a slice at `CONTEXTS = 4`, 25,287 for the top, 403,375 in all with 64 macros | `scripts/cells_by_unit`, design plan section "Size by unit" |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL (setup, data transitions) | `make signoff`, `runs/closure-2.rst` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (whole and release runs); top PASS (release run, 30 checks; its whole run failed only on two stale pending rows) | `make signoff`, `runs/closure-3.rst` |
 
 The requirements estimated 27,000 cells a slice and 16,000 for the top,
 232,000 in all. Synthesis of the frozen RTL gives 47,261 cells a slice at
@@ -86,62 +95,57 @@ size with `CONTEXTS = 4` (48,281 cells at 4, 57,715 at 8 and 66,995 at 12
 on the RTL of the first count), the self-checking bench (12 runs, all
 passing, and a twelve-context build of three of them) with mutants and
 coverage in CI at both levels, the constraints for both modes with the
-automotive derivation, both levels routed and streamed to GDS, the slice
-signed off, and the hand-off views of `make handoff` with
-`doc/integration.rst`.
+automotive derivation, both levels routed, streamed to GDS and passing
+every check of the sign-off command, flat timing, the clock report at SS,
+and the hand-off targets of `make handoff` with `doc/integration.rst`.
 
 RTL freeze: the RTL is frozen at commit cebfc31. The routed runs called
 for no RTL change; a later change needs a reason from a report, a review
 finding or a failing test, named in its commit (`doc/verification.rst`,
 section "RTL freeze").
 
-Landed in this build: the clock trunks are routed first in rounds and held
-while the rest routes (no trunk shape off its layers after the route stage
-at either level); extra M5 straps at the slice's rail ends beside macros
-(the slice's drop from 0.83% to 0.37%) and a wider M8 mesh at the top
-(from 2.33% to 1.12%); an ECO that applies at both levels, routing again
-the nets whose wires the route stage cut inside their own pins (the cause
-of DRT-1231) and holding the untouched trunks, followed by a shift-mode
-pass; the ECO splits the slice's slow tracker leaf (234.9 ps to under
-60 ps) and repairs the top's hold in both modes.
+Landed in these runs: a trim pass in the ECO that steps delay cells down
+on paths under 20 ps of setup where hold keeps its 12 ps margin at FF and
+SS, each under its own derates (the top's host-write inputs from -28.1 ps
+extracted after the func pass to +15.5 ps at sign-off); a smaller hold
+margin (8 ps) in the top's shift pass; driver sizing first, output ports
+counted on both edges, and a repeater halfway on long slow nets (the top's
+5 slow pins to none); a buffer of its own at the head of each column's
+trunk run at the top (the spine's 74.3 ps to 55.1 ps worst).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` with its figure:
 
-- Top setup, -40.1 ps at SS on 46 host-write inputs. The `hw_*` budget
-  refers to a register on column 2's local tree (clocked at 507.7 ps at
-  SS) and the capture registers sit on column 0's (420.3 ps). The ECO's
-  hold buffers, judged before they had wires, left -17.2 ps after the func
-  pass; the shift-mode pass, repairing hold to its margin with setup read
-  under the shift constraints, took it to -40.1 ps. A zero hold margin in
-  that pass was tried outside the build and removes only its own part.
-  The fix lies in the top's tree: balance the capture registers to the
-  reference, or take the reference from their own tree.
-- Top data transitions: 5 pins over 100 ps at SS, behind a buffer that
-  the shift pass added (140.7 ps once routed) and on two port nets that
-  neither the repair nor the ECO's driver sizing reaches.
-- Top clock transitions: the two east spine trunks (74.3 and 70.6 ps over
-  155.8 um each) need a repeater between the column buffers.
-- Slice trunk layers: 21 shapes below M5 on the three nets that the ECO's
-  split of the slow tracker leaf made into trunks, which its incremental
-  route laid partly on M3 and M4.
-- Flat timing: setup -48.2 ps in func mode at SS, on the same host-write
-  inputs as the top's setup miss; hold passes in both modes at SS and FF.
+- Clock-trunk layers (own hand-over check): the route stage leaves no
+  trunk shape off its layers at either level, but the ECO routes the
+  trunks that it touches together with every other net. In the slice, the
+  two clock nets that it splits for slew and two of their split nets hold
+  40 shapes on M2 to M4; at the top, the nets around two trunk buffers that
+  it sized up for slew hold 41. Two attempts that moved the trunks
+  (routing them first in the route stage, holding the untouched trunks in
+  the ECO) closed the route stage's part; routing the touched trunks alone
+  in the ECO with the lower layers barred has not been tried.
 - Weakness seen in the twelve-context bench: with a descriptor leaving
   every cycle, the release engine pauses in each cycle with an entry
   release, so a listed command's error descriptor waited up to about 200
   cycles (six at four contexts) and its queue's head stood still meanwhile.
   The specification sets no bound, so no check fails.
-- Mutant survivor that no run catches: top mutant 104, a list read of
-  lane 7 that also writes, which cannot change an output.
-- Release 1.0 has not been made, since the top is not signed off. `make
-  handoff` has not been run on this build's finals, and the release run's
-  extra DRC draws (`--seed`) have not been run.
+- Mutant survivor that no run catches: top mutant 104 (control),
+  `bank_read` stuck at 0 in the write enable of one CMB lane's macro
+  (`rtl/sqe_cmb_bank.sv`, line 177, slice 3, bank 1, lane 3), so that a
+  read of that lane also writes it. The bench does not catch it; no test
+  has been added for it yet.
+- Release 1.0 (record `runs/release-1.0.rst`) was made from the stages'
+  own targets and the sign-off command by hand, not from one `make
+  signoff` in a clean checkout; `make handoff` built every view of both
+  levels from its finals. The top's DRC was drawn on one sample of 436
+  windows; further draws with `--seed` at the top were not finished.
 - Run times on this machine (15 cores, stages at four threads and the
   router at eight): synthesis through both placements 47 minutes; the
   slice's route stage 78 minutes beside the top's tree and route stages
-  (15 and 78 minutes); the slice's ECO with its finish 19 minutes and the
-  top's 27; the slice's whole sign-off run 24 minutes and the top's 45.
-  `make signoff` from a clean checkout therefore takes about four hours.
+  (15 and 71 minutes); the slice's ECO chain with its finish 30 minutes
+  and the top's 63; the slice's whole sign-off run 24 to 43 minutes and
+  the top's 42 to 45. `make signoff` from a clean checkout therefore takes
+  about four and a half hours.
 
 ## Use
 
