@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is the RTL of commit cebfc31 (the RTL freeze), laid out by the
-flow of commit e08db09, with the records, README and pending list of the
-commit that carries this file. The databases are those of the closure runs
+flow of commit e08db09, with the records, README and pending list of commit
+9b2c221, the release commit (later commits change only records). The databases are those of the closure runs
 slice-eco-7 and top-eco-5 (record "Closure runs: the trim pass and the
 spine split"), built on 2026-12-23 in one build folder: the stages that
 commit e08db09 changed ran again, on the synthesis, placements and slice

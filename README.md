@@ -12,7 +12,7 @@ ASAP7 at 900 MHz at SS with a 5% aging derate on top of 5% OCV.
 
 The routed top (top-eco-5) from its GDS: eight slices in two rows, the spine between them. The routed slice (slice-eco-7) is in `runs/sqe_slice-routed.png`.
 
-**Status: release 1.0. Both levels are signed off (SIGNOFF PASS in the
+**Status: release 1.0, commit 9b2c221. Both levels are signed off (SIGNOFF PASS in the
 release runs); one own hand-over check, the clock-trunk layers, is open.** The RTL is frozen at
 commit cebfc31. The finals come from the flow of commit e08db09, built on
 2026-12-23 in one build folder: the stages whose inputs that commit
