@@ -11,13 +11,15 @@ the south edge. This chapter tells you what the block expects of you and
 what its hand-off views contain. The ports, registers and formats are
 given in the interface chapter.
 
-The engine is not yet signed off. Both whole sign-off runs of 2026-12-22
-end with open items (Sign-off runs, sections Slice, whole run on the
-rebuilt layout and Top, whole run on the rebuilt layout), and the figures
-in this chapter are those of the layouts that these runs judged: the top
-of top-eco-1 (the routed database of top-route-3) and the slice of
-slice-route-2. Where a figure has not been measured, this chapter says
-that it is open.
+This chapter describes release 1.0 (commit 9b2c221). Both levels pass
+every check of the sign-off command in their release runs (Release 1.0,
+section Sign-off command), and the figures in this chapter are those of
+the layouts that these runs judged: the top of top-eco-5 and the slice of
+slice-eco-7 (Closure runs: the trim pass and the spine split). One
+hand-over check of the project's own is open: the clock-trunk layer
+report finds trunk shapes below their layers at both levels (section
+Open items). Where a figure has not been measured, this
+chapter says that it is open.
 
 Instancing the top
 ------------------
@@ -66,7 +68,8 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on the M9 straps of the top's mesh. The mesh
-has 1.6 um straps on M8 and M9, with 25 um between the straps of one net.
+has 1.6 um straps on M9, with 25 um between the straps of one net, and
+1.9 um straps on M8 every 12.5 um.
 You feed it from bumps on M9, and the block's static IR-drop analysis
 assumed the pattern below, in coordinates from the block's lower left
 corner. Each rail has a bump on every other one of its M9 straps, in
@@ -107,17 +110,16 @@ VDD and 351 on VSS).
      - top
      - run
    * - static IR drop
-     - passes its 0.5%, value open
-     - passes its 1.5%, value open
-     - whole sign-off runs of 2026-12-22
-   * - power (``power_mw``)
-     - 35.97 mW each, macros at an estimate
-     - 13.22 mW
+     - 0.32% on VDD, 0.37% on VSS
+     - 1.12% on VDD, 1.11% on VSS, with the slices' power
+     - whole sign-off runs of slice-eco-7 and top-eco-5
+   * - power (``power_mw``, workload at TT)
+     - 36.06 mW each, macros at an estimate
+     - 301.9 mW with the eight slices
      - same runs
 
-The drop values themselves are not in the committed records. The records
-give each level's power alone, from the sign-off command's workload, and
-no figure for the top with its slices.
+The power of ``fakeram_256x64`` is an estimate, since its model is a
+typical view only (section Figures that are estimates).
 
 Clocks
 ------
@@ -142,17 +144,23 @@ the engine by the block's mean insertion delay.
      - value
      - run
    * - ``core_clk`` pin to the top's registers at SS, min / mean / max
-     - 412.9 / 442.9 / 500.3 ps (7,486 registers, spread 87.4 ps)
-     - ``scripts/clock_report`` on the top's final database (Sign-off
-       runs, section Own checks on the rebuilt layout)
+     - 433.5 / 479.9 / 573.9 ps (7,486 registers, spread 140.4 ps)
+     - ``scripts/clock_report`` on the top's final database (Closure runs:
+       the trim pass and the spine split, section Own checks on the finals)
+   * - ``ring_clk`` pin to the top's registers at SS
+     - 320.5 / 327.6 / 367.5 ps (107 registers)
+     - the same
    * - slice ``core_clk`` pin to the slice's registers at SS
-     - 213.9 / 239.9 / 289.1 ps (6,787 registers)
+     - 226.8 / 250.7 / 288.9 ps (6,787 registers)
      - the same, on the slice
    * - registers on port paths within the window of the mean arrival
-     - passes at both levels
+     - passes at both levels; the top's ``core_clk`` port registers lie
+       within 46.0 ps of the mean at SS (55.6 ps allowed)
      - the ``clocks`` check of both whole sign-off runs
-   * - ``core_clk`` insertion at TT and FF, ``ring_clk`` insertion, port
-       skew values
+   * - clock transition at SS
+     - 55.1 ps worst at the top, 56.3 ps in the slice (60 ps allowed)
+     - ``scripts/clock_report``
+   * - ``core_clk`` insertion at TT and FF
      - open
      -
 
@@ -191,9 +199,9 @@ rules are in the interface chapter (Interface, section Resets).
 
 In ``func`` each pin is bounded to one period of its clock into the
 first stage of its synchronizer, with no hold check. In ``shift`` the
-tester drives both pins as data through ``test_mode``, and the top's
-shift-mode hold from ``ring_rst_n`` misses by 20.0 ps at FF in the top's
-whole sign-off run (17.6 ps in flat timing). That item is open.
+tester drives both pins as data through ``test_mode``, and hold passes
+in both modes at SS, TT and FF at both levels (+12.1 ps worst at the top)
+and in flat timing.
 
 Port budgets
 ------------
@@ -304,7 +312,7 @@ slices in series.
      - ``core_clk``
      - a sixth of the top's ``core_clk`` flops, then chain 0 of the slice
        of the same number (6,787 flops)
-     - open
+     - 8,034 or 8,035
    * - 6
      - ``core_clk``
      - chain 0 of ``u_slice6``, then of ``u_slice7``
@@ -313,17 +321,17 @@ slices in series.
      - ``ring_clk``
      - the top's ``ring_clk`` flops, then chain 1 of every slice in ring
        order (97 flops each)
-     - open
+     - 883
 
 All 62,665 scan flops lie on the eight chains, and every chain shifts
-intact on the final netlists (``scripts/scan_shift_sim``, Sign-off runs,
-section Own checks on the rebuilt layout). The kit's scan flops have only
-an inverting output, so every flop of a chain inverts its bit.
-``scripts/scan_shift_sim`` prints each chain's length and inversions, but
-the committed records do not hold them for chains 0 to 5 and 7. A capture
-cycle at speed has no constraints, because the engine is timed in ``func``
-and ``shift`` only. The slice's ``scan_in[1]`` port meets its first flop
-with no buffer, which is open in the slice's whole sign-off run.
+intact on the final netlists of release 1.0 (``scripts/scan_shift_sim``,
+Closure runs: the trim pass and the spine split, section Own checks on the
+finals). The kit's scan flops have only an inverting output, so every flop
+of a chain inverts its bit; chains 1, 2, 4, 5 and 7 deliver their bits
+inverted at ``scan_out``. A capture cycle at speed has no constraints,
+because the engine is timed in ``func`` and ``shift`` only. Every port,
+scan and test ports included, has its buffer (the ``electrical`` check of
+both release runs).
 
 Register ring
 -------------
@@ -426,20 +434,20 @@ that model.
      - run
      - through
    * - slice setup and hold at sign-off
-     - +8.4 ps, +11.6 ps
+     - +6.7 ps, +12.0 ps
      - slice's whole sign-off run
      - the macros' read and write paths
    * - flat timing, setup in ``func`` at SS
-     - +7.5 ps
-     - ``make flat-timing`` (Sign-off runs, section Own checks on the
-       rebuilt layout)
+     - +5.8 ps
+     - ``make flat-timing`` (Closure runs: the trim pass and the spine
+       split, section Own checks on the finals)
      - the macros inside each slice
    * - slice power
-     - 35.97 mW
+     - 36.06 mW
      - slice's whole sign-off run
      - 1.5 mW for each of its 8 macros
    * - static IR drop of the slice and the top
-     - passes
+     - 0.37% and 1.12% worst
      - both whole sign-off runs
      - the power above
    * - memory clock arrival, aimed 60 ps before the register mean
@@ -450,8 +458,8 @@ that model.
 Open items
 ----------
 
-These open items of the two whole sign-off runs concern you. The sign-off
-record gives them all.
+These open items of release 1.0 concern you (Release 1.0, section Misses
+at this release).
 
 .. list-table::
    :header-rows: 1
@@ -459,19 +467,12 @@ record gives them all.
    * - item
      - figure
      - run
-   * - data transition at SS, top
-     - 183 pins over 100 ps, worst 134.6 ps
-     - top's whole sign-off run
-   * - data transition at SS, slice
-     - 5 pins over 100 ps, worst 107.9 ps
-     - slice's whole sign-off run
-   * - register clock pins at TT, slice
-     - 2 pins at 83.4 ps against 60 ps
-     - slice's whole sign-off run
-   * - shift-mode hold from ``ring_rst_n``
-     - -20.0 ps at FF
-     - top's whole sign-off run
    * - clock trunks off their layers
-     - 294 shapes in the slice, 364 at the top
-     - ``make trunk-report`` (Sign-off runs, section Own checks on the
-       rebuilt layout)
+     - 40 shapes in the slice, 41 at the top, all on trunks that the ECO
+       routed again; the route stage leaves none
+     - ``make trunk-report`` (Closure runs: the trim pass and the spine
+       split, section Own checks on the finals)
+   * - DRC draws
+     - the top's DRC was judged on one draw of 436 of its 2,178 windows;
+       the slice's on three draws of 45 of its 225
+     - the release runs and the slice's ``--seed`` runs
