@@ -473,6 +473,6 @@ at this release).
      - ``make trunk-report`` (Closure runs: the trim pass and the spine
        split, section Own checks on the finals)
    * - DRC draws
-     - the top's DRC was judged on one draw of 436 of its 2,178 windows;
+     - the top's DRC was judged on two draws of 436 of its 2,178 windows;
        the slice's on three draws of 45 of its 225
-     - the release runs and the slice's ``--seed`` runs
+     - the release runs and the ``--seed`` runs

@@ -62,10 +62,13 @@ run, the check was run alone (``--only drc``) with ``--seed 2`` and
      - whole run
      - 436 of 2,178
      - pass (258 rules; 302,739 markers in the 15 rules that stock blocks break too, not judged)
+   * - sqe_top
+     - seed 2
+     - 436 of 2,178
+     - pass (258 rules; 303,251 markers in the 15 rules that stock blocks break too, not judged), 4,691 s at five cores
 
-The top's DRC with ``--seed 2`` had not finished when this record was
-written; the top's DRC therefore rests on one draw of 436 windows, and
-``--seed 3`` was not run at the top.
+``--seed 3`` was not run at the top, for lack of session time; the top's
+DRC therefore rests on two draws of 436 windows.
 
 Own checks
 ----------
@@ -106,7 +109,7 @@ Misses at this release
 
 - Clock-trunk layers, as above (listed in ``signoff/pending``).
 - Top mutant 104 (control) survives; the bench has no test for it yet.
-- The top's DRC covers one draw of windows only (see above).
+- The top's DRC covers two draws of windows, not three (see above).
 - The release was not built by one ``make signoff`` from a clean checkout
   (see the first section).
 

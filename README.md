@@ -62,7 +62,7 @@ own checks on its finals); records in `runs/closure-3.rst`.
 | clock skew at ports, insertion | ports near the mean arrival | `clocks` check passes at both levels (top port registers within 46.0 ps of the mean, 55.6 ps allowed) | sign-off runs |
 | port buffers | every port buffered | pass at both levels | sign-off runs |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.32% VDD, 0.37% VSS; top 1.12% VDD, 1.11% VSS with the slices' power | sign-off runs |
-| DRC | no violation on the drawn windows | 0 at both levels (slice 45 of 225 windows in each of three draws; top 436 of 2,178 windows in its whole-run draw; a second top draw with `--seed 2` had not finished when these figures were written) | sign-off runs, `--seed` runs |
+| DRC | no violation on the drawn windows | 0 at both levels (slice 45 of 225 windows in each of three draws; top 436 of 2,178 windows in each of two draws, the whole run's and `--seed 2`) | sign-off runs, `--seed` runs |
 | outline | slice at most 20,944 um2, top at most 217,100 um2 | slice 20,943.9 um2 (144.72 um square), top 217,035 um2 | sign-off runs (`goals`) |
 | SLVT share | at most 35% of cells | slice 8.2%, top 5.8% | own script `slvt_share` on the final netlists |
 | scan chains | every flop in a chain, chains shift intact | slice: 2 chains, 6,884 flops; top: 8 chains through the slices, 62,665 flops; all shift intact | own script `scan_shift_sim` |
@@ -137,8 +137,8 @@ Open, listed in `signoff/pending` with its figure:
 - Release 1.0 (record `runs/release-1.0.rst`) was made from the stages'
   own targets and the sign-off command by hand, not from one `make
   signoff` in a clean checkout; `make handoff` built every view of both
-  levels from its finals. The top's DRC was drawn on one sample of 436
-  windows; further draws with `--seed` at the top were not finished.
+  levels from its finals. The top's DRC was drawn on two samples of 436
+  windows (`--seed 3` was not run at the top).
 - Run times on this machine (15 cores, stages at four threads and the
   router at eight): synthesis through both placements 47 minutes; the
   slice's route stage 78 minutes beside the top's tree and route stages
