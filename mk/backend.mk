@@ -58,15 +58,20 @@ slice-eco: slice-route
 		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
-	@$(BACKEND_STAGE) slice-extract-eco --output $(BACKEND_SLICE)/eco/eco.spef \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
+	@$(BACKEND_STAGE) slice-eco-trunks --output $(BACKEND_SLICE)/eco/eco_trunks.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/eco_trunks.tcl \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco_trunks.tcl
+	@$(BACKEND_STAGE) slice-extract-trunks --output $(BACKEND_SLICE)/eco/eco_trunks.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco-trim --output $(BACKEND_SLICE)/eco/eco_trim.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE)/eco/eco.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE)/eco/eco_trunks.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
 		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco.spef \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 	@$(BACKEND_STAGE) slice-extract-trim --output $(BACKEND_SLICE)/eco/eco_trim.spef \
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
@@ -166,15 +171,20 @@ top-eco: top-route
 		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb FLOW_SPEF=$(BACKEND_TOP)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
-	@$(BACKEND_STAGE) top-extract-eco --output $(BACKEND_TOP)/eco/eco.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
+	@$(BACKEND_STAGE) top-eco-trunks --output $(BACKEND_TOP)/eco/eco_trunks.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco_trunks.tcl \
+		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco_trunks.tcl
+	@$(BACKEND_STAGE) top-extract-trunks --output $(BACKEND_TOP)/eco/eco_trunks.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco-trim --output $(BACKEND_TOP)/eco/eco_trim.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP)/eco/eco.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP)/eco/eco_trunks.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
 		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco.spef \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 	@$(BACKEND_STAGE) top-extract-trim --output $(BACKEND_TOP)/eco/eco_trim.spef \
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
