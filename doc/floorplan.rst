@@ -425,8 +425,23 @@ worker from the guides, then passes over the workers with violations only,
 until none is left. If the router stops or leaves violations, the routed
 database is kept as it is and ``eco/eco_status.txt`` says why.
 
-A second pass of the stage, the trim pass, reads a new extraction of the
-repaired database under the func constraints (``eco/eco_trim.odb``). The
+The trunks whose cells the func pass resized or split are routed again
+with every other net, and the router then steps them off their layers
+(slice-eco-7: 40 shapes on four slice trunks; top-eco-5: 41 on three top
+trunks). The trunk pass that follows (``eco/eco_trunks.odb``) runs the
+trunk report on the func pass's result and routes the trunks that it lists
+again, alone. Every other routed net is held as special wires for that
+route, since the bars of the route stage cover the other nets' wires and
+the router would otherwise rip those up at the markers. The bars are the
+route stage's: the layers below the trunk pair are closed except a window
+0.8 um around each trunk pin, and the layers above it are closed. A trunk
+that the router leaves with a violation, or that the report still lists,
+gets its old wire back, and ``eco/eco_trunks_status.txt`` says so. The
+trim and shift passes read the extraction of this result, so their timing
+includes the moved trunks, and they hold every trunk as a special net.
+
+The trim pass reads a new extraction of the trunk pass's database under
+the func constraints (``eco/eco_trim.odb``). The
 hold repair judges setup before its buffers have wires, and its second
 round reads FF under the slow corner's derates (see below), so on inputs
 whose window between hold and setup is narrow it spends setup that hold
@@ -442,7 +457,7 @@ loaded takes the register nearest the mean at both: on the top that read
 the host-write inputs 7.5 ps worse at sign-off. Where nothing is under the
 margin, the database is kept.
 
-A third pass reads an extraction of the trimmed database and the shift
+The shift pass reads an extraction of the trimmed database and the shift
 constraints (``eco/eco_shift.odb``). It repairs hold, since on the routed
 top the reset pin's shift-mode hold came out 36 ps below what the tree
 stage had read, and the transitions that the earlier routes left, by
