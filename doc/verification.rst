@@ -285,6 +285,20 @@ Runs
        updates from every slice held back at once, all with ``test_mode``
        high (``+test_mode``)
      -
+   * - ``list_reuse``
+     - lists of slice 3 that start in the last lane of a slot, so that each
+       walk first reads lane 3 of bank 1 alone, while another queue's
+       entries are written into both banks. Each list is then written again
+       for a second command, one list page is used again unchanged and must
+       stall its walk until the host writes it again, and a list page whose
+       pointer is its last qword is used twice.
+     -
+
+The design's bench has twelve runs, the most that signoff allows, so
+``list_reuse`` runs on an extra bench at the default context count. Extra
+benches count for coverage and mutants but not at a release, and the bench
+check does not run them. Run it by hand on the bench that the coverage or
+mutants check builds, as for ``contexts_12``.
 
 Figures
 -------

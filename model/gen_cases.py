@@ -1168,6 +1168,74 @@ def stalls(run):
     mixed_traffic(run, rounds=10, hold_phases=(2, 5, 8), round_robin_slices=range(4, 8))
 
 
+@case
+def list_reuse(run):
+    """Lists of slice 3 read from lane 3 of bank 1 and then used again by the next command.
+
+    Each list starts in the last lane of a slot, so the walk's first read is that lane alone, while
+    the host writes another queue's entries into both banks. Every list is then written again for a
+    second command, one list page is used again unchanged, and a list page that ends in its pointer
+    is used twice.
+    """
+    run.configure(slices=[3])
+    run.setup_queue(12, 0, 8)
+    run.setup_queue(13, 8, 8)
+    run.completion(COMPLETION_RANDOM)
+    starts = [64 * 8 + 40 * number + 7 for number in range(6)]
+    index = {12: 0, 13: 0}
+
+    def next_of(sq):
+        value = index[sq]
+        index[sq] += 1
+        return value % run.queue(sq).size
+
+    run.phase("lists from the last lane")
+    # Write the entries of SQ 13 between the doorbells, so that its writes meet the list reads in bank 1
+    for start in starts:
+        list_command(run, 12, next_of(12), run.rng.choice((6, 9, 17)), start)
+        plain_command(run, 13, next_of(13), run.rng.choice((1, 2)), doorbell=False)
+    run.doorbell(13, index[13] % 8)
+    run.sync()
+
+    run.phase("lists written again")
+    kept = {}
+    for start in starts:
+        entry, values = list_command(run, 12, next_of(12), run.rng.choice((6, 9, 17)), start)
+        kept[start] = (entry.pages(), values)
+        plain_command(run, 13, next_of(13), 1, doorbell=False)
+    run.doorbell(13, index[13] % 8)
+    run.sync()
+
+    run.phase("list used again unchanged")
+    # The walk must not read the released list, so it waits on the first qword until the host
+    # writes the same values again
+    start = starts[2]
+    pages, values = kept[start]
+    retry = data_command(run, pages)
+    retry.prp2 = run.cmb_pointer(3, start)
+    run.write_entry(12, next_of(12), retry)
+    run.doorbell(12, index[12] % 8)
+    run.sync()
+    run.quiet(300)
+    run.write_qwords(3, start, values)
+    run.sync()
+
+    run.phase("pointer in the last lane")
+    # The list takes qwords 1019 to 1022 of its first page and the pointer 1023, lane 3 of bank 1 of slot 127
+    start = 2 * PAGE_QWORDS - 5
+    for follow in (3 * PAGE_QWORDS + 64, 3 * PAGE_QWORDS + 128):
+        chained = data_command(run, 12)
+        chained.prp2 = run.cmb_pointer(3, start)
+        values = run.list_values(chained.pages() - 1)
+        run.write_entry(12, next_of(12), chained)
+        run.write_qwords(3, start, values[:4] + [run.cmb_pointer(3, follow)])
+        run.write_qwords(3, follow, values[4:])
+        run.doorbell(12, index[12] % 8)
+        plain_command(run, 13, next_of(13), 2)
+        run.sync()
+    read_counters(run, slices=[3])
+
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's cases from the reference model.")

@@ -134,3 +134,10 @@ top = "sqe_tb"
 files = ["tb/sqe_tb.sv"]
 defines = { SQE_CONTEXTS = 12 }
 plusargs = ["+test=mixed", "+test=disable", "+test=lists"]
+
+# List reuse in slice 3 at the default count. The design's bench already has the twelve runs that
+# signoff allows, so this run counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "sqe_tb"
+files = ["tb/sqe_tb.sv"]
+plusargs = ["+test=list_reuse"]

@@ -129,11 +129,18 @@ Open, listed in `signoff/pending` with its figure:
   release, so a listed command's error descriptor waited up to about 200
   cycles (six at four contexts) and its queue's head stood still meanwhile.
   The specification sets no bound, so no check fails.
-- Mutant survivor that no run catches: top mutant 104 (control),
-  `bank_read` stuck at 0 in the write enable of one CMB lane's macro
-  (`rtl/sqe_cmb_bank.sv`, line 177, slice 3, bank 1, lane 3), so that a
-  read of that lane also writes it. The bench does not catch it; no test
-  has been added for it yet.
+- Mutant survivor: top mutant 104 (control), `bank_read` stuck at 0 in
+  the write pin of one CMB lane's macro (`rtl/sqe_cmb_bank.sv`, line 177,
+  slice 3, bank 1, lane 3), so that a list read of that lane also writes
+  the waiting write's data over the word just read. The read returns the
+  old word, and the engine reads a list word only while its lane-written
+  bit is set, which only a host write sets and every release clears, so no
+  output shows the overwritten word. The bench case `list_reuse` (lists
+  read from that lane beside writes into both banks, and list pages used
+  again with and without a new host write) passes on the design and does
+  not kill it either. A monitor run on the unmutated RTL found no macro
+  word read twice without a write between in any bench case. The mutants
+  check counts 104 as a survivor and passes (control 19 of 20 caught).
 - Release 1.0 (record `runs/release-1.0.rst`) was made from the stages'
   own targets and the sign-off command by hand, not from one `make
   signoff` in a clean checkout; `make handoff` built every view of both
