@@ -427,18 +427,28 @@ database is kept as it is and ``eco/eco_status.txt`` says why.
 
 The trunks whose cells the func pass resized or split are routed again
 with every other net, and the router then steps them off their layers
-(slice-eco-7: 40 shapes on four slice trunks; top-eco-5: 41 on three top
-trunks). The trunk pass that follows (``eco/eco_trunks.odb``) runs the
-trunk report on the func pass's result and routes the trunks that it lists
-again, alone. Every other routed net is held as special wires for that
-route, since the bars of the route stage cover the other nets' wires and
-the router would otherwise rip those up at the markers. The bars are the
-route stage's: the layers below the trunk pair are closed except a window
-0.8 um around each trunk pin, and the layers above it are closed. A trunk
-that the router leaves with a violation, or that the report still lists,
-gets its old wire back, and ``eco/eco_trunks_status.txt`` says so. The
-trim and shift passes read the extraction of this result, so their timing
-includes the moved trunks, and they hold every trunk as a special net.
+(slice-eco-7 and slice-eco-8: 40 shapes on four slice trunks; top-eco-5:
+41 on three top trunks). The trunk pass that follows
+(``eco/eco_trunks.odb``) runs the trunk report on the func pass's result
+and routes the trunks that it lists again, in two routes:
+
+1. Every regular net whose guides reach within a gcell of an offending
+   trunk's guides on the trunk layers gives up its wire (563 signal nets
+   on slice-eco-8). Every other routed net is held as special wires, and
+   the offending trunks are routed alone between the route stage's bars:
+   the layers below the trunk pair are closed except a window 0.8 um
+   around each trunk pin, and the layers above it are closed.
+2. The bars are lifted, every trunk is held as a special net, and the
+   displaced nets are routed again over the kept wires in the func pass's
+   steps.
+
+With the signal wires left in place, the trunk route kept 41 spacing and
+short violations on M5 and M6 that it could not clear, since it may move
+nothing but the trunks. If either route leaves a violation, or the report
+still lists a trunk, the pass keeps the func pass's database as it was and
+``eco/eco_trunks_status.txt`` says why. The trim and shift passes read the
+extraction of this result, so their timing includes the moved trunks and
+nets, and they hold every trunk as a special net.
 
 The trim pass reads a new extraction of the trunk pass's database under
 the func constraints (``eco/eco_trim.odb``). The

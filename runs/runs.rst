@@ -463,6 +463,16 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (sign-off DRC)
      - 173,470 (80%)
+   * - slice-eco-8
+     - sqe_slice
+     - slice-route-5 (same database as slice-route-4, build from an empty folder), commit dafd49d
+     - ECO func pass (38 cells added, 137 nets routed again, no router violation); trunk pass trial: trunks on their layers with no violation, displaced nets' route not ended
+     - +1.1 before repair (extracted)
+     - n/a
+     - -0.4 before repair
+     - n/a
+     - 0 (router)
+     - 13,073 (63%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
@@ -479,6 +489,7 @@ report that decided it.
    closure-2
    closure-3
    release-1.0
+   closure-4
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of

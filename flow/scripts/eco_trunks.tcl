@@ -39,7 +39,6 @@ if {![llength $offender_names]} {
 }
 
 # Take the offenders' wires off, and keep them
-# A trunk that the router cannot bring onto its layers gets its old wire back.
 set offenders {}
 set old_wires {}
 foreach name $offender_names {
@@ -55,6 +54,63 @@ foreach name $offender_names {
   lappend offenders $net
   lappend old_wires $wire
 }
+
+# Clear the offenders' corridors
+# Held around them, the signal wires that the func pass left on the trunk layers gave
+# the trunk route 41 spacing and short violations that it could not clear (slice-eco-8).
+# Every regular net whose guides reach into a gcell of an offender's guides on the trunk
+# layers therefore gives up its wire, which is kept, and is routed again afterwards.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set corridor {}
+foreach net $offenders {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni $clock_trunk_layers($level)} {
+      continue
+    }
+    set box [$guide getBox]
+    lappend corridor [list [expr {[$box xMin] - $gcell}] [expr {[$box yMin] - $gcell}] \
+      [expr {[$box xMax] + $gcell}] [expr {[$box yMax] + $gcell}]]
+  }
+}
+proc in_corridor {net corridor layers} {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni $layers} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach area $corridor {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+set trunk_names {}
+foreach port $clock_ports {
+  foreach net [all_clock_nets $block $port] {
+    if {[is_clock_trunk $net $partition_master]} {
+      dict set trunk_names [$net getName] 1
+    }
+  }
+}
+set displaced {}
+set displaced_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $offenders || [$net getWire] eq "NULL" || [dict exists $trunk_names [$net getName]]} {
+    continue
+  }
+  if {[in_corridor $net $corridor $clock_trunk_layers($level)]} {
+    set wire [$net getWire]
+    $wire detach
+    lappend displaced $net
+    lappend displaced_wires $wire
+  }
+}
+puts "eco_trunks: [llength $displaced] signal nets leave the trunks' corridors"
 
 # Hold every other routed net as special wires
 # The router rips up regular wires near its markers, and the bars below would put markers
@@ -107,35 +163,91 @@ foreach net $held wire $held_wires {
 restore_guides $held_guides
 puts "eco_trunks: the trunk route left $violations violations"
 
-# Check the new trunks, and give back the old wire where a trunk failed
+# Check the new trunks
 write_db $build/eco/eco_trunks_check.odb
 set still [trunk_offenders $build/eco/eco_trunks_check.odb $build/eco/eco_trunks_after.txt]
-set restored 0
-foreach net $offenders wire $old_wires {
-  if {$violations == 0 && [$net getName] ni $still} {
+file delete $build/eco/eco_trunks_check.odb
+set trunks_routed [expr {$violations == 0}]
+foreach net $offenders {
+  if {[$net getName] in $still} {
+    set trunks_routed 0
+  }
+}
+
+# Route the displaced nets again around the held trunks
+# The steps are the func pass's: one pass over every worker from the guides, then passes
+# over the workers with violations only.
+set signal_status "not run"
+if {$trunks_routed && [llength $displaced]} {
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[dict exists $trunk_names [$net getName]] && [$net getWire] ne "NULL"} {
+      lappend trunks $net
+    }
+  }
+  set frozen [freeze_trunks $trunks]
+  pin_access
+  set start [clock seconds]
+  if {[catch {
+    detailed_route -single_step_dr -no_pin_access -output_drc $build/eco/eco_trunks_signal_drc.rpt -verbose 1
+    set pass 0
+    foreach step {
+      {21   0 8  8  0  8 3 1}
+      {21   0 8  8 32 16 0 0} {21  -7 8  8 32 16 0 0} {21 -14 8  8 32 16 0 0} {21  -3 8  8 32 16 0 0}
+      {21 -10 8  8 32 16 0 0} {21 -17 8  8 32 16 0 0} {21  -5 8  8 32 16 0 0}
+      {21   0 8 16 32 24 0 0} {21  -7 8 16 32 24 0 0} {21 -14 8 16 32 24 0 0} {21  -3 8 16 32 24 0 0}
+    } {
+      lassign $step size offset maze_passes drc_cost marker_cost fixed_cost ripup follow_guides
+      drt::detailed_route_step_drt $size $offset $maze_passes $drc_cost $marker_cost $fixed_cost 0.95 $ripup $follow_guides
+      incr pass
+      set left [detailed_route_num_drvs]
+      puts "eco_trunks: signal pass $pass left $left violations after [expr {([clock seconds] - $start) / 60}] minutes"
+      if {$left == 0} {
+        break
+      }
+    }
+    drt::step_end
+  } message]} {
+    set signal_status "stopped: $message"
+  } elseif {$left} {
+    set signal_status "left $left violations"
+  } else {
+    set signal_status "clean"
+  }
+  thaw_trunks $trunks $frozen
+  puts "eco_trunks: the displaced nets' route is $signal_status"
+} elseif {$trunks_routed} {
+  set signal_status "clean"
+}
+
+# Free the old wires if both routes are clean
+# Otherwise the input database is kept as it was, since the router may have moved other
+# nets next to its markers.
+set applied [expr {$trunks_routed && $signal_status eq "clean"}]
+if {$applied} {
+  foreach net [concat $offenders $displaced] wire [concat $old_wires $displaced_wires] {
     set new_wire [$net getWire]
     $new_wire detach
     $wire attach $net
     odb::dbWire_destroy $wire
     $new_wire attach $net
-    continue
   }
-  $wire attach $net
-  incr restored
 }
-file delete $build/eco/eco_trunks_check.odb
 
 # Record the outcome
-set moved [expr {[llength $offenders] - $restored}]
-if {$violations} {
-  set status "not applied: the trunk route left $violations violations"
-} elseif {$restored} {
-  set status "applied to $moved of [llength $offenders] trunks, $restored kept their old wires"
+if {$applied} {
+  set status "applied, [llength $offenders] trunks on their layers, [llength $displaced] signal nets routed again"
+} elseif {!$trunks_routed} {
+  set status "not applied: the trunk route left $violations violations and [llength $still] trunks off their layers"
 } else {
-  set status "applied, every trunk on its layers"
+  set status "not applied: the displaced nets' route $signal_status"
 }
 set handle [open $status_file w]
 puts $handle $status
 close $handle
 puts "eco_trunks: $status"
-write_db $build/eco/eco_trunks.odb
+if {$applied} {
+  write_db $build/eco/eco_trunks.odb
+} else {
+  file copy -force $::env(FLOW_INPUT_DB) $build/eco/eco_trunks.odb
+}

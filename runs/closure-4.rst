@@ -1,0 +1,103 @@
+Closure runs: a build from an empty folder and the ECO trunk pass
+================================================================
+
+These runs, on 2026-12-23 and 24, started from an empty build folder in a
+fresh clone of commit 2517d28 (the release 1.0 content). After both
+placements, ``make signoff`` went on in the same folder on commit dafd49d,
+whose changes (the trunk pass of 03a091c, the order of ``make signoff``,
+a bench case) leave the inputs of every stage up to the slice's ECO func
+pass unchanged. Each stage is keyed by the content of its inputs.
+
+The build
+---------
+
+The slice's route (slice-route-5) came out as slice-route-4 did, with
+409,061 um of wire, and the top's route (top-route-7, on top-cts-7) has
+582,327 um. Both route stages leave no router violation and no trunk
+shape off its layers. The slice's ECO func pass (slice-eco-8) ends with the same
+trunk report as slice-eco-7 (40 shapes):
+
+.. code-block:: text
+
+   eco: func mode, setup 1.1 ps, hold -0.4 ps, 26 slew and 0 capacitance violations
+   eco: 2 clock nets over 57 ps
+   eco: 38 cells added, 68 cells new, resized or moved
+   eco: 137 nets to route again
+   eco: attempt 1 pass 3 left 0 violations after 16 minutes
+   clock_trunk_report: 40 trunk shapes outside M5-M6, 0 trunk nets unrouted
+
+Stage times on this machine, at four threads and the router at eight, the
+two route stages side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis of both levels
+     - about 4
+   * - slice placement (global, repair, detailed)
+     - 17.0
+   * - slice tree and shift-mode hold
+     - 12.4
+   * - top placement
+     - 27.6
+   * - top tree and shift-mode hold
+     - 41.9
+   * - slice route, with its trunk rounds
+     - 176.5
+   * - top route, with its trunk rounds
+     - 145.4
+   * - slice ECO func pass
+     - 30.3
+
+The route stages took about twice as long as in the earlier build. Each
+of the trunk rounds runs pin access over the whole level again (about ten
+minutes a round on the slice, six rounds). The build was stopped after the
+slice's func pass, so the slice's later passes, finish and views, the
+top's ECO and both sign-off runs were not run on this build.
+
+The trunk pass
+--------------
+
+The func pass routes the trunks of the cells that it resizes or splits
+together with every other net, and the router steps them off their layers.
+The trunk pass reroutes the four slice trunks that the report lists.
+
+The first version held every other routed net (55,592) as special wires
+and routed the four trunks alone between the route stage's bars. The
+route kept 41 violations on M5 and M6 for more than half an hour (15
+spacing and 6 shorts on M5, 5 and 4 on M6, 3 cut spacing on V5, 6 end of
+line), since the signal wires that the func pass had put on the trunk
+layers sat in the trunks' corridors and nothing but the trunks could
+move. It was stopped.
+
+The second version (commit of this record) first takes the wires off the
+signal nets whose guides reach within a gcell of an offending trunk's
+guides on the trunk layers, 563 nets, routes the trunks alone, and then
+routes those nets again with every trunk held. A trial run of it on
+slice-eco-8 outside the build, at six threads:
+
+.. code-block:: text
+
+   eco_trunks: 4 trunk nets leave the trunk layers
+   eco_trunks: 563 signal nets leave the trunks' corridors
+   eco_trunks: 55029 nets held, 589 left without guides, in 58 s
+   eco_trunks: the trunk route left 0 violations
+   clock_trunk_report: 0 trunk shapes outside M5-M6, 0 trunk nets unrouted
+   clock_trunk_report: PASS
+   eco_trunks: signal pass 1 left 994 violations after 15 minutes
+   eco_trunks: signal pass 2 left 541 violations after 30 minutes
+
+The trunk route is clean and on its layers. The route of the 563 displaced
+nets had not ended when these records were written, so the pass's outcome,
+its timing and the sign-off runs on it are not known. If that route leaves
+a violation, the pass keeps the func pass's database and the trunk report
+lists the same 40 shapes as before.
+
+Not run
+-------
+
+The slice's trim and shift passes, finish and views on this build; the
+top's ECO and finish; both sign-off runs; the own checks; the top's DRC
+with ``--seed 3``.

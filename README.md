@@ -47,6 +47,17 @@ folder the same day. The records are in `runs/`, these runs in
 
 `signoff/pending` lists the open item with its figure and cause.
 
+Since release 1.0 (`runs/closure-4.rst`): the ECO has a trunk pass that takes the signal wires out of the corridors
+of the trunks that the func pass took off their layers, routes those
+trunks alone on their layers, and routes the signal nets again; a trial on
+the slice's func pass put all four trunks on M5-M6 with no router
+violation (trunk report PASS), but the route of its 563 displaced nets had
+not ended when this was written. `make signoff` now runs the slice's
+sign-off beside the top's ECO. A build from an empty folder ran through
+both routes and the slice's func pass, which came out as before; its later
+stages and the sign-off runs were not run. The figures below are still
+those of release 1.0.
+
 ## Targets
 
 Figures from the runs of 2026-12-23 on commit e08db09 (sign-off runs and
@@ -116,14 +127,18 @@ trunk run at the top (the spine's 74.3 ps to 55.1 ps worst).
 Open, listed in `signoff/pending` with its figure:
 
 - Clock-trunk layers (own hand-over check): the route stage leaves no
-  trunk shape off its layers at either level, but the ECO routes the
-  trunks that it touches together with every other net. In the slice, the
-  two clock nets that it splits for slew and two of their split nets hold
-  40 shapes on M2 to M4; at the top, the nets around two trunk buffers that
-  it sized up for slew hold 41. Two attempts that moved the trunks
-  (routing them first in the route stage, holding the untouched trunks in
-  the ECO) closed the route stage's part; routing the touched trunks alone
-  in the ECO with the lower layers barred has not been tried.
+  trunk shape off its layers at either level, but the ECO's func pass
+  routes the trunks that it touches together with every other net. In the
+  slice, the two clock nets that it splits for slew and two of their split
+  nets hold 40 shapes on M2 to M4; at the top, the nets around two trunk
+  buffers that it sized up for slew hold 41. Three attempts: routing the
+  trunks first in the route stage and holding the untouched trunks in the
+  ECO closed the route stage's part; a trunk pass that held every other
+  net left 41 violations on M5 and M6 and was stopped; the trunk pass that
+  clears the trunks' corridors first is in the flow, and its trial routed
+  the slice's trunks clean on their layers, with the route of the 563
+  displaced signal nets not yet ended (`runs/closure-4.rst`). It has not
+  run at the top.
 - Weakness seen in the twelve-context bench: with a descriptor leaving
   every cycle, the release engine pauses in each cycle with an entry
   release, so a listed command's error descriptor waited up to about 200
@@ -145,14 +160,17 @@ Open, listed in `signoff/pending` with its figure:
   own targets and the sign-off command by hand, not from one `make
   signoff` in a clean checkout; `make handoff` built every view of both
   levels from its finals. The top's DRC was drawn on two samples of 436
-  windows (`--seed 3` was not run at the top).
-- Run times on this machine (15 cores, stages at four threads and the
-  router at eight): synthesis through both placements 47 minutes; the
-  slice's route stage 78 minutes beside the top's tree and route stages
-  (15 and 71 minutes); the slice's ECO chain with its finish 30 minutes
-  and the top's 63; the slice's whole sign-off run 24 to 43 minutes and
-  the top's 42 to 45. `make signoff` from a clean checkout therefore takes
-  about four and a half hours.
+  windows (`--seed 3` was not run at the top). A `make signoff` from an
+  empty folder reached the slice's ECO func pass and was stopped there
+  (`runs/closure-4.rst`).
+- Run times from the build of `runs/closure-4.rst`: synthesis, both
+  placements and the slice's tree 63 minutes; the slice's route stage 177 minutes beside
+  the top's tree and route stages (42 and 145 minutes); the slice's ECO
+  func pass 30 minutes. The earlier build took 78 and 71 minutes for the
+  two routes, and the ECO chains with their finish 30 (slice) and 63
+  (top) minutes; the sign-off runs take 24 to 43 minutes (slice) and 42
+  to 45 (top). `make signoff` from an empty folder therefore takes six
+  hours or more.
 
 ## Use
 
