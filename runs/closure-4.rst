@@ -75,7 +75,8 @@ move. It was stopped.
 The second version (commit of this record) first takes the wires off the
 signal nets whose guides reach within a gcell of an offending trunk's
 guides on the trunk layers, 563 nets, routes the trunks alone, and then
-routes those nets again with every trunk held. A trial run of it on
+routes those nets again with every trunk held. If either route leaves a
+violation, the pass keeps the func pass's database. A trial run of it on
 slice-eco-8 outside the build, at six threads:
 
 .. code-block:: text
@@ -88,16 +89,23 @@ slice-eco-8 outside the build, at six threads:
    clock_trunk_report: PASS
    eco_trunks: signal pass 1 left 994 violations after 15 minutes
    eco_trunks: signal pass 2 left 541 violations after 30 minutes
+   eco_trunks: signal pass 3 left 1 violations after 33 minutes
+   eco_trunks: signal pass 4 left 0 violations after 33 minutes
+   eco_trunks: applied, 4 trunks on their layers, 563 signal nets routed again
 
-The trunk route is clean and on its layers. The route of the 563 displaced
-nets had not ended when these records were written, so the pass's outcome,
-its timing and the sign-off runs on it are not known. If that route leaves
-a violation, the pass keeps the func pass's database and the trunk report
-lists the same 40 shapes as before.
+The trunk report on the written database, run again on its own, gives
+``0 trunk shapes outside M5-M6, 0 trunk nets unrouted`` and PASS (trunk
+wire on M5 and M6 grew from 7,926.6 to 7,945.5 um, below them it fell
+from 411.6 to 389.1 um). The pass took 46 minutes at six threads beside
+the build. Its database is 118 MB against the func pass's 105 MB; the
+difference was not looked into. The trial's result was neither extracted
+nor timed, so its effect on setup, hold and slew is not known until the
+trim and shift passes and the sign-off run read it.
 
 Not run
 -------
 
-The slice's trim and shift passes, finish and views on this build; the
+The trunk pass at the top; the slice's trim and shift passes, finish and
+views on this build; the
 top's ECO and finish; both sign-off runs; the own checks; the top's DRC
 with ``--seed 3``.

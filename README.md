@@ -49,10 +49,10 @@ folder the same day. The records are in `runs/`, these runs in
 
 Since release 1.0 (`runs/closure-4.rst`): the ECO has a trunk pass that takes the signal wires out of the corridors
 of the trunks that the func pass took off their layers, routes those
-trunks alone on their layers, and routes the signal nets again; a trial on
-the slice's func pass put all four trunks on M5-M6 with no router
-violation (trunk report PASS), but the route of its 563 displaced nets had
-not ended when this was written. `make signoff` now runs the slice's
+trunks alone on their layers, and routes the signal nets again. A trial on
+the slice's func pass put all four trunks on M5-M6 and routed the 563
+displaced nets again with no router violation (trunk report PASS, 0
+shapes); it was not timed, and it has not run at the top. `make signoff` now runs the slice's
 sign-off beside the top's ECO. A build from an empty folder ran through
 both routes and the slice's func pass, which came out as before; its later
 stages and the sign-off runs were not run. The figures below are still
@@ -135,10 +135,10 @@ Open, listed in `signoff/pending` with its figure:
   trunks first in the route stage and holding the untouched trunks in the
   ECO closed the route stage's part; a trunk pass that held every other
   net left 41 violations on M5 and M6 and was stopped; the trunk pass that
-  clears the trunks' corridors first is in the flow, and its trial routed
-  the slice's trunks clean on their layers, with the route of the 563
-  displaced signal nets not yet ended (`runs/closure-4.rst`). It has not
-  run at the top.
+  clears the trunks' corridors first is in the flow, and its trial on the
+  slice left 0 shapes off M5-M6 and no router violation
+  (`runs/closure-4.rst`). It was not timed, and it has not run at the
+  top or in a whole build.
 - Weakness seen in the twelve-context bench: with a descriptor leaving
   every cycle, the release engine pauses in each cycle with an entry
   release, so a listed command's error descriptor waited up to about 200
