@@ -98,9 +98,33 @@ The trunk report on the written database, run again on its own, gives
 wire on M5 and M6 grew from 7,926.6 to 7,945.5 um, below them it fell
 from 411.6 to 389.1 um). The pass took 46 minutes at six threads beside
 the build. Its database is 118 MB against the func pass's 105 MB; the
-difference was not looked into. The trial's result was neither extracted
-nor timed, so its effect on setup, hold and slew is not known until the
-trim and shift passes and the sign-off run read it.
+difference was not looked into. Extracted and timed in a session of the flow under the func constraints
+(both corners loaded), against the func pass's database timed the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - TNS
+     - hold
+   * - func pass (slice-eco-8)
+     - +6.49 ps
+     - 0
+     - +8.22 ps
+   * - trunk pass trial
+     - -3.42 ps
+     - -5.29 ps
+     - +8.49 ps
+
+The three failing endpoints are lane registers of tracker group 15
+(``u_tracker.g_group[15].g_slot[15].lane_q[6]`` and slots 13 and 14),
+clocked by one of the moved trunks, so the new trunk route shifted that
+group's clock. The trim pass that follows only takes delay cells out, and
+the shift pass does not repair func setup, so this loss is expected to
+reach the sign-off run unless the pass is followed by a setup repair. That
+change is the next step; it was not made or run.
 
 Not run
 -------
