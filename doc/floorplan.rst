@@ -464,8 +464,14 @@ that breaks hold is taken back. The 10 ps above the repair's setup margin
 cover sign-off's choice of the budgets' reference register, which it
 takes nearest the mean at SS alone, where a session with both corners
 loaded takes the register nearest the mean at both: on the top that read
-the host-write inputs 7.5 ps worse at sign-off. Where nothing is under the
-margin, the database is kept.
+the host-write inputs 7.5 ps worse at sign-off. If setup still misses
+after the trim, the pass runs ``repair_timing -setup`` to the 10 ps
+margin, since a trunk that the trunk pass moved shifts the clock of its
+registers on paths that may hold no delay cell (slice-eco-8: the group-15
+tracker lanes from +6.49 to -3.42 ps, back to +7.89 ps after two cells
+were resized). The repair runs only on a miss, because no later pass
+repairs func hold. Where nothing is under the margin, the database is
+kept.
 
 The shift pass reads an extraction of the trimmed database and the shift
 constraints (``eco/eco_shift.odb``). It repairs hold, since on the routed

@@ -121,10 +121,43 @@ way:
 The three failing endpoints are lane registers of tracker group 15
 (``u_tracker.g_group[15].g_slot[15].lane_q[6]`` and slots 13 and 14),
 clocked by one of the moved trunks, so the new trunk route shifted that
-group's clock. The trim pass that follows only takes delay cells out, and
-the shift pass does not repair func setup, so this loss is expected to
-reach the sign-off run unless the pass is followed by a setup repair. That
-change is the next step; it was not made or run.
+group's clock. The trim pass as it stood found no delay cell to take back
+on those paths (353 endpoints under its margin, 0 steps) and kept the
+database, and the shift pass does not repair func setup.
+
+The trim pass therefore now runs ``repair_timing -setup`` to the 10 ps
+margin when setup misses after its trim. A trial on the trunk pass's
+result, outside the build at eight threads: the repair resized two cells
+and swapped the pins of one (repair's own figure +13.25 ps), and the pass
+routed 9 touched and 17 cut-wire nets again to no violation in two router
+passes. Extracted and timed as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - TNS
+     - hold
+     - trunk report
+   * - func pass (slice-eco-8)
+     - +6.49 ps
+     - 0
+     - +8.22 ps
+     - 40 shapes, FAIL
+   * - trunk pass trial
+     - -3.42 ps
+     - -5.29 ps
+     - +8.49 ps
+     - 0 shapes, PASS
+   * - trim pass trial with the setup repair
+     - +7.89 ps
+     - 0
+     - +8.49 ps
+     - 0 shapes, PASS
+
+The shift pass, finish, views and the sign-off run on this chain were not
+run, and the top has run neither pass.
 
 Not run
 -------

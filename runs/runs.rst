@@ -466,7 +466,7 @@ sign-off command's figures are in the sign-off record.
    * - slice-eco-8
      - sqe_slice
      - slice-route-5 (same database as slice-route-4, build from an empty folder), commit dafd49d
-     - ECO func pass (38 cells added, 137 nets routed again, no router violation); trunk pass trial: 4 trunks on M5-M6 and 563 signal nets routed again, no router violation, trunk report 0 shapes, func setup +6.49 to -3.42 ps (flow timing)
+     - ECO func pass (38 cells added, 137 nets routed again, no router violation); trunk pass trial: 4 trunks on M5-M6 and 563 signal nets routed again, no router violation, trunk report 0 shapes, func setup +6.49 to -3.42 ps, +7.89 ps after the trim pass's setup repair (flow timing)
      - +1.1 before repair (extracted)
      - n/a
      - -0.4 before repair

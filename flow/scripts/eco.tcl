@@ -422,7 +422,19 @@ if {$mode eq "trim"} {
   # on top-eco-4 read the host-write inputs 7.5 ps worse than this session, where the
   # register nearest the mean at both corners is taken.
   set trim_setup_margin [expr {$setup_margin + 10}]
-  if {![trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]} {
+  set trimmed [trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]
+
+  # Repair the setup that the trunk pass took
+  # A trunk routed again on its layers moves the clock of its registers: on slice-eco-8
+  # the group-15 tracker lanes lost 10 ps and missed by 3.4 ps, on paths with no delay
+  # cell to take back. The repair runs only on a miss, since after it no pass repairs func
+  # hold again.
+  set repaired 0
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+    set repaired 1
+  }
+  if {!$trimmed && !$repaired} {
     puts "eco: nothing to trim, the database is kept"
     set handle [open $build/eco/${eco}_status.txt w]
     puts $handle "nothing to trim"

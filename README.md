@@ -52,9 +52,10 @@ of the trunks that the func pass took off their layers, routes those
 trunks alone on their layers, and routes the signal nets again. A trial on
 the slice's func pass put all four trunks on M5-M6 and routed the 563
 displaced nets again with no router violation (trunk report PASS, 0
-shapes), but the moved group-15 tracker trunk took the slice's func
-setup from +6.49 to -3.42 ps in the flow's own timing, which no later
-pass repairs yet; it has not run at the top. `make signoff` now runs the slice's
+shapes). The moved group-15 tracker trunk took the slice's func setup
+from +6.49 to -3.42 ps in the flow's own timing, and the trim pass now
+repairs setup on a miss: its trial gave +7.89 ps with two cells resized
+and the trunks still on their layers. Neither pass has run at the top. `make signoff` now runs the slice's
 sign-off beside the top's ECO. A build from an empty folder ran through
 both routes and the slice's func pass, which came out as before; its later
 stages and the sign-off runs were not run. The figures below are still
@@ -138,10 +139,11 @@ Open, listed in `signoff/pending` with its figure:
   ECO closed the route stage's part; a trunk pass that held every other
   net left 41 violations on M5 and M6 and was stopped; the trunk pass that
   clears the trunks' corridors first is in the flow, and its trial on the
-  slice left 0 shapes off M5-M6 and no router violation, but took the
-  slice's func setup from +6.49 to -3.42 ps in the flow's own timing
-  (`runs/closure-4.rst`); a setup repair after it is still to come. It
-  has not run at the top or in a whole build.
+  slice left 0 shapes off M5-M6 and no router violation, and the trim
+  pass's new setup repair took the setup that it cost back to +7.89 ps
+  in the flow's own timing (`runs/closure-4.rst`). It has not run at
+  the top, through the slice's shift pass and sign-off, or in a whole
+  build.
 - Weakness seen in the twelve-context bench: with a descriptor leaving
   every cycle, the release engine pauses in each cycle with an entry
   release, so a listed command's error descriptor waited up to about 200
