@@ -8,9 +8,9 @@ file mkdir $build/eco
 set block [ord::get_db_block]
 
 # Name this pass's outputs by mode
-# The func pass repairs everything. The trim pass reads the func pass's extracted route
-# under the func constraints and takes back delay cells that cost setup where hold allows
-# it. The shift pass that follows reads the trim pass's extracted route and repairs hold
+# The func pass repairs everything. The trim pass reads the extracted route of the trunk
+# pass that follows it under the func constraints, takes back delay cells that cost setup
+# where hold allows it, and repairs setup that is still missed. The shift pass that follows reads the trim pass's extracted route and repairs hold
 # under the shift constraints, and the transitions that the earlier routes left; setup is
 # looser in shift mode.
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
