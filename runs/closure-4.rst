@@ -156,8 +156,13 @@ passes. Extracted and timed as above:
      - +8.49 ps
      - 0 shapes, PASS
 
-The shift pass, finish, views and the sign-off run on this chain were not
-run, and the top has run neither pass.
+The shift pass, run on that result in the same way, resized one cell,
+routed 2 nets again to no violation in two router passes and reported
+hold +12.0 ps under the shift constraints. Its database, extracted and
+timed under the func constraints, reads setup +7.89 ps, TNS 0 and hold
++8.49 ps, and its trunk report gives 0 shapes outside M5-M6 (PASS). The
+finish, views and the sign-off run on this chain were not run, and the
+top has run neither the trunk pass nor the new trim step.
 
 Not run
 -------

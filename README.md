@@ -54,8 +54,9 @@ the slice's func pass put all four trunks on M5-M6 and routed the 563
 displaced nets again with no router violation (trunk report PASS, 0
 shapes). The moved group-15 tracker trunk took the slice's func setup
 from +6.49 to -3.42 ps in the flow's own timing, and the trim pass now
-repairs setup on a miss: its trial gave +7.89 ps with two cells resized
-and the trunks still on their layers. Neither pass has run at the top. `make signoff` now runs the slice's
+repairs setup on a miss: its trial gave +7.89 ps with two cells resized,
+and the shift pass after it kept +7.89 ps with the trunks still on their
+layers. Neither pass has run at the top. `make signoff` now runs the slice's
 sign-off beside the top's ECO. A build from an empty folder ran through
 both routes and the slice's func pass, which came out as before; its later
 stages and the sign-off runs were not run. The figures below are still
