@@ -490,6 +490,7 @@ report that decided it.
    closure-3
    release-1.0
    closure-4
+   closure-5
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of
