@@ -12,6 +12,14 @@ ASAP7 at 900 MHz at SS with a 5% aging derate on top of 5% OCV.
 
 The routed top (top-eco-5) from its GDS: eight slices in two rows, the spine between them. The routed slice (slice-eco-7) is in `runs/sqe_slice-routed.png`.
 
+**Latest: one `make signoff` in a clean checkout of commit 281f8a8 gave SIGNOFF PASS
+for `sqe_slice` (setup +7.9 ps, hold +12.0 ps) and `sqe_top` (setup +16.5 ps, hold
++12.1 ps), and every own check passed, the clock-trunk layer report included (0 shapes
+off their layers at both levels); the top's DRC with `--seed 3` passed on 436 windows.
+Record: `runs/closure-5.rst`. `signoff/pending` is empty and removed. The `--record`
+and `--release` runs on these finals were not made; the table below still gives the
+figures of release 1.0.**
+
 **Status: release 1.0, commit 9b2c221. Both levels are signed off (SIGNOFF PASS in the
 release runs); one own hand-over check, the clock-trunk layers, is open.** The RTL is frozen at
 commit cebfc31. The finals come from the flow of commit e08db09, built on
