@@ -11,15 +11,14 @@ the south edge. This chapter tells you what the block expects of you and
 what its hand-off views contain. The ports, registers and formats are
 given in the interface chapter.
 
-This chapter describes release 1.0 (commit 9b2c221). Both levels pass
-every check of the sign-off command in their release runs (Release 1.0,
-section Sign-off command), and the figures in this chapter are those of
-the layouts that these runs judged: the top of top-eco-5 and the slice of
-slice-eco-7 (Closure runs: the trim pass and the spine split). One
-hand-over check of the project's own is open: the clock-trunk layer
-report finds trunk shapes below their layers at both levels (section
-Open items). Where a figure has not been measured, this
-chapter says that it is open.
+This chapter describes release 1.1 (commit da02d3e). Both levels pass
+every check of the sign-off command in their release runs (Release 1.1,
+section Sign-off command), and every check of the project's own passes on
+the same layouts, the clock-trunk layer report included. The figures in
+this chapter are those of the layouts that these runs judged: the top of
+top-eco-6 and the slice of slice-eco-9, built by one ``make signoff``
+(Closure runs: ``make signoff`` with the trunk pass). Where a figure has
+not been measured, this chapter says that it is open.
 
 Instancing the top
 ------------------
@@ -34,7 +33,7 @@ Outline and pin edges
 ---------------------
 
 The outline is 658.80 x 329.44 um (217,035 um2, ``die_area_um2`` of the
-top's whole sign-off run). The slices sit in two rows of four with a
+top's release run). The slices sit in two rows of four with a
 40 um spine between them, and the block routes its signals on M2 to M7
 and its supply on M8 and M9.
 
@@ -112,7 +111,7 @@ VDD and 351 on VSS).
    * - static IR drop
      - 0.32% on VDD, 0.37% on VSS
      - 1.12% on VDD, 1.11% on VSS, with the slices' power
-     - whole sign-off runs of slice-eco-7 and top-eco-5
+     - release runs of slice-eco-9 and top-eco-6
    * - power (``power_mw``, workload at TT)
      - 36.06 mW each, macros at an estimate
      - 301.9 mW with the eight slices
@@ -144,25 +143,35 @@ the engine by the block's mean insertion delay.
      - value
      - run
    * - ``core_clk`` pin to the top's registers at SS, min / mean / max
-     - 433.5 / 479.9 / 573.9 ps (7,486 registers, spread 140.4 ps)
+     - 434.6 / 481.6 / 573.5 ps (7,486 registers, spread 138.9 ps)
      - ``scripts/clock_report`` on the top's final database (Closure runs:
-       the trim pass and the spine split, section Own checks on the finals)
+       ``make signoff`` with the trunk pass)
+   * - ``core_clk`` pin to the top's registers at FF
+     - 293.9 / 323.4 / 387.1 ps (spread 93.2 ps)
+     - the same
    * - ``ring_clk`` pin to the top's registers at SS
      - 320.5 / 327.6 / 367.5 ps (107 registers)
      - the same
+   * - ``core_clk`` pin to each slice's ``core_clk`` pin at SS
+     - 242.8 to 255.2 ps
+     - the same
    * - slice ``core_clk`` pin to the slice's registers at SS
-     - 226.8 / 250.7 / 288.9 ps (6,787 registers)
+     - 226.9 / 251.0 / 289.1 ps (6,787 registers)
+     - the same, on the slice
+   * - slice ``core_clk`` pin to the slice's registers at FF
+     - 143.7 / 161.8 / 192.5 ps
      - the same, on the slice
    * - registers on port paths within the window of the mean arrival
      - passes at both levels; the top's ``core_clk`` port registers lie
-       within 46.0 ps of the mean at SS (55.6 ps allowed)
-     - the ``clocks`` check of both whole sign-off runs
+       within 46.6 ps of the mean at SS, the slice's within 32.5 ps
+       (55.6 ps allowed)
+     - the ``clocks`` check of both release runs
    * - clock transition at SS
-     - 55.1 ps worst at the top, 56.3 ps in the slice (60 ps allowed)
+     - 54.9 ps worst at the top, 56.3 ps in the slice (60 ps allowed)
      - ``scripts/clock_report``
-   * - ``core_clk`` insertion at TT and FF
-     - open
-     -
+   * - mean ``core_clk`` insertion to the registers at TT
+     - 374.9 ps at the top, 190.6 ps in the slice
+     - ``clock_arrival_core_clk_func_TT_ns`` of both release runs
 
 Resets
 ------
@@ -324,9 +333,8 @@ slices in series.
      - 883
 
 All 62,665 scan flops lie on the eight chains, and every chain shifts
-intact on the final netlists of release 1.0 (``scripts/scan_shift_sim``,
-Closure runs: the trim pass and the spine split, section Own checks on the
-finals). The kit's scan flops have only an inverting output, so every flop
+intact on the final netlists of release 1.1 (``scripts/scan_shift_sim``,
+Closure runs: ``make signoff`` with the trunk pass, section Own checks). The kit's scan flops have only an inverting output, so every flop
 of a chain inverts its bit; chains 1, 2, 4, 5 and 7 deliver their bits
 inverted at ``scan_out``. A capture cycle at speed has no constraints,
 because the engine is timed in ``func`` and ``shift`` only. Every port,
@@ -352,7 +360,8 @@ Hand-off views
 writes ``build/handoff/MANIFEST``. The views are made from copies of each
 level's final database and GDS. You need the slice's views as well as the
 top's, because the top's netlist and parasitics stop at the slice
-boundary. No hand-off build is recorded yet.
+boundary. The hand-off build of release 1.1 is recorded in Release 1.1,
+section Hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -434,32 +443,35 @@ that model.
      - run
      - through
    * - slice setup and hold at sign-off
-     - +6.7 ps, +12.0 ps
-     - slice's whole sign-off run
+     - +7.9 ps, +12.0 ps
+     - slice's release run
      - the macros' read and write paths
    * - flat timing, setup in ``func`` at SS
-     - +5.8 ps
-     - ``make flat-timing`` (Closure runs: the trim pass and the spine
-       split, section Own checks on the finals)
+     - +8.0 ps
+     - ``make flat-timing`` (Closure runs: ``make signoff`` with the trunk
+       pass, section Own checks)
      - the macros inside each slice
    * - slice power
-     - 36.06 mW
-     - slice's whole sign-off run
+     - 36.07 mW
+     - slice's release run
      - 1.5 mW for each of its 8 macros
    * - static IR drop of the slice and the top
      - 0.37% and 1.12% worst
-     - both whole sign-off runs
+     - both release runs
      - the power above
    * - memory clock arrival, aimed 60 ps before the register mean
-     - open for the final slice
-     - the slice's clock tree stage (Clock trees, section Memory leaves)
+     - 2.4 to 61.8 ps before the register mean of 251.0 ps at SS (macro
+       clock pins at 189.2 to 248.6 ps); aimed by the slice's clock tree
+       stage (Clock trees, section Memory leaves)
+     - ``scripts/clock_report`` on the slice's final database
      - the macro's 50 ps hold time
 
 Open items
 ----------
 
-These open items of release 1.0 concern you (Release 1.0, section Misses
-at this release).
+No check of the sign-off command or of the project's own is open at
+release 1.1 (Release 1.1, section Misses at this release). These points
+concern you:
 
 .. list-table::
    :header-rows: 1
@@ -467,12 +479,10 @@ at this release).
    * - item
      - figure
      - run
-   * - clock trunks off their layers
-     - 40 shapes in the slice, 41 at the top, all on trunks that the ECO
-       routed again; the route stage leaves none
-     - ``make trunk-report`` (Closure runs: the trim pass and the spine
-       split, section Own checks on the finals)
    * - DRC draws
-     - the top's DRC was judged on two draws of 436 of its 2,178 windows;
-       the slice's on three draws of 45 of its 225
+     - the top's DRC was judged on two draws of 436 of its 2,178 windows, the
+       slice's on three draws of 45 of its 225
      - the release runs and the ``--seed`` runs
+   * - typical-only SRAM model
+     - the figures of the section above are estimates
+     - every run

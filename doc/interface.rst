@@ -9,10 +9,10 @@ registers of both levels, ``sqe_top`` and its eight ``sqe_slice``
 partitions. All numbers are little-endian, bit 0 is the least significant
 bit, and a cycle is a ``core_clk`` cycle unless a ring cycle is named.
 
-This chapter describes release 1.0 of the engine, commit 9b2c221: the RTL
-of commit cebfc31, laid out by the flow of commit e08db09. Its sign-off runs, and
+This chapter describes release 1.1 of the engine, commit da02d3e: the RTL
+of commit cebfc31, laid out by the flow of commit 281f8a8. Its sign-off runs, and
 what is still open at that release, are recorded in the runs folder,
-record "Release 1.0".
+record "Release 1.1".
 
 Top ports
 ---------

@@ -169,7 +169,7 @@ The sign-off run (``signoff run signoff/sqe_top.toml``, eleven cores,
    * - levels
      - the slice's run of the same build says PASS
    * - goals
-     - die 217,040 um2 (at most 217,100), doorbell 11 cycles, ingress 1000 and dispatch 1000 per 1000 cycles
+     - die 217,035 um2 (at most 217,100), doorbell 11 cycles, ingress 1000 and dispatch 1000 per 1000 cycles
    * - mutants
      - 30 of 30, control 19 of 20 (survivor 104, as before)
    * - coverage

@@ -473,6 +473,26 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (router)
      - 13,073 (63%)
+   * - slice-eco-9
+     - sqe_slice
+     - slice-route-5, commit 281f8a8 (``make signoff`` in a clean clone)
+     - ECO func pass (38 cells, 137 nets routed again), trunk pass (4 trunks on M5-M6, 563 nets routed again), trim pass (2 cells resized, 1 pin swap), shift pass; routes to no violation; trunk report 0 shapes
+     - +7.9 (sign-off)
+     - 0
+     - +12.0 (sign-off, FF)
+     - n/a
+     - 0 (SIGNOFF PASS)
+     - 13,078 (63%)
+   * - top-eco-6
+     - sqe_top
+     - top-route-6, slice views of slice-eco-9, commit 281f8a8 (``make signoff`` in a clean clone)
+     - ECO func pass (1 trunk buffer sized), trunk pass (3 trunks on M6-M7, 157 nets routed again), trim pass (195 delay cells stepped down), shift pass (2 cells); routes to no violation; trunk report 0 shapes
+     - +16.5 (sign-off)
+     - 0
+     - +12.1 (sign-off, FF)
+     - n/a
+     - 0 (SIGNOFF PASS)
+     - 173,470 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
@@ -491,6 +511,7 @@ report that decided it.
    release-1.0
    closure-4
    closure-5
+   release-1.1
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of
