@@ -480,7 +480,7 @@ concern you:
      - figure
      - run
    * - DRC draws
-     - the top's DRC was judged on two draws of 436 of its 2,178 windows, the
+     - the top's DRC was judged on three draws of 436 of its 2,178 windows, the
        slice's on three draws of 45 of its 225
      - the release runs and the ``--seed`` runs
    * - typical-only SRAM model

@@ -105,7 +105,7 @@ the check was run alone on the same finals (``--only drc``):
    * - sqe_top
      - ``--seed 2``
      - 436 of 2,178
-     - not finished at this commit
+     - pass (3 of 3 items, 258 rules, 0 judged markers; 303,771 markers in the 15 rules that stock blocks break too, not judged), 5,441 s at ten cores
    * - sqe_top
      - ``--seed 3`` (record "Closure runs: ``make signoff`` with the trunk pass")
      - 436 of 2,178
@@ -164,5 +164,6 @@ Run times
 ``make signoff`` took 6 hours 14 minutes with synthesis to both routes up
 to date (closure record). The release runs took 73 minutes (slice, five
 cores) and 98 minutes (top, nine cores) side by side, the slice's two
-DRC draws 31 minutes side by side at two cores each, and
+DRC draws 31 minutes side by side at two cores each, the top's ``--seed 2``
+draw 91 minutes at ten cores, and
 ``make handoff`` 23 minutes.

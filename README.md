@@ -30,7 +30,7 @@ runs judged those finals from a clean checkout of commit da02d3e (record
 - Top release run: **SIGNOFF PASS sqe_top: 30 passed; not applicable: frozen, antenna,
   rebuilt, faults**. Setup +16.5 ps, hold +12.1 ps, 97.8 ps worst data
   transition, clock pins 49.7 ps at TT, IR 1.12%/1.11%, DRC 0 on 436 windows (and on
-  the draw of `--seed 3`), levels PASS, die 217,035 um2, mutants 30 of 30 and 19 of 20.
+  two more draws, `--seed 2` and `--seed 3`), levels PASS, die 217,035 um2, mutants 30 of 30 and 19 of 20.
 - Own checks on the same finals (`make signoff-own`, record `runs/closure-5.rst`):
   `signoff-own: pass`: the clock report at SS (56.3 ps slice, 54.9 ps top, 60 ps
   allowed), the clock-trunk layer report (0 shapes off M5-M6 in the slice and off M6-M7
@@ -54,7 +54,7 @@ in `runs/release-1.1.rst` and `runs/closure-5.rst`.
 | clock skew at ports, insertion | ports near the mean arrival | `clocks` check passes at both levels (slice port registers within 32.5 ps of the mean, top within 46.6 ps, 55.6 ps allowed) | release runs |
 | port buffers | every port buffered | pass at both levels (`electrical`) | release runs |
 | static IR drop | 0.5% slice, 1.5% top | slice 0.32% VDD, 0.37% VSS; top 1.12% VDD, 1.11% VSS with the slices' power | release runs |
-| DRC | no violation on the drawn windows | 0 at both levels: slice 45 of 225 windows in each of three draws (the release run's, `--seed 2`, `--seed 3`); top 436 of 2,178 windows in each of two draws (the release run's and `--seed 3`) | release runs, `--seed` runs |
+| DRC | no violation on the drawn windows | 0 at both levels: slice 45 of 225 windows in each of three draws (the release run's, `--seed 2`, `--seed 3`); top 436 of 2,178 windows in each of three draws (the release run's, `--seed 2`, `--seed 3`) | release runs, `--seed` runs |
 | outline | slice at most 20,944 um2, top at most 217,100 um2 | slice 20,943.9 um2 (144.72 um square), top 217,035 um2 | release runs (`goals`) |
 | SLVT share | at most 35% of cells | slice 8.2%, top 5.8% | own script `slvt_share` on the final netlists |
 | scan chains | every flop in a chain, chains shift intact | slice: 2 chains, 6,884 flops; top: 8 chains through the slices, 62,665 flops; all shift intact | own script `scan_shift_sim` |
