@@ -155,8 +155,19 @@ No check of the sign-off command or of the project's own fails, and
   open").
 - The twelve-context bench's weakness in the release engine (same
   section); the specification sets no bound.
-- ``runs/signoff.csv`` still holds the figures of release 1.0: no
-  ``--record`` run was made on these finals.
+
+Record
+------
+
+After the release runs, ``--record`` runs on the same finals wrote their
+figures to ``runs/signoff.csv`` in place of release 1.0's (slice 80
+minutes at five cores beside the top's DRC draw, top 98 minutes at eleven
+cores beside the CI check):
+
+::
+
+  SIGNOFF PASS sqe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS sqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Run times
 ---------

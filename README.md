@@ -129,9 +129,11 @@ Open, with no failing check:
   timing, power, IR drop) is an estimate (`doc/integration.rst`, section
   "Estimates from the typical-only macro").
 - The figures in `runs/signoff.csv`, against which each sign-off run's
-  `record` check compares, are those of release 1.0; the release runs
-  compared with them and passed (20 of 20 at each level). No `--record`
-  run has been made on the release 1.1 finals.
+  `record` check compares, are those of the `--record` runs on the release
+  1.1 finals, made after the release runs (SIGNOFF PASS at both levels,
+  28 and 29 passed, `record` N/A as in every recording run). The release
+  runs themselves compared with the release 1.0 figures and passed (20 of
+  20 at each level).
 - Run times: `make signoff` took 6 hours 14 minutes with synthesis to
   both routes up to date (`runs/closure-5.rst`: the slice's ECO chain
   and finish 138 minutes, the top's 141, the sign-off runs 57 minutes at
