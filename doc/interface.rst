@@ -9,10 +9,16 @@ registers of both levels, ``sqe_top`` and its eight ``sqe_slice``
 partitions. All numbers are little-endian, bit 0 is the least significant
 bit, and a cycle is a ``core_clk`` cycle unless a ring cycle is named.
 
-This chapter describes release 1.1 of the engine, commit da02d3e: the RTL
-of commit cebfc31, laid out by the flow of commit 281f8a8. Its sign-off runs, and
-what is still open at that release, are recorded in the runs folder,
-record "Release 1.1".
+This chapter describes release 1.2 of the engine. Release 1.2 is release
+1.1 (commit da02d3e: the RTL of commit cebfc31, laid out by the flow of
+commit 281f8a8) with one functional change, made as an ECO on the frozen
+slice: error and abort descriptors carry an NVMe status code in their
+address field (`Status codes`_), where release 1.1 carries 0. The change
+also ends a race between a queue disable and a next-page claim
+(`Where requests meet`_). Everything else, the ports and the top included, is
+unchanged. The sign-off runs of each release, and what is still open at
+it, are recorded in the runs folder, records "Release 1.1" and
+"Release 1.2".
 
 Top ports
 ---------
@@ -273,19 +279,40 @@ Command checks
 --------------
 
 A command is checked when its context is allocated. It ends with a single
-error descriptor (status 1) and moves no data when any of these holds:
+error descriptor (status 1) and moves no data when any of these holds. The
+checks are listed in the specification's check order, and the status code
+that the error descriptor carries is the code of the first one that fails.
 
-- the opcode is neither 01h (write) nor 02h (read)
-- FUSE or PSDT is not 0
-- ``SLBA[63:48]`` is not 0
-- ``PRP1[1:0]`` is not 0
-- the command needs exactly two pages and ``PRP2[11:0]`` is not 0
-- the command needs a PRP list and ``PRP2[2:0]`` is not 0, or the list's
-  first page (`PRP lists`_) does not lie inside ``LIST_BASE`` to
-  ``LIST_BASE + 16 KB`` of the slice that owns the SQ
-- the command needs a PRP list, and a qword of the list's first page
-  belongs to a live command (an entry slot in flight, or the list page
-  that a live context holds)
+.. list-table::
+   :header-rows: 1
+
+   * - check that fails
+     - status code (SC)
+   * - the opcode is neither 01h (write) nor 02h (read)
+     - 00h
+   * - FUSE or PSDT is not 0
+     - 02h, Invalid Field in Command
+   * - ``SLBA[63:48]`` is not 0
+     - 80h, LBA Out of Range
+   * - ``PRP1[1:0]`` is not 0
+     - 13h, PRP Offset Invalid
+   * - the command needs exactly two pages and ``PRP2[11:0]`` is not 0
+     - 13h, PRP Offset Invalid
+   * - the command needs a PRP list and ``PRP2[2:0]`` is not 0
+     - 13h, PRP Offset Invalid
+   * - the command needs a PRP list and the list's first page (`PRP
+       lists`_) does not lie inside ``LIST_BASE`` to ``LIST_BASE + 16 KB``
+       of the slice that owns the SQ
+     - 02h, Invalid Field in Command
+   * - the command needs a PRP list, and a qword of the list's first page
+       belongs to a live command (an entry slot in flight, or the list page
+       that a live context holds)
+     - 02h, Invalid Field in Command
+
+An unsupported opcode carries SC 00h because the engine moved no data for
+it. The back end decides what to post from the descriptor's opcode field,
+so that a Flush (opcode 00h), which the engine does not handle, is not
+reported as Invalid Command Opcode.
 
 Segments
 --------
@@ -309,7 +336,10 @@ last qword of its 4 KB page and more than one entry is still needed, that
 last qword points to the next list page, as NVMe requires, and the engine
 follows it. The pointer must be qword aligned, lie in the same window and
 not overlap a live command, or the command ends there with an error
-descriptor after the segments already sent.
+descriptor after the segments already sent. A pointer that is not qword
+aligned gives SC 13h, whether or not it also lies outside the window or
+overlaps. An aligned pointer outside the window, or one whose page overlaps
+a live command, gives SC 02h.
 
 A context holds one list page at a time: the qwords from the list's start
 on that page to the last one that it needs there, pointer included. Writes
@@ -358,8 +388,17 @@ Where requests meet
        non-shared qwords are cleared
    * - queue disabled with walks stalled
      - every live context of the queue ends with one abort descriptor
-       (status 2), its held qwords and slots are cleared, and the queue
-       reads idle; a later enable starts from empty pointers
+       (status 2, SC 08h), its held qwords and slots are cleared, and the
+       queue reads idle; a later enable starts from empty pointers
+   * - queue disabled while a command has failed a check and its error
+       descriptor is not yet sent
+     - one abort descriptor (SC 08h) and no error descriptor
+   * - queue disabled in the cycle after the walker selects a context for
+       its next-page claim
+     - the claim holds no page for that context, and the context ends with
+       one abort descriptor. Release 1.1 holds the page for the ended
+       context until the context is allocated again, so that writes to the
+       page are dropped and a new list there is refused as overlapping.
    * - ring access to a slice whose core is in reset
      - returns at once with the error flag
    * - base or size write to a queue that is not idle
@@ -400,7 +439,8 @@ Segment descriptor
      - meaning
    * - 63:0
      - addr
-     - host address of the segment; 0 in error and abort descriptors
+     - host address of the segment; in error and abort descriptors, the
+       status (`Status codes`_)
    * - 111:64
      - slba
      - ``SLBA[47:0]`` of the command
@@ -434,6 +474,37 @@ Segment descriptor
 
 Error and abort descriptors have ``last`` set, and ``first`` set when no
 earlier descriptor of the command was sent.
+
+Status codes
+~~~~~~~~~~~~
+
+Error and abort descriptors carry the NVMe completion status of the command
+in their address field, for the back end's firmware to post. Every other
+field keeps its meaning, and data descriptors are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``addr``
+     - field
+     - value
+   * - 1:0
+     -
+     - 0
+   * - 9:2
+     - SC, status code
+     - from the check that failed (`Command checks`_, `PRP lists`_), or
+       08h (Command Aborted due to SQ Deletion) in an abort descriptor
+   * - 12:10
+     - SCT, status code type
+     - 0, generic command status
+   * - 63:13
+     -
+     - 0
+
+Release 1.1 carries 0 in every bit of ``addr`` of an error or abort
+descriptor. Bits 1:0 stay unused because the slice drives
+``desc_data[1:0]`` at a constant 0.
 
 Credit link
 -----------

@@ -95,9 +95,9 @@ slice-finish: slice-eco
 		$(BACKEND_CELL_LEFS) $(BACKEND_CELL_GDS)) -- \
 		flow/scripts/stream_gds.sh sqe_slice $(BACKEND_SLICE)/final $(BACKEND_CELL_LEFS) -- $(BACKEND_CELL_GDS)
 	@$(BACKEND_STAGE) slice-picture --output $(BACKEND_SLICE)/final/6_final.png \
-		$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.gds flow/scripts/layout_png.py) -- \
+		$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.gds flow/scripts/layout_png.py $(BACKEND_CELL_LEFS)) -- \
 		$(BACKEND_PYTHON) flow/scripts/layout_png.py $(BACKEND_SLICE)/final/6_final.gds \
-		$(BACKEND_SLICE)/final/6_final.png --layers $(BACKEND_KIT)/KLayout/asap7.lyp
+		$(BACKEND_SLICE)/final/6_final.png --layers $(BACKEND_KIT)/KLayout/asap7.lyp $(addprefix --lef ,$(BACKEND_CELL_LEFS))
 
 # Views of the finished slice for the top, one corner a session
 slice-final-views: slice-finish
@@ -210,9 +210,9 @@ top-finish: top-eco
 		flow/scripts/stream_gds.sh sqe_top $(BACKEND_TOP)/final $(BACKEND_CELL_LEFS) \
 		$(BACKEND_SLICE)/views/sqe_slice.lef -- $(BACKEND_CELL_GDS) $(BACKEND_SLICE)/final/6_final.gds
 	@$(BACKEND_STAGE) top-picture --output $(BACKEND_TOP)/final/6_final.png \
-		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.gds flow/scripts/layout_png.py) -- \
+		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.gds flow/scripts/layout_png.py $(BACKEND_CELL_LEFS)) -- \
 		$(BACKEND_PYTHON) flow/scripts/layout_png.py $(BACKEND_TOP)/final/6_final.gds \
-		$(BACKEND_TOP)/final/6_final.png --layers $(BACKEND_KIT)/KLayout/asap7.lyp
+		$(BACKEND_TOP)/final/6_final.png --layers $(BACKEND_KIT)/KLayout/asap7.lyp $(addprefix --lef ,$(BACKEND_CELL_LEFS))
 
 clock-report-top:
 	scripts/clock_report sqe_top $(BACKEND_TOP)/final/6_final.odb --spef $(BACKEND_TOP)/final/6_final.spef \
