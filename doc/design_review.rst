@@ -206,3 +206,70 @@ Protocol models
      - minor
      - Covered by the write-once host rule (M-2).
      - pipeline model
+
+Release 1.2 review
+------------------
+
+The plan of the release 1.2 ECO (status codes in error and abort
+descriptors) was reviewed against the requirements, the plan with its ECO
+section and the released specification and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - With SC in ``addr[7:0]``, a command with opcode 06h needs
+       ``addr[0]`` set, but the frozen slice ties ``desc_data[1:0]`` to 0
+       and the top's frozen database has never timed those arcs.
+     - serious
+     - SC in ``addr[9:2]`` and SCT in ``addr[12:10]``, whose output flops
+       and top arcs exist and are timed.
+     - bench ``errors``, ``lists``, ``disable`` and ``core_reset`` of
+       ``sqe_slice_eco`` and ``sqe_top_eco`` on the patched RTL and the ECO
+       netlist; ``sqe_top_eco`` hold at FF on ``desc_data``
+   * - E-2
+     - Opcode 02h with FUSE 01b and ``PRP1[1:0]`` = 01b, and the same
+       command with ``SLBA[63:48]`` = 0001h, both reach allocation as one
+       registered bad-command flag, so one gets the wrong code. The same
+       holds for a misaligned in-window next-page pointer against an
+       aligned one outside the window.
+     - serious
+     - The parser registers an encoded cause beside the bad-command flag,
+       the walker keeps an alignment bit per context and in its claim
+       stage, and each context keeps a 2-bit cause (15 flops at
+       ``CONTEXTS`` = 4).
+     - bench ``errors`` (21 commands with pairs of causes) and ``lists``
+       (pointer faults after sent segments); model tests of the priority
+   * - E-3
+     - The ECO's cones come from synthesis with plain flops, while the
+       release flow swaps and stitches scan after placement, so the new
+       flops would sit outside every chain.
+     - moderate
+     - The ECO creates the new flops as scan flops on the clock leaf of a
+       frozen register of the same clock and links each into chain 0 after
+       the nearest chain-0 flop on that leaf.
+     - ``make eco-scan-sim`` on the ECO finals with chain 0's new length
+   * - E-4
+     - A Flush (opcode 00h) would be reported as Invalid Command Opcode, and
+       the firmware would post that for a command that must complete.
+     - moderate
+     - The opcode check carries SC 00h, and the back end decides by the
+       descriptor's opcode field.
+     - bench ``errors`` and ``contexts`` (Flush and unsupported opcodes)
+   * - E-5
+     - A queue disable in the cycle after the walker selects a context for
+       its next-page claim sees the list idle and sends the abort, and the
+       claim then holds the page for the ended context until it is
+       allocated again.
+     - moderate
+     - Reproduced on release 1.1 by the case ``claim_race`` (a listed miss
+       of release 1.1 in ``tb/pending``). In release 1.2 a claim holds no
+       page for a context that is no longer live or is aborted.
+     - bench ``claim_race`` on the frozen RTL (``make release-1.1-race``,
+       fails) and in ``sqe_top_eco`` on the patched RTL and the ECO netlist

@@ -20,7 +20,8 @@ own-checks:
 # Reset the RTL from an unknown state and in mid-traffic
 four-state:
 	@mkdir -p $(OWN_DIR)
-	@set -o pipefail; scripts/four_state_reset --out $(OWN_DIR)/four_state 2>&1 | tee $(OWN_DIR)/four_state.log
+	@set -o pipefail; scripts/four_state_reset $(if $(FOUR_STATE_SOURCES),--sources $(FOUR_STATE_SOURCES)) \
+	  --out $(OWN_DIR)/four_state 2>&1 | tee $(OWN_DIR)/four_state.log
 
 # Shift patterns through the stitched chains of each level
 scan-sim: scan-sim-slice scan-sim-top

@@ -1236,6 +1236,68 @@ def list_reuse(run):
     read_counters(run, slices=[3])
 
 
+# Cycles from the disable's ring write to the pointer's beat, and the cycles by which each round
+# delays its doorbell, one round for each pair. The walk looks for an
+# unwritten qword every second cycle, so the doorbell's delay moves those looks against the ring.
+CLAIM_RACE_LEADS = range(26, 46)
+CLAIM_RACE_DELAYS = (0, 9)
+
+
+@case
+def claim_race(run):
+    """A queue disable swept over the cycles around a walk's claim of its next list page.
+
+    Each round rings a four-page command whose list is a single pointer qword at the end of page 0,
+    so that the walk sends the first segment and waits on the pointer. The host then sends the
+    disable and writes the pointer, the beat a round's lead behind the ring write, so that in some
+    round the disable acts in the cycle after the walker selects the context for its claim. Whatever
+    the order, the command ends with one abort and the page that the pointer names holds nothing:
+    written twice it counts no drop, and a list there is taken. A list that ends on the pointer's
+    qword then clears it for the next round.
+    """
+    rounds = [(lead, delay) for lead in CLAIM_RACE_LEADS for delay in CLAIM_RACE_DELAYS]
+    run.configure(slices=[0])
+    sq = 0
+    size = 4
+    run.setup_queue(sq, 0, size)
+    pointer_qword = PAGE_QWORDS - 1
+    cleanup_qword = pointer_qword - 2
+    pointer_address = run.cmb_address(0, pointer_qword // 8, (pointer_qword // 4) % 2)
+    for number, (lead, delay) in enumerate(rounds):
+        run.phase(f"race {number} lead {lead} delay {delay}")
+        target = PAGE_QWORDS + 8 * number
+        queue = run.queue(sq)
+        race = data_command(run, 4)
+        race.prp2 = run.cmb_pointer(0, pointer_qword)
+        run.write_entry(sq, queue.tail, race)
+        run.doorbell(sq, (queue.tail + 1) % size)
+        run.poll(hop_of(sq), queue_reg(sq, REG_SQ_STATE), 0xFFFF00, (queue.fetch << 16) | (queue.tail << 8))
+
+        # The pointer's beat goes past the host's tracker, which would wait for the abort first
+        run.wait(delay)
+        run.write(hop_of(sq), queue_reg(sq, REG_SQ_CTRL), 0, blocking=False, sync=False)
+        run.wait(lead)
+        run.beat(pointer_address, [0, 0, 0, run.cmb_pointer(0, target)], 0xFF << 24)
+        run.sync()
+        run.poll(hop_of(sq), queue_reg(sq, REG_SQ_CTRL), 3, 2)
+
+        run.write_qwords(0, target, run.list_values(3))
+        values = run.list_values(3)
+        run.write_qwords(0, target, values)
+        run.read(hop_of(sq), REG_LANE_DROP_COUNT)
+        run.enable_queue(sq)
+        check = data_command(run, 4)
+        check.prp2 = run.cmb_pointer(0, target)
+        run.write_entry(sq, 0, check)
+        cleanup = data_command(run, 4)
+        cleanup.prp2 = run.cmb_pointer(0, cleanup_qword)
+        run.write_entry(sq, 1, cleanup)
+        run.write_qwords(0, cleanup_qword, run.list_values(3))
+        run.doorbell(sq, 2)
+        run.sync()
+    read_counters(run, slices=[0])
+    run.read(hop_of(sq), queue_reg(sq, REG_SQ_STATE))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's cases from the reference model.")

@@ -1,0 +1,96 @@
+{
+  "top": "sqe_slice",
+  "files": [
+    "build/eco/status_codes/src/rtl/sqe_clock_gate.sv",
+    "build/eco/status_codes/src/rtl/sqe_cmb_bank.sv",
+    "build/eco/status_codes/src/rtl/sqe_list_claim.sv",
+    "build/eco/status_codes/src/rtl/sqe_parser.sv",
+    "build/eco/status_codes/src/rtl/sqe_prp_walker.sv",
+    "build/eco/status_codes/src/rtl/sqe_range_match.sv",
+    "build/eco/status_codes/src/rtl/sqe_ring_node.sv",
+    "build/eco/status_codes/src/rtl/sqe_round_robin.sv",
+    "build/eco/status_codes/src/rtl/sqe_segmenter.sv",
+    "build/eco/status_codes/src/rtl/sqe_slice.sv",
+    "build/eco/status_codes/src/rtl/sqe_slice_regs.sv",
+    "build/eco/status_codes/src/rtl/sqe_slot_decoder.sv",
+    "build/eco/status_codes/src/rtl/sqe_slot_select.sv",
+    "build/eco/status_codes/src/rtl/sqe_slot_tracker.sv",
+    "build/eco/status_codes/src/rtl/sqe_sram_256x64.sv",
+    "build/eco/status_codes/src/rtl/sqe_sync.sv",
+    "build/eco/status_codes/src/rtl/sqe_write_check.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "sqe_tb",
+    "files": [
+      "build/eco/status_codes/src/rtl/sqe_dispatch_merge.sv",
+      "build/eco/status_codes/src/rtl/sqe_head_merge.sv",
+      "build/eco/status_codes/src/rtl/sqe_ingress.sv",
+      "build/eco/status_codes/src/rtl/sqe_merge_stage.sv",
+      "build/eco/status_codes/src/rtl/sqe_reset_sync.sv",
+      "build/eco/status_codes/src/rtl/sqe_top.sv",
+      "build/eco/status_codes/src/rtl/sqe_top_regs.sv",
+      "build/eco/status_codes/src/tb/sqe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/status_codes/src/tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=core_reset +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=ring_reset +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=backend_reset +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=overtake +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=write_stream +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=contexts +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=disable +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=lists +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=errors +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=mixed +cases=build/eco/status_codes/src/tests/cases/",
+      "+test=stalls +test_mode +cases=build/eco/status_codes/src/tests/cases/"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/status_codes/src/model/sqe_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sqe_slice/config.mk",
+    "sdc": [
+      "constraints/sqe_slice_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
