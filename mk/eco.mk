@@ -173,3 +173,11 @@ release-1.1-race:
 	grep -E "^(ERROR|BENCH)" $(RACE_DIR)/run.log | head -5; \
 	tail -1 $(RACE_DIR)/run.log | grep -q "^BENCH PASS" || { echo "release-1.1-race: FAIL"; exit 1; }
 	@echo "release-1.1-race: pass"
+
+# Hand-off views of release 1.2: the ECO slice, and the frozen top with its new layout
+.PHONY: eco-handoff
+
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+		HANDOFF_SLICE_VIEWS=$(ECO_SLICE)/views HANDOFF_FINAL_sqe_slice=$(ECO_SLICE)/final \
+		HANDOFF_GDS_sqe_top=$(ECO_TOP)/final/6_final.gds

@@ -11,6 +11,11 @@ HANDOFF_LEVELS := sqe_slice sqe_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SLICE_VIEWS := build/sqe_slice/views
+# Finals of each level; a release made by an ECO takes its slice and the top's layout from there
+HANDOFF_FINAL_sqe_slice := build/sqe_slice/final
+HANDOFF_FINAL_sqe_top := build/sqe_top/final
+HANDOFF_GDS_sqe_slice = $(HANDOFF_FINAL_sqe_slice)/6_final.gds
+HANDOFF_GDS_sqe_top = $(HANDOFF_FINAL_sqe_top)/6_final.gds
 
 .PHONY: handoff handoff-inputs $(addprefix handoff-,$(HANDOFF_LEVELS))
 
@@ -39,7 +44,8 @@ handoff: handoff-inputs
 	@$(MAKE) --no-print-directory handoff-sqe_slice
 	@$(MAKE) --no-print-directory handoff-sqe_top
 	@scripts/handoff_manifest --handoff $(HANDOFF) --work $(HANDOFF_WORK) --rules $(HANDOFF_RULES) \
-		--slice-views $(HANDOFF_SLICE_VIEWS)
+		--slice-views $(HANDOFF_SLICE_VIEWS) $(foreach level,$(HANDOFF_LEVELS),--final $(level)=$(HANDOFF_FINAL_$(level)) \
+		--final $(level).gds=$(HANDOFF_GDS_$(level)))
 	@cat $(HANDOFF)/MANIFEST
 
 # Check the finished build
@@ -47,7 +53,8 @@ handoff: handoff-inputs
 # missing stamp means the level is being rebuilt or its last finish failed.
 handoff-inputs:
 	@missing=""; \
-	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix build/$(level)/final/6_final.,odb odb.sha256 gds gds.sha256)) \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_FINAL_$(level))/6_final.,odb odb.sha256) \
+		$(HANDOFF_GDS_$(level)) $(HANDOFF_GDS_$(level)).sha256) \
 		$(addprefix $(HANDOFF_SLICE_VIEWS)/sqe_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 		$(addprefix build/automotive/,derate.tcl limits.tcl trunk_layers.tcl) $(HANDOFF_RULES); do \
 		[ -f $$file ] || missing="$$missing $$file"; \
@@ -67,14 +74,14 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@echo "handoff: $*"
 	@rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*/clock_trunk_report.exit
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
-	@cp build/$*/final/6_final.odb $(HANDOFF)/$*/$*.odb
-	@cp build/$*/final/6_final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(HANDOFF_FINAL_$*)/6_final.odb $(HANDOFF)/$*/$*.odb
+	@cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*/$*.gds
 
 # Copy the netlist, or write it from the database where the finish left none
-	@if [ -f build/$*/final/6_final.v ]; then \
-		cp build/$*/final/6_final.v $(HANDOFF)/$*/$*.v; \
+	@if [ -f $(HANDOFF_FINAL_$*)/6_final.v ]; then \
+		cp $(HANDOFF_FINAL_$*)/6_final.v $(HANDOFF)/$*/$*.v; \
 	else \
-		echo "handoff: build/$*/final/6_final.v is missing, writing the netlist from the database"; \
+		echo "handoff: $(HANDOFF_FINAL_$*)/6_final.v is missing, writing the netlist from the database"; \
 		$(HANDOFF_STAGE) handoff-$*-netlist --output $(HANDOFF_WORK)/$*/$*.v \
 			$(addprefix --input ,$(HANDOFF)/$*/$*.odb $(HANDOFF_INPUTS_$*) flow/scripts/handoff_netlist.tcl) -- \
 			$(HANDOFF_ENV_$*) FLOW_CORNER=SS FLOW_HANDOFF=$(HANDOFF_WORK)/$* FLOW_INPUT_DB=$(HANDOFF)/$*/$*.odb \

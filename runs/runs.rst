@@ -512,6 +512,7 @@ report that decided it.
    closure-4
    closure-5
    release-1.1
+   release-1.2
 
 The first clock-tree runs on the real slice are recorded in
 ``2026-12-21-sqe_slice-cts.txt``, and slice-backend takes the causes of

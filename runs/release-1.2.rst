@@ -1,0 +1,127 @@
+Release 1.2: status codes by ECO
+================================
+
+Release 1.2 carries the NVMe status code in error and abort descriptors and
+ends the race between a queue disable and a next-page claim. The change is
+an ECO on the finished slice of release 1.1 (the ECO chapter). This record
+covers the runs of 2026-12-25. Release 1.2 is not signed off yet: the ECO's
+first edit stage was still routing when the record was written, so no ECO
+database, sign-off run or own check on the ECO finals exists yet.
+
+The change on the RTL
+---------------------
+
+The patched RTL passes every bench run at both levels, and the mutants and
+coverage checks, in the ECO's sign-off configurations (runs with
+``--only``, each in a folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``sqe_top_eco --only lock,design,bench``
+     - PASS, 16 of 16 bench items (12 runs and the four extra runs, among
+       them ``claim_race``), 104 s
+   * - ``sqe_slice_eco --only lock,design,bench``
+     - PASS
+   * - ``sqe_top_eco --only coverage,mutants``
+     - PASS: lines 99.5%, branches 98.8%; mutants 30 of 30 and 19 of 20 in
+       control. The survivor is release 1.1's mutant 104 (``bank_read``
+       stuck at 0 in a write pin of slice 3's lane 3), as at release 1.1
+   * - ``sqe_slice_eco --only coverage,mutants``
+     - PASS
+
+``make release-1.1-race`` runs the case ``claim_race`` on the frozen RTL
+and bench, and it fails there, as ``tb/pending`` lists:
+
+.. code-block:: text
+
+   cycle 15973: race 19 lead 35 delay 9
+   ERROR cycle 16564: ring access 101000000000: read 00000003, expected 00000000 under mask 0000ffff
+   ERROR cycle 16727: descriptor 0 of command 013a: got 00700001013a...0000000000000000 expected 001fff01013a...ec7fe8c73a057000
+   BENCH FAIL: waited for 200 descriptors and 60 head updates, have 197 and 60
+
+The register read is ``LANE_DROP_COUNT``: the page that the ended context
+still holds drops the host's second write of the pointer's page, and the
+next command whose list starts there ends with an error descriptor. The
+case sweeps the disable over 40 rounds, since the walker looks for an
+unwritten qword every second cycle. A pass alone therefore does not prove
+that the race was met. A probe outside the bench showed the disable acting
+in the claim's cycle in rounds 19 and 21 on the patched RTL.
+
+Cone difference
+---------------
+
+``make eco-cones`` synthesizes the patched slice with the release scripts
+(48,005 cells, 15 flops more than release 1.1's 47,261 and 6,884) and
+compares the two netlists:
+
+.. code-block:: text
+
+   changed endpoints   24
+   new flops           15
+   new logic cells     1603
+   cone difference     1618 cells, 15 of them flops
+   nets reused         785
+
+The 24 endpoints are the inputs of the 15 new flops, of the four contexts'
+``held_q`` and of descriptor bits 2, 3, 5, 6 and 9. Of the 1,603 logic
+cells, about 1,260 are the fan-in of ``held_q``, whose next state goes
+through the claim's overlap check, and about 190 are the send arbiter and
+address multiplexer in front of the descriptor bits. Compared over every
+endpoint, the two netlists differ in structure at 4,233 endpoints, since
+synthesis maps the whole slice anew, so the list of changed registers is
+what keeps the ECO to the change.
+
+The edit
+--------
+
+The edit stage (eco-slice-apply) created the 1,603 cells and the 15 scan
+flops, stitched the flops into chain 0 (now 6,802 flops long), moved the 9
+changed register inputs to their new cones and swept 54 dead gates,
+among them 11 HB4 hold cells of the old ``held_q`` and descriptor paths.
+Legalization moved no frozen cell (new cells at most 12.3 um from their
+first place, HPWL up 1%). It then routes the 2,429 nets that gained or lost
+a pin, with 311 trunks held. In the trial of the same edit, the first
+route pass reached half of the slice with 2,042 violations after 11 minutes.
+The stage had not finished after two hours, and its later repair passes,
+finish, views, the top's stream and both sign-off runs are still to run.
+
+The build from an empty folder
+------------------------------
+
+``make signoff`` was started from an empty build folder on the release 1.1
+commit, at the session's start, beside the ECO work and below its
+priority. Every stage that it finished so far wrote a file byte for byte
+equal to release 1.1's (the same SHA-256), so synthesis, both placements
+and both trees are reproduced exactly at the pinned thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - output equal to release 1.1's
+   * - synthesis of both levels
+     - about 3
+     - yes (both netlists)
+   * - slice floorplan, grid, placement
+     - 22.5
+     - yes (``floorplan.odb``, ``placed.odb``)
+   * - slice tree and shift-mode hold
+     - 18.4
+     - yes (``cts_func.odb``, ``cts.odb``)
+   * - slice tree views
+     - 2.3
+     - yes (``sqe_slice_SS.lib``)
+   * - top floorplan, grid, placement
+     - 27.6
+     - yes (``placed.odb``)
+   * - top tree and shift-mode hold
+     - 39.2
+     - yes (``cts_func.odb``, ``cts.odb``)
+
+The two routes were running when this record was written. The build
+folder is kept, so the next ``make signoff`` there resumes at the first
+stage without a stamp.

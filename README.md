@@ -8,9 +8,11 @@ controller. It is `sqe_top` with eight hardened `sqe_slice` partitions
 (`u_slice0` to `u_slice7`), each with eight `fakeram_256x64` CMB macros, on
 ASAP7 at 900 MHz at SS with a 5% aging derate on top of 5% OCV.
 
-![routed top](runs/sqe_top-routed.png)
+![top floorplan](runs/sqe_top-floorplan-1.1.png)
 
-The routed top (top-eco-6) from its GDS: eight slices in two rows, the spine between them. The routed slice (slice-eco-9) is in `runs/sqe_slice-routed.png`.
+The routed top of release 1.1 (top-eco-6) from its GDS, with the slices and their macros outlined
+and the supply mesh and fill left out: eight slices in two rows, the spine between them. The slice
+(slice-eco-9) is in `runs/sqe_slice-floorplan-1.1.png`.
 
 **Status: release 1.1, commit da02d3e. Both levels are signed off: SIGNOFF PASS in
 the release runs (`signoff run signoff/NAME.toml --release`) at both levels, and every
@@ -37,6 +39,32 @@ runs judged those finals from a clean checkout of commit da02d3e (record
   at the top), flat timing in both modes at SS and FF (+8.0 ps setup, +12.0 ps hold,
   every loaded net annotated), scan shift through all 2 and 8 chains, four-state reset
   and the SLVT share; every bad input fails as it must.
+
+## Release 1.2, in progress
+
+Release 1.2 adds the NVMe status code to error and abort descriptors (`addr[9:2]` SC,
+`addr[12:10]` SCT, interface chapter, section "Status codes") and ends a race in which a queue
+disable left a list page held by an ended context. It is made as an ECO on release 1.1's finished
+slice (`doc/eco.rst`, patches in `eco/status_codes/`), and the top is only streamed again with
+the ECO slice. **Release 1.2 is not signed off.** Record: `runs/release-1.2.rst`.
+
+- Done: specification and model, RTL patch (15 flops at `CONTEXTS = 4`), bench patch with
+  the new scenarios, the ECO's sign-off configurations `sqe_slice_eco` and `sqe_top_eco`. Their
+  lock, design and bench checks pass, and so do coverage (top 99.5% lines, 98.8% branches) and
+  mutants (slice 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20), all in runs with `--only`.
+- The race reproduces on release 1.1 (`make release-1.1-race` fails, listed in `tb/pending`).
+- Cone difference from synthesis of the patched RTL: 1,618 cells, 15 of them flops
+  (`make eco-cones`), so the ECO may add 2,427 cells.
+- Open: the ECO's database. Its edit stage copied the cones, stitched the flops into chain 0
+  and legalized with no frozen cell moved, but the route of its 2,429 nets had not finished
+  after more than two hours. The repair passes, finish, views, the top's stream, both ECO
+  sign-off runs, their release runs, the own checks on the ECO finals and the hand-off of
+  release 1.2 have not run.
+- Open: `make signoff` from an empty build folder. Synthesis, both placements and both trees
+  reproduced release 1.1's files byte for byte; the routes were still running.
+- Survivors: top mutant 104 as at release 1.1, and mutant 22, the reset of
+  `next_page_aligned_q` in one context stuck off. That bit is always written by the load of a
+  pointer qword before any claim reads it, so no test can show the missing reset.
 
 ## Targets
 
@@ -162,6 +190,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make own-checks` | four-state reset run, scan shift simulation, SLVT share, flat timing, and each check's bad input |
 | `make clock-report-slice`, `make trunk-report` | clock tree figures with the 60 ps check at SS, and the clock-trunk layer report |
 | `make handoff` | the hand-off views of both finished levels under `build/handoff/`, with a manifest |
+| `make eco-top`, `make eco-own`, `make eco-handoff` | the release 1.2 ECO through the top's stream, its own checks and its hand-off views |
+| `make release-1.1-race` | the disable and next-page claim race on release 1.1 (fails, see `tb/pending`) |
 
 The test command is `make test`.
 
@@ -173,5 +203,6 @@ and outcomes), `plan.rst` (structure and pipeline), `slice.rst` and
 sources, scan chains and the flow's stages), `clocking.rst`,
 `constraints.rst` (budgets and exceptions), `models.rst`,
 `verification.rst` (bench, coverage and the RTL freeze), `own_checks.rst`,
-`design_review.rst` and `integration.rst` (for the chip integrator). Run records are in `runs/`, starting at
+`design_review.rst`, `integration.rst` (for the chip integrator) and `eco.rst` (the release 1.2
+ECO). Run records are in `runs/`, starting at
 `runs/runs.rst`.
