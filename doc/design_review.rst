@@ -272,4 +272,5 @@ section and the released specification and RTL.
        of release 1.1 in ``tb/pending``). In release 1.2 a claim holds no
        page for a context that is no longer live or is aborted.
      - bench ``claim_race`` on the frozen RTL (``make release-1.1-race``,
-       fails) and in ``sqe_top_eco`` on the patched RTL and the ECO netlist
+       fails) and on the patched RTL (an extra bench run of
+       ``sqe_top_eco``)
