@@ -300,6 +300,11 @@ if {$moved} {
 }
 check_placement -verbose
 
+# Tie the new cells to the supplies before routing
+# Their supply pins otherwise sit on the rails with no net, and the router counts each one
+# as a short that it cannot repair (3,206 pins in the first run of this stage).
+global_connect
+
 # Route again every net that gained or lost a pin
 set touched {}
 foreach net [$block getNets] {
@@ -346,6 +351,7 @@ set route_steps {
   {21 -10 8  8 32 16 0 0} {21 -17 8  8 32 16 0 0} {21  -5 8  8 32 16 0 0}
   {21   0 8 16 32 24 0 0} {21  -7 8 16 32 24 0 0} {21 -14 8 16 32 24 0 0} {21  -3 8 16 32 24 0 0}
 }
+file delete $out/route_progress.txt
 pin_access
 set start [clock seconds]
 detailed_route -single_step_dr -no_pin_access -output_drc $out/route_drc.rpt -verbose 1
@@ -355,7 +361,13 @@ foreach step $route_steps {
   drt::detailed_route_step_drt $size $offset $maze_passes $drc_cost $marker_cost $fixed_cost 0.95 $ripup $follow_guides
   incr pass
   set left [detailed_route_num_drvs]
-  puts "eco_functional: route pass $pass left $left violations after [expr {([clock seconds] - $start) / 60}] minutes"
+  set line "eco_functional: route pass $pass left $left violations after [expr {([clock seconds] - $start) / 60}] minutes"
+  puts $line
+
+  # Keep a progress file, since the stage's log is written only when the session ends
+  set handle [open $out/route_progress.txt a]
+  puts $handle $line
+  close $handle
   if {$left == 0} {
     break
   }
