@@ -4,9 +4,9 @@ Release 1.2: status codes by ECO
 Release 1.2 carries the NVMe status code in error and abort descriptors and
 ends the race between a queue disable and a next-page claim. The change is
 an ECO on the finished slice of release 1.1 (the ECO chapter). This record
-covers the runs of 2026-12-25. Release 1.2 is not signed off yet: the ECO's
-first edit stage was still routing when the record was written, so no ECO
-database, sign-off run or own check on the ECO finals exists yet.
+covers the runs of 2026-12-25. Release 1.2 is not signed off yet: no ECO
+database, sign-off run or own check on the ECO finals exists yet, for the
+reason given under The edit.
 
 The change on the RTL
 ---------------------
@@ -83,10 +83,25 @@ changed register inputs to their new cones and swept 54 dead gates,
 among them 11 HB4 hold cells of the old ``held_q`` and descriptor paths.
 Legalization moved no frozen cell (new cells at most 12.3 um from their
 first place, HPWL up 1%). It then routes the 2,429 nets that gained or lost
-a pin, with 311 trunks held. In the trial of the same edit, the first
-route pass reached half of the slice with 2,042 violations after 11 minutes.
-The stage had not finished after two hours, and its later repair passes,
-finish, views, the top's stream and both sign-off runs are still to run.
+a pin, with 311 trunks held.
+
+The first run of the stage did not converge. In a trial of the same edit
+the first route pass reached half of the slice with 2,042 violations after
+11 minutes, and the stage itself was still routing after three hours. A
+second trial of the route alone, with the router's own schedule on the
+edited database, counted 6,811 violations halfway through its first pass.
+The cause was in the database, not the router:
+
+.. code-block:: text
+
+   1603 eco cells, 3206 power pins without a net
+
+The new cells' supply pins lay on the rails with no net, so each one was a
+short that no route can repair. The release flow's repair passes tie their
+few new cells to the supplies only after routing, which left a handful of
+such markers for the router's later passes to outlast. The stage now runs
+``global_connect`` before it routes, and was started again. It writes the
+violations left after each pass to ``apply/route_progress.txt``.
 
 The build from an empty folder
 ------------------------------

@@ -55,10 +55,11 @@ the ECO slice. **Release 1.2 is not signed off.** Record: `runs/release-1.2.rst`
 - The race reproduces on release 1.1 (`make release-1.1-race` fails, listed in `tb/pending`).
 - Cone difference from synthesis of the patched RTL: 1,618 cells, 15 of them flops
   (`make eco-cones`), so the ECO may add 2,427 cells.
-- Open: the ECO's database. Its edit stage copied the cones, stitched the flops into chain 0
-  and legalized with no frozen cell moved, but the route of its 2,429 nets had not finished
-  after more than two hours. The repair passes, finish, views, the top's stream, both ECO
-  sign-off runs, their release runs, the own checks on the ECO finals and the hand-off of
+- Open: the ECO's database. Its edit stage copies the cones, stitches the flops into chain 0
+  and legalizes with no frozen cell moved. Its first run did not converge in three hours,
+  because the new cells' 3,206 supply pins had no net until after routing. The stage now ties
+  them first and was started again. The repair passes, finish, views, the top's stream, both
+  ECO sign-off runs, their release runs, the own checks on the ECO finals and the hand-off of
   release 1.2 have not run.
 - Open: `make signoff` from an empty build folder. Synthesis, both placements and both trees
   reproduced release 1.1's files byte for byte; the routes were still running.
