@@ -137,6 +137,11 @@ and both trees are reproduced exactly at the pinned thread counts:
      - 39.2
      - yes (``cts_func.odb``, ``cts.odb``)
 
-The two routes were running when this record was written. The build
-folder is kept, so the next ``make signoff`` there resumes at the first
-stage without a stamp.
+The slice's route did not finish. After 138.8 minutes the kernel stopped
+it for lack of memory (exit -9, ``Out of memory: Killed process ...
+(openroad.bin) ... anon-rss:14134660kB``), while it ran beside the top's
+route, the ECO's edit stage, a trial route of the ECO and a CI run. That is
+a fault of the session's load, not of the stage, which needs about 14 GB.
+The top's route went on. The build folder is kept, so the next ``make
+signoff`` there resumes at the first stage without a stamp, the slice's
+route, and it should run with nothing else that large beside it.

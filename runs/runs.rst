@@ -493,6 +493,16 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (SIGNOFF PASS)
      - 173,470 (80%)
+   * - slice-fix-1
+     - sqe_slice
+     - release 1.1's slice-eco-9 with the release 1.2 cones (1,603 cells, 15 flops, 54 gates swept)
+     - ECO edit, route of 2,429 nets stopped after three hours (new cells' supply pins untied)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,042 halfway through the first pass (trial)
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
