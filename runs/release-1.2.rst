@@ -110,7 +110,8 @@ The build from an empty folder
 commit, at the session's start, beside the ECO work and below its
 priority. Every stage that it finished so far wrote a file byte for byte
 equal to release 1.1's (the same SHA-256), so synthesis, both placements
-and both trees are reproduced exactly at the pinned thread counts:
+and both trees are reproduced exactly at the pinned thread counts, and the
+top's route gives the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,19 @@ and both trees are reproduced exactly at the pinned thread counts:
    * - top tree and shift-mode hold
      - 39.2
      - yes (``cts_func.odb``, ``cts.odb``)
+   * - top route, with its trunk rounds
+     - 212.6
+     - the same DEF; the database's bytes differ
+   * - slice route
+     - stopped after 138.8
+     - n/a
+
+The top's route took 212.6 minutes. Its databases (``global.odb``,
+``routed.odb``) are not byte for byte release 1.1's, but the DEF written
+from each is (``odb.write_def`` of both builds, compared with ``cmp``), and
+the route reports the same 582,327 um of wire and 402,052 vias. The layout is
+therefore the same, and the bytes differ only in what the database keeps
+beside it, which was not looked into further.
 
 The slice's route did not finish. After 138.8 minutes the kernel stopped
 it for lack of memory (exit -9, ``Out of memory: Killed process ...

@@ -62,7 +62,9 @@ the ECO slice. **Release 1.2 is not signed off.** Record: `runs/release-1.2.rst`
   ECO sign-off runs, their release runs, the own checks on the ECO finals and the hand-off of
   release 1.2 have not run.
 - Open: `make signoff` from an empty build folder. Synthesis, both placements and both trees
-  reproduced release 1.1's files byte for byte; the routes were still running.
+  reproduced release 1.1's files byte for byte, and the top's route the same layout (equal
+  DEF). The slice's route was stopped by the kernel for lack of memory, so the build stands
+  there.
 - Survivors: top mutant 104 as at release 1.1, and mutant 22, the reset of
   `next_page_aligned_q` in one context stuck off. That bit is always written by the load of a
   pointer qword before any claim reads it, so no test can show the missing reset.
