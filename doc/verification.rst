@@ -342,3 +342,38 @@ Coverage is judged in CI by ``signoff run --only coverage`` at both
 levels, against 90% of lines and branches. No code is excluded. The
 figures of the last landing are 99.4% of lines and 98.8% of branches at
 the top, and 99.3% and 98.4% in the slice.
+
+Release 1.2
+-----------
+
+The release 1.2 ECO runs the same twelve runs on the patched RTL, with the
+cases written again by the patched model (the ECO chapter). Their new
+scenarios are folded into existing runs, so that they count at a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - adds
+   * - ``errors``
+     - 21 commands with two or three failing checks each, for the priority
+       of the codes, and a good list command after them
+   * - ``lists``
+     - next-page pointer faults after 7 sent segments: misaligned (13h),
+       and aligned but outside the window or into a live page (02h)
+   * - ``disable``
+     - a disable while failed commands wait behind a full back end: one
+       abort with 08h each and no error; a held error that leaves as 80h
+       once the back end drains
+   * - ``core_reset``
+     - a core reset while errors wait, a CMB write in the first cycle after
+       it, then every code again with data commands between
+   * - ``contexts``, ``contexts_12``
+     - errors and data through one context in turn, with every other
+       context stalled
+
+The case ``claim_race`` sweeps a queue disable over the cycles around a
+next-page claim and runs as an extra run of ``sqe_top_eco``. Release 1.1
+fails it (``make release-1.1-race``). Every data descriptor of every case is
+the same bit for bit as in release 1.1, which the patched copy's
+``tests/test_release_diff.py`` checks.
