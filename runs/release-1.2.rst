@@ -103,6 +103,18 @@ such markers for the router's later passes to outlast. The stage now runs
 ``global_connect`` before it routes, and was started again. It writes the
 violations left after each pass to ``apply/route_progress.txt``.
 
+The second run was still in its first route pass after more than 1.5
+hours, for most of that time with a single worker left busy in its repair
+search (stack of the running session: ``FlexDR::searchRepair``,
+``FlexGCWorker::checkMetalEndOfLine``). Most of the 2,429 nets belong to
+the copy of the claim's overlap check in the ``held_q`` cones, about 1,260
+of the 1,603 cells. The frozen next state of ``held_q`` is already in the
+database, and the change only clears it when the claiming context is no
+longer live. Taking the frozen input of ``held_q`` as a leaf of the new cone
+would keep the ECO to about 360 cells. ``scripts/eco_cones`` matches nets by
+structure alone and cannot find that, so it is the next change to try if
+this route does not converge.
+
 The build from an empty folder
 ------------------------------
 
