@@ -55,7 +55,7 @@ ECO_SLICE_EXTRACT = $(BACKEND_STAGE) $(1) --output $(3) \
 eco-slice: eco-cones
 	@$(BACKEND_STAGE) eco-slice-apply --output $(ECO_SLICE)/apply/eco.odb \
 		$(addprefix --input ,build/sqe_slice/final/6_final.odb $(ECO_SLICE)/cones/plan.json $(BACKEND_SLICE_INPUTS) \
-		flow/scripts/eco_functional.tcl flow/scripts/scan_procs.tcl flow/scripts/trunk_procs.tcl) -- \
+		flow/scripts/eco_functional.tcl flow/scripts/eco_procs.tcl flow/scripts/scan_procs.tcl flow/scripts/trunk_procs.tcl) -- \
 		$(ECO_SLICE_ENV) FLOW_INPUT_DB=build/sqe_slice/final/6_final.odb FLOW_ECO_PLAN=$(ECO_SLICE)/cones/plan.json \
 		FLOW_ECO_DIR=$(ECO_SLICE)/apply $(BACKEND_ROUTE_OPENROAD) flow/scripts/eco_functional.tcl
 	@$(call ECO_SLICE_EXTRACT,eco-slice-apply-extract,$(ECO_SLICE)/apply/eco.odb,$(ECO_SLICE)/apply/eco.spef)

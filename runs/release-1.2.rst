@@ -89,31 +89,39 @@ The first run of the stage did not converge. In a trial of the same edit
 the first route pass reached half of the slice with 2,042 violations after
 11 minutes, and the stage itself was still routing after three hours. A
 second trial of the route alone, with the router's own schedule on the
-edited database, counted 6,811 violations halfway through its first pass.
-The cause was in the database, not the router:
+edited database, counted 6,811 violations a third of the way through its
+first pass. Two causes were found, the second of them later.
+
+The new cells' supply pins had no net while the route ran:
 
 .. code-block:: text
 
    1603 eco cells, 3206 power pins without a net
 
-The new cells' supply pins lay on the rails with no net, so each one was a
-short that no route can repair. The release flow's repair passes tie their
-few new cells to the supplies only after routing, which left a handful of
-such markers for the router's later passes to outlast. The stage now runs
-``global_connect`` before it routes, and was started again. It writes the
-violations left after each pass to ``apply/route_progress.txt``.
+The release flow's repair passes tie their few new cells to the supplies
+only after routing. The stage now runs ``global_connect`` before it routes.
+This was not what held the route up. The stage, started again with the
+tie, was still in its first pass after 2.5 hours with a single worker
+busy in its repair search (``FlexDR::searchRepair``,
+``FlexGCWorker::checkMetalEndOfLine``), and the router's own schedule on
+the tied database counted the same 6,811 violations at the same point
+(19,653 at nine tenths of its first pass, where it was stopped).
 
-The second run was still in its first route pass after more than 1.5
-hours, for most of that time with a single worker left busy in its repair
-search (stack of the running session: ``FlexDR::searchRepair``,
-``FlexGCWorker::checkMetalEndOfLine``). Most of the 2,429 nets belong to
-the copy of the claim's overlap check in the ``held_q`` cones, about 1,260
-of the 1,603 cells. The frozen next state of ``held_q`` is already in the
-database, and the change only clears it when the claiming context is no
-longer live. Taking the frozen input of ``held_q`` as a leaf of the new cone
-would keep the ECO to about 360 cells. ``scripts/eco_cones`` matches nets by
-structure alone and cannot find that, so it is the next change to try if
-this route does not converge.
+The new cells stand where fillers stood, under M1 and M2 wires of nets that
+the edit did not touch, which were legal over the fillers. An incremental
+route keeps those wires and cannot repair the shorts with the new pins. On
+the edited database 1,142 such nets cross a new cell on M1 or M2 (the same
+count from a Python reading of the wires and from the stage's Tcl
+procedure). The stage now routes them again too, 3,571 nets in all. That
+run was started at the end of the session, and no figure of it exists yet.
+
+Most of the 2,429 changed nets belong to the copy of the claim's overlap
+check in the ``held_q`` cones, about 1,260 of the 1,603 cells. The frozen
+next state of ``held_q`` is already in the database, and the change only
+clears it when the claiming context is no longer live. Taking the frozen
+input of ``held_q`` as a leaf of the new cone would keep the ECO to about
+360 cells. ``scripts/eco_cones`` matches nets by structure alone and cannot
+find that, so it is the next change to try if the route stays slow.
 
 The build from an empty folder
 ------------------------------

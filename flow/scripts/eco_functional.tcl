@@ -6,6 +6,7 @@ source flow/scripts/backend_settings.tcl
 source flow/scripts/clock_tree.tcl
 source flow/scripts/scan_procs.tcl
 source flow/scripts/trunk_procs.tcl
+source flow/scripts/eco_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(FLOW_ECO_DIR)
@@ -301,8 +302,6 @@ if {$moved} {
 check_placement -verbose
 
 # Tie the new cells to the supplies before routing
-# Their supply pins otherwise sit on the rails with no net, and the router counts each one
-# as a short that it cannot repair (3,206 pins in the first run of this stage).
 global_connect
 
 # Route again every net that gained or lost a pin
@@ -317,6 +316,15 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Route again the nets whose M1 or M2 wires cross a new cell
+# In the first runs of this stage the incremental route kept them, and its first pass left
+# thousands of violations on the new cells' pins that it could not repair.
+set over [nets_over_cells $block [concat $created [lmap pair $new_flops {lindex $pair 0}]] $touched]
+foreach net $over {
+  dict set touched [$net getName] $net
+}
+puts "eco_functional: [llength $over] unchanged nets cross the new cells on M1 or M2"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

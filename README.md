@@ -56,11 +56,12 @@ the ECO slice. **Release 1.2 is not signed off.** Record: `runs/release-1.2.rst`
 - Cone difference from synthesis of the patched RTL: 1,618 cells, 15 of them flops
   (`make eco-cones`), so the ECO may add 2,427 cells.
 - Open: the ECO's database. Its edit stage copies the cones, stitches the flops into chain 0
-  and legalizes with no frozen cell moved. Its first run did not converge in three hours,
-  because the new cells' 3,206 supply pins had no net until after routing. The stage now ties
-  them first and was started again. The repair passes, finish, views, the top's stream, both
-  ECO sign-off runs, their release runs, the own checks on the ECO finals and the hand-off of
-  release 1.2 have not run.
+  and legalizes with no frozen cell moved, but its route did not converge in two runs of
+  about three hours each. The cause found last is that 1,142 nets which the edit did not touch
+  keep M1 and M2 wires over the new cells, which stand where fillers stood. The stage now
+  routes those nets again too; that run was started at the end of the session and has no
+  figure yet. The repair passes, finish, views, the top's stream, both ECO sign-off runs, their
+  release runs, the own checks on the ECO finals and the hand-off of release 1.2 have not run.
 - Open: `make signoff` from an empty build folder. Synthesis, both placements and both trees
   reproduced release 1.1's files byte for byte, and the top's route the same layout (equal
   DEF). The slice's route was stopped by the kernel for lack of memory, so the build stands
