@@ -95,7 +95,8 @@ is skipped when its inputs are unchanged. ``make eco-top`` runs them all.
    * - ``eco-slice-apply``
      - copies the cones into the frozen slice's final database, sweeps the
        dead gates, adds and stitches the scan flops, places the new cells
-       with every frozen cell locked, and routes the changed nets
+       with every frozen cell locked, and routes the changed nets and the
+       nets whose M1 or M2 wires cross a new cell
        (``flow/scripts/eco_functional.tcl``)
    * - ``eco-slice-repair``, ``eco-slice-trunks``, ``eco-slice-trim``,
        ``eco-slice-shift``

@@ -496,12 +496,22 @@ sign-off command's figures are in the sign-off record.
    * - slice-fix-1
      - sqe_slice
      - release 1.1's slice-eco-9 with the release 1.2 cones (1,603 cells, 15 flops, 54 gates swept)
-     - ECO edit, route of 2,429 nets stopped after three hours (new cells' supply pins untied)
+     - ECO edit, route of 2,429 nets stopped after three hours (kept wires of 1,142 untouched nets over the new cells; supply pins untied)
      - n/a
      - n/a
      - n/a
      - n/a
      - 2,042 halfway through the first pass (trial)
+     - n/a
+   * - slice-fix-2
+     - sqe_slice
+     - as slice-fix-1, supply pins tied before the route
+     - ECO edit, stopped in its first route pass after 2.5 hours
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not counted (first pass unfinished)
      - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
