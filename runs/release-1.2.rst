@@ -112,8 +112,11 @@ the edit did not touch, which were legal over the fillers. An incremental
 route keeps those wires and cannot repair the shorts with the new pins. On
 the edited database 1,142 such nets cross a new cell on M1 or M2 (the same
 count from a Python reading of the wires and from the stage's Tcl
-procedure). The stage now routes them again too, 3,571 nets in all. That
-run was started at the end of the session, and no figure of it exists yet.
+procedure). The stage now routes them again too. In its run started at the end of the
+session the list of nets to route (``apply/rerouted.txt``) has 4,264 nets,
+more than the 2,429 changed nets and the 1,142 counted on the earlier
+database together, which is not yet explained. That run had not finished its
+first route pass when the session ended, so no figure of its route exists.
 
 Most of the 2,429 changed nets belong to the copy of the claim's overlap
 check in the ``held_q`` cones, about 1,260 of the 1,603 cells. The frozen
