@@ -1,30 +1,30 @@
 {
   "top": "sqe_top",
   "files": [
-    "rtl/sqe_clock_gate.sv",
-    "rtl/sqe_cmb_bank.sv",
-    "rtl/sqe_dispatch_merge.sv",
-    "rtl/sqe_head_merge.sv",
-    "rtl/sqe_ingress.sv",
-    "rtl/sqe_list_claim.sv",
-    "rtl/sqe_merge_stage.sv",
-    "rtl/sqe_parser.sv",
-    "rtl/sqe_prp_walker.sv",
-    "rtl/sqe_range_match.sv",
-    "rtl/sqe_reset_sync.sv",
-    "rtl/sqe_ring_node.sv",
-    "rtl/sqe_round_robin.sv",
-    "rtl/sqe_segmenter.sv",
-    "rtl/sqe_slice.sv",
-    "rtl/sqe_slice_regs.sv",
-    "rtl/sqe_slot_decoder.sv",
-    "rtl/sqe_slot_select.sv",
-    "rtl/sqe_slot_tracker.sv",
-    "rtl/sqe_sram_256x64.sv",
-    "rtl/sqe_sync.sv",
-    "rtl/sqe_top.sv",
-    "rtl/sqe_top_regs.sv",
-    "rtl/sqe_write_check.sv"
+    "build/src/rtl/sqe_clock_gate.sv",
+    "build/src/rtl/sqe_cmb_bank.sv",
+    "build/src/rtl/sqe_dispatch_merge.sv",
+    "build/src/rtl/sqe_head_merge.sv",
+    "build/src/rtl/sqe_ingress.sv",
+    "build/src/rtl/sqe_list_claim.sv",
+    "build/src/rtl/sqe_merge_stage.sv",
+    "build/src/rtl/sqe_parser.sv",
+    "build/src/rtl/sqe_prp_walker.sv",
+    "build/src/rtl/sqe_range_match.sv",
+    "build/src/rtl/sqe_reset_sync.sv",
+    "build/src/rtl/sqe_ring_node.sv",
+    "build/src/rtl/sqe_round_robin.sv",
+    "build/src/rtl/sqe_segmenter.sv",
+    "build/src/rtl/sqe_slice.sv",
+    "build/src/rtl/sqe_slice_regs.sv",
+    "build/src/rtl/sqe_slot_decoder.sv",
+    "build/src/rtl/sqe_slot_select.sv",
+    "build/src/rtl/sqe_slot_tracker.sv",
+    "build/src/rtl/sqe_sram_256x64.sv",
+    "build/src/rtl/sqe_sync.sv",
+    "build/src/rtl/sqe_top.sv",
+    "build/src/rtl/sqe_top_regs.sv",
+    "build/src/rtl/sqe_write_check.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,29 +54,29 @@
   "bench": {
     "top": "sqe_tb",
     "files": [
-      "tb/sqe_tb.sv"
+      "build/src/tb/sqe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=backend_reset",
-      "+test=overtake",
-      "+test=write_stream",
-      "+test=contexts",
-      "+test=disable",
-      "+test=lists",
-      "+test=errors",
-      "+test=mixed",
-      "+test=stalls +test_mode"
+      "+test=workload +cases=build/src/tests/cases/",
+      "+test=core_reset +cases=build/src/tests/cases/",
+      "+test=ring_reset +cases=build/src/tests/cases/",
+      "+test=backend_reset +cases=build/src/tests/cases/",
+      "+test=overtake +cases=build/src/tests/cases/",
+      "+test=write_stream +cases=build/src/tests/cases/",
+      "+test=contexts +cases=build/src/tests/cases/",
+      "+test=disable +cases=build/src/tests/cases/",
+      "+test=lists +cases=build/src/tests/cases/",
+      "+test=errors +cases=build/src/tests/cases/",
+      "+test=mixed +cases=build/src/tests/cases/",
+      "+test=stalls +test_mode +cases=build/src/tests/cases/"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/sqe_model.py",
+  "model": "build/src/model/sqe_model.py",
   "macros": [
     "fakeram_256x64",
     "sqe_slice"

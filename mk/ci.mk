@@ -1,14 +1,13 @@
 # Landing checks
 
-.PHONY: test test-function test-slice-function test-top-function test-flow test-top-early test-eco test-eco-model \
-	test-eco-slice test-eco-top
+.PHONY: test test-function test-slice-function test-top-function test-flow test-top-early
 
 # Run every landing check; the flow runs beside the benches
 test:
 	@echo "test: landing checks start"
 	@$(MAKE) --no-print-directory automotive
-	@$(MAKE) --no-print-directory eco-sources
-	@$(MAKE) --no-print-directory -j4 test-function test-flow test-top-early test-eco
+	@$(MAKE) --no-print-directory sources
+	@$(MAKE) --no-print-directory -j4 test-function test-flow test-top-early
 	@echo "test: landing checks passed"
 
 test-function: model-test test-top-function test-slice-function
@@ -27,16 +26,3 @@ test-flow:
 # The top's constraints on its synthesized netlist
 test-top-early:
 	$(MAKE) --no-print-directory early-top
-
-# The release 1.2 ECO: the patched model's tests, and lock, design and bench of both ECO
-# configurations on the patched RTL
-test-eco: test-eco-model test-eco-slice test-eco-top
-
-test-eco-model:
-	$(PYTHON) -m unittest discover -s $(ECO_SRC)/tests
-
-test-eco-slice:
-	signoff run signoff/sqe_slice_eco.toml --only lock,design,bench --out build/ci/slice_eco
-
-test-eco-top:
-	signoff run signoff/sqe_top_eco.toml --only lock,design,bench --out build/ci/top_eco

@@ -3,6 +3,7 @@
 OWN_DIR := build/own
 OWN_SLICE_NETLIST ?= build/sqe_slice/final/6_final.v
 OWN_TOP_NETLIST ?= build/sqe_top/final/6_final.v
+FOUR_STATE_SOURCES ?= $(SRC)/rtl/*.sv
 OWN_PARTS := four-state scan-sim-slice scan-sim-top slvt-share-slice slvt-share-top flat-timing own-bad-inputs
 
 .PHONY: own-checks four-state scan-sim scan-sim-slice scan-sim-top slvt-share slvt-share-slice slvt-share-top \
@@ -18,9 +19,9 @@ own-checks:
 	echo "own-checks: pass"
 
 # Reset the RTL from an unknown state and in mid-traffic
-four-state:
+four-state: sources
 	@mkdir -p $(OWN_DIR)
-	@set -o pipefail; scripts/four_state_reset $(if $(FOUR_STATE_SOURCES),--sources $(FOUR_STATE_SOURCES)) \
+	@set -o pipefail; scripts/four_state_reset --sources $(FOUR_STATE_SOURCES) \
 	  --out $(OWN_DIR)/four_state 2>&1 | tee $(OWN_DIR)/four_state.log
 
 # Shift patterns through the stitched chains of each level

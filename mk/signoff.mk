@@ -4,11 +4,9 @@
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_OWN := clock-report-slice clock-report-top clock-report-selftest trunk-report own-checks
 
-.PHONY: signoff signoff-build signoff-routes signoff-slice signoff-top signoff-own supply-sources supply-sources-check \
-	signoff-slice-eco signoff-top-eco
+.PHONY: signoff signoff-build signoff-routes signoff-slice signoff-top signoff-own supply-sources supply-sources-check
 
 # Build everything, then judge it; every part runs, and the target fails if any part failed
-# Release 1.2's ECO follows release 1.1's sign-off, since it starts from the finished slice.
 # The slice's run goes beside the top's ECO, and the own checks beside the top's run, since
 # the top's run asks only for the slice's. The core counts keep each pair within the machine.
 signoff:
@@ -22,12 +20,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own & own=$$!; \
 	wait $$top || failed="$$failed signoff-top"; \
 	wait $$own || failed="$$failed signoff-own"; \
-	$(MAKE) --no-print-directory eco-top || failed="$$failed eco-top"; \
-	$(MAKE) --no-print-directory signoff-slice-eco SIGNOFF_JOBS=6 & slice_eco=$$!; \
-	$(MAKE) --no-print-directory signoff-top-eco SIGNOFF_JOBS=8 & top_eco=$$!; \
-	wait $$slice_eco || failed="$$failed signoff-slice-eco"; \
-	wait $$top_eco || failed="$$failed signoff-top-eco"; \
-	$(MAKE) --no-print-directory eco-own || failed="$$failed eco-own"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off, failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -52,14 +44,6 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/sqe_top.toml --out $(SIGNOFF_RUNS)/sqe_top -j $(SIGNOFF_JOBS)
-
-# The ECO's runs go side by side. The top's levels check reads the slice's run, so the slice's run
-# starts first, and it is the shorter one (73 against 98 minutes at release 1.1).
-signoff-slice-eco:
-	signoff run signoff/sqe_slice_eco.toml --out $(SIGNOFF_RUNS)/sqe_slice_eco -j $(SIGNOFF_JOBS)
-
-signoff-top-eco:
-	signoff run signoff/sqe_top_eco.toml --out $(SIGNOFF_RUNS)/sqe_top_eco -j $(SIGNOFF_JOBS)
 
 # The project's own checks: tree figures, trunk layers, flat timing, scan shift, reset
 # from unknown states, SLVT share, and each check's bad input

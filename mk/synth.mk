@@ -21,16 +21,17 @@ automotive:
 	fi
 
 # Synthesize each level; the script skips a run whose inputs are unchanged
-slice-synth:
-	flow/synth/synthesize sqe_slice
+slice-synth: sources
+	flow/synth/synthesize sqe_slice --sources $(SRC)/rtl/*.sv
 
-top-synth:
-	flow/synth/synthesize sqe_top
+top-synth: sources
+	flow/synth/synthesize sqe_top --sources $(SRC)/rtl/*.sv
 
 # Count the slice's cells over its legal context counts
-slice-contexts:
+slice-contexts: sources
 	@for contexts in $(SLICE_CONTEXTS); do \
-		flow/synth/synthesize sqe_slice --param CONTEXTS=$$contexts --out build/sqe_slice/synth/contexts_$$contexts || exit 1; \
+		flow/synth/synthesize sqe_slice --sources $(SRC)/rtl/*.sv --param CONTEXTS=$$contexts \
+			--out build/sqe_slice/synth/contexts_$$contexts || exit 1; \
 	done
 
 # Check the top's constraints on its synthesized netlist

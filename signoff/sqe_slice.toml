@@ -54,7 +54,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[allow]]
 what = "constant_output"
 names = ["desc_data[0]", "desc_data[1]"]
-reason = "descriptor address bits 1:0: data segments start at PRP1, whose bits 1:0 must be 0, or on a page, and error and abort descriptors carry address 0"
+reason = "descriptor address bits 1:0: data segments start at PRP1, whose bits 1:0 must be 0, or on a page, and error and abort descriptors carry their status in bits 12:2"
 
 [[allow]]
 what = "constant_output"

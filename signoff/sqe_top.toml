@@ -131,13 +131,19 @@ reason = "tester inputs, cut in func where scan_en holds every scan flop on its 
 # The slice at twelve contexts, with the runs whose results do not depend on the count
 [[extra_bench]]
 top = "sqe_tb"
-files = ["tb/sqe_tb.sv"]
+files = ["build/src/tb/sqe_tb.sv"]
 defines = { SQE_CONTEXTS = 12 }
-plusargs = ["+test=mixed", "+test=disable", "+test=lists"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/"]
 
 # List reuse in slice 3 at the default count. The design's bench already has the twelve runs that
 # signoff allows, so this run counts for coverage and mutants but not at a release.
 [[extra_bench]]
 top = "sqe_tb"
-files = ["tb/sqe_tb.sv"]
-plusargs = ["+test=list_reuse"]
+files = ["build/src/tb/sqe_tb.sv"]
+plusargs = ["+test=list_reuse +cases=build/src/tests/cases/"]
+
+# The race of a queue disable with a next-page claim (release 1.1 fails it, see tb/pending)
+[[extra_bench]]
+top = "sqe_tb"
+files = ["build/src/tb/sqe_tb.sv"]
+plusargs = ["+test=claim_race +cases=build/src/tests/cases/"]

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = sqe_top
 export PLATFORM = asap7
 
 # Sources and constraints
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/build/src/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sqe_top_func.sdc
 
 # Libraries
