@@ -376,7 +376,7 @@ second synchronizer stage can release it, in either direction.
      - none
      - mode selection (see Modes)
 
-A reset pin acts two to four cycles of its own clock after it changes. A
+A reset pin acts two to five cycles of its own clock after it changes. A
 bound of one period of that clock on the path to the first synchronizer
 stage keeps the pin within that window. In the scan mode the pins are timed
 as tester inputs instead (see Top port budgets).

@@ -124,12 +124,15 @@ Clocks
 ------
 
 ``core_clk`` runs at 900 MHz (1.111 ns) in ``func`` and at 100 MHz in
-``shift``. ``ring_clk`` runs at 100 MHz in both modes and is asynchronous
-to ``core_clk``. You need no phase or frequency relation between the two,
-because every path between them stays inside the engine and passes a ring
-node's synchronizers or a qualified crossing (Constraints and budgets,
-section Clock crossings and exceptions). The SDC gives both clocks 33 ps
-of setup and 8 ps of hold uncertainty.
+``shift``. ``ring_clk`` runs at up to 100 MHz in both modes, with no phase
+relation to ``core_clk``. Every path between the two stays inside the
+engine and passes a ring node's synchronizers or a qualified crossing
+(Constraints and budgets, section Clock crossings and exceptions). The
+frequency bound matters for a ring reset that meets an access, which relies
+on a ring cycle of more than about three ``core_clk`` cycles (at least nine
+in ``func``). With a faster ring clock, a word taken in the first ring
+cycle after such a reset can return the result of the lost access. The SDC
+gives both clocks 33 ps of setup and 8 ps of hold uncertainty.
 
 The port budgets count from the mean clock arrival at the engine's
 registers, not from the clock pin. Balance your clock tree so that the

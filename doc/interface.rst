@@ -11,13 +11,16 @@ bit, and a cycle is a ``core_clk`` cycle unless a ring cycle is named.
 
 This chapter describes release 1.2 of the engine. Release 1.2 is release
 1.1 (commit da02d3e: the RTL of commit cebfc31, laid out by the flow of
-commit 281f8a8) with one functional change, made as an ECO on the frozen
-slice: error and abort descriptors carry an NVMe status code in their
-address field (`Status codes`_), where release 1.1 carries 0. The change
-also ends a race between a queue disable and a next-page claim
-(`Where requests meet`_). Everything else, the ports and the top included, is
-unchanged. The sign-off runs of each release, and what is still open at
-it, are recorded in the runs folder, records "Release 1.1" and
+commit 281f8a8) with one functional change: error and abort descriptors
+carry an NVMe status code in their address field (`Status codes`_), where
+release 1.1 carries 0. It also repairs four faults of release 1.1. A
+command that ends early clears its whole list (`PRP lists`_), a queue
+disable no longer races a next-page claim (`Where requests meet`_), a
+descriptor is no longer sent on a credit from before a one-cycle back-end
+reset (`Credit link`_), and a doorbell beat with a partial lane is dropped
+(`Host-write ingress`_). The ports are unchanged. Release 1.2 is laid out
+again from its RTL. The sign-off runs of each release, and what is still
+open at it, are recorded in the runs folder, records "Release 1.1" and
 "Release 1.2".
 
 Top ports
@@ -40,7 +43,8 @@ Top ports
      - in
      - 1
      -
-     - register-ring clock, 100 MHz, asynchronous to ``core_clk``
+     - register-ring clock, up to 100 MHz, with no phase relation to
+       ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -273,7 +277,8 @@ ignored.
      - NLB, zero-based number of logical blocks
 
 The logical block is 512 bytes and the memory page 4 KB, so a command moves
-``(NLB + 1) * 512`` bytes, 512 bytes to 32 MB.
+``(NLB + 1) * 512`` bytes. NLB allows up to 32 MB, but a command with a PRP
+list moves at most 8,314,880 bytes (`PRP lists`_).
 
 Command checks
 --------------
@@ -336,24 +341,50 @@ last qword of its 4 KB page and more than one entry is still needed, that
 last qword points to the next list page, as NVMe requires, and the engine
 follows it. The pointer must be qword aligned, lie in the same window and
 not overlap a live command, or the command ends there with an error
-descriptor after the segments already sent. A pointer that is not qword
-aligned gives SC 13h, whether or not it also lies outside the window or
-overlaps. An aligned pointer outside the window, or one whose page overlaps
-a live command, gives SC 02h.
+descriptor after the segments already sent. The list goes on at the qword
+that the pointer names. A pointer that is not qword aligned gives SC 13h,
+whether or not it also lies outside the window or overlaps. An aligned
+pointer outside the window, or one whose page overlaps a live command,
+gives SC 02h.
 
 A context holds one list page at a time: the qwords from the list's start
 on that page to the last one that it needs there, pointer included. Writes
 into a held qword that has not been written since its release are accepted
 (the doorbell overtook the list), and the walker waits until every qword
-that it reads has been written. When the context moves to the next list
-page or its command ends (completed, rejected or aborted), the lane-written
-bits of the page that it held are cleared, except qwords that another live
-command holds. This happens before the command's last descriptor is sent.
+that it reads has been written. When the context leaves a list page, the
+lane-written bits of the page are cleared, except qwords that another live
+command holds.
 
-You must write every list entry again for each command, a retried command
-and an unchanged list included. A list that is not written again after its
-release is never read: the walk stalls and the SQ head stops, until you
-disable the queue.
+A command that ends early still walks the rest of its list, page by page
+through the pointers, and sends no segment for it. Its last descriptor (the
+error or abort descriptor) is sent once the walk is over, so every page of
+its list has been cleared by then.
+
+- A command rejected at allocation whose list pointer is qword aligned and
+  lies in the window walks its list like a live command and waits for each
+  qword that it reads to land. A command rejected because its first list
+  page overlaps a live command walks nothing, and only the qwords of that
+  page that no other live command holds are cleared.
+- An aborted command reads only what has landed. Its walk stops at the
+  first qword that has not been written, so a disable never waits for a
+  list.
+- A walk stops at a next-page pointer that fails its checks. The page that
+  such a pointer names is not cleared.
+
+You must write every list entry again for each command, a retried command,
+an unchanged list and a command that the engine will reject included. A
+list that is not written again after its release is never read: the walk
+stalls and the SQ head stops, until you disable the queue. A stalled walk
+holds its context, so with every context of the slice stalled, the slice's
+other queues wait too.
+
+A command's list must fit in its window with each page used once, because a
+list page is written again only after the last descriptor of the command
+that used it. The window's four pages also hold the slots of the slice's
+queues, and a list must stay out of the slots of a queue that is enabled or
+not yet idle (`Host rules`_), its own included. The largest transfer is
+therefore 2,030 pages (8,314,880 bytes, NLB 16,239). It needs ``PRP1`` page
+aligned and a queue of two slots as the only queue of the slice in use.
 
 Where requests meet
 -------------------
@@ -371,7 +402,8 @@ Where requests meet
    * - a lane written twice before its doorbell
      - the entry holds either value, because the doorbell can overtake the
        second write; a write that the entry did not use is dropped and
-       counted
+       counted if it lands before the slot is released; a later one counts
+       as a write for the slot's next use
    * - lane write to an in-flight entry slot
      - dropped, adds one to ``LANE_DROP_COUNT`` for each lane; the fetched entry is
        unchanged
@@ -388,15 +420,17 @@ Where requests meet
        non-shared qwords are cleared
    * - queue disabled with walks stalled
      - every live context of the queue ends with one abort descriptor
-       (status 2, SC 08h), its held qwords and slots are cleared, and the
-       queue reads idle; a later enable starts from empty pointers
+       (status 2, SC 08h), its slots and the landed part of its list are
+       cleared, and the queue reads idle; a later enable starts from empty
+       pointers
    * - queue disabled while a command has failed a check and its error
        descriptor is not yet sent
      - one abort descriptor (SC 08h) and no error descriptor
    * - queue disabled in the cycle after the walker selects a context for
        its next-page claim
-     - the claim holds no page for that context, and the context ends with
-       one abort descriptor. Release 1.1 holds the page for the ended
+     - the context holds the page, clears it as an aborted walk does, and
+       ends with one abort descriptor. Release 1.1 holds the page for the
+       ended
        context until the context is allocated again, so that writes to the
        page are dropped and a new list there is refused as overlapping.
    * - ring access to a slice whose core is in reset
@@ -408,13 +442,17 @@ Host rules
 ----------
 
 The engine relies on these rules. Where the host breaks one, the outcome
-for the queue concerned is undefined until it is disabled and idle, and the
-other queues are not affected.
+for the queues concerned is undefined until they are disabled and idle.
+Other queues are affected only through the contexts that these queues hold.
+A stalled walk holds its context, so with every context of the slice
+stalled, the slice's other queues wait too.
 
 - A queue's slots are written only between the head update that released
   them and the doorbell that hands them over, and a list page only between
   the last descriptor of the command that used it and the doorbell of the
   next command that uses it.
+- A list page must not lie in the slots of a queue that is enabled or not
+  yet idle.
 - Write each lane and each list qword once for each use. A second write may
   or may not reach the engine before the fetch (see above).
 - Before you disable a queue, read ``SQ_STATE`` until its tail equals the
@@ -424,7 +462,10 @@ other queues are not affected.
 - A list page written for a command that the engine never fetched keeps its
   lane-written bits, and a later command that uses it could read the old
   list. The rule above prevents this, since every rung command is fetched
-  before the disable and then aborted, which clears its list page.
+  before the disable and then aborted, which clears its list.
+- Enabling a queue does not clear the lane-written bits of its slots. Clear
+  slots that held list data, by enabling and disabling a queue over them,
+  before a queue uses them.
 - Enable a queue again only after the completion engine has taken every
   head update of the queue that was sent before the disable.
 
@@ -513,10 +554,15 @@ Credit link
 low while the back end is in reset. The link is up while both are high. The
 engine's credit count is 0 while the link is down, rises by one for each
 cycle with ``dl_credit`` high while the link is up, and falls by one with
-each descriptor sent. The engine sends only with a credit in hand, and
-``dl_valid`` is low from the second cycle after the link goes down until it
-is up again. A ``dl_credit`` pulse while the
-link is down is ignored. At most 255 credits may be outstanding.
+each descriptor sent. The engine sends only with a credit in hand. A
+descriptor that the back end samples at the first edge with ``dl_peer_up``
+low meets a back end in reset. From the next edge on, ``dl_valid`` is low
+until the engine holds a credit that was granted after the link came up
+again. A descriptor that the engine had already loaded for that next edge
+is kept and sent on such a credit, so no descriptor is lost while the back
+end is up, even when ``dl_peer_up`` is low for a single cycle. A
+``dl_credit`` pulse while the link is down is ignored. At most 255 credits
+may be outstanding.
 
 The back end must follow this rule: when the link comes up, it discards any
 credit return still pending, grants one credit for each free entry of its
@@ -589,7 +635,8 @@ whose core is in reset returns at once with done and error, and read data
 Top registers
 -------------
 
-Hop 0. Reset values are 0.
+Hop 0. Reset values are 0. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +674,14 @@ Hop 0. Reset values are 0.
      - RO
      - bits 7:0 credits in hand, bit 8 link up
 
+A credit shows in ``LINK_STATUS`` two cycles after its ``dl_credit`` pulse.
+
 Slice registers
 ---------------
 
 Slice ``k`` is hop ``k + 1``. ``q`` is the local SQ, 0 to 3. Reset values
-are 0.
+are 0, except ``SQ_CTRL.idle``, which reads 1. Bits that the table does not
+name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -659,15 +709,15 @@ are 0.
    * - 10h
      - ``LANE_DROP_COUNT``
      - RO, write clears
-     - lane writes dropped, saturating at FFFFh
+     - lane writes dropped, saturating at FFFFh (bits 15:0)
    * - 11h
      - ``DOORBELL_ERROR_COUNT``
      - RO, write clears
-     - invalid doorbells, saturating at FFFFh
+     - invalid doorbells, saturating at FFFFh (bits 15:0)
    * - 12h
      - ``COMMAND_ERROR_COUNT``
      - RO, write clears
-     - error descriptors sent, saturating at FFFFh
+     - error descriptors sent, saturating at FFFFh (bits 15:0)
    * - 14h
      - ``LIST_BASE_LO``
      - RW
@@ -687,7 +737,7 @@ the queue is not idle, ``SQ_SIZE`` is below 2 or above 256,
 another queue of the slice that is enabled or not yet idle. Enabling sets the queue's pointers to 0.
 Writing it from 1 to 0 disables the queue: every live context of the queue
 ends with one abort descriptor, the lane-written bits of all the queue's
-slots and of the list pages its contexts held are cleared, the head
+slots and of the landed part of its contexts' lists are cleared, the head
 advances with one head update for each aborted entry, and the queue then
 reads idle. Doorbells to a disabled queue are invalid.
 
@@ -705,8 +755,9 @@ Core reset alone
    Clears every register of the core domain: the bases, windows, queue
    configuration and pointers, contexts, credit count and counters, and
    every lane-written bit (the CMB macros keep their contents, which then
-   count as unwritten). The ring stays up; accesses to any node return the
-   error flag until the core is out of reset. The first beat after
+   count as unwritten). The ring stays up. Accesses to any node return the
+   error flag until the core is out of reset and for up to three ring
+   cycles after ``hw_ready`` rises. The first beat after
    ``hw_ready`` rises is taken (and dropped, since the windows are off).
 
 Ring reset alone
@@ -799,5 +850,5 @@ Latency and throughput
 
 With no contention, a doorbell for an entry that is already written and
 needs no list is accepted at edge 0 and its first descriptor is taken at
-edge 10, at most 11. The ingress takes a beat every cycle, and the
-descriptor link carries one descriptor every cycle while credits last.
+edge 11. The ingress takes a beat every cycle, and the descriptor link
+carries one descriptor every cycle while credits last.

@@ -138,11 +138,13 @@ The parser captures the entry at edge 6, together with ``E``, the number
 of pages less one, computed from ``PRP1[11:0] + (NLB + 1) * 512 - 1``, and
 with every check that needs no other state. At edge 7 it claims the first
 list page and writes the context. A command needs one page when ``E`` is
-0, two pages when ``E`` is 1 and a list otherwise. A listed command holds its first list page from allocation when ``PRP2`` is
-qword aligned and inside the window, even when another check fails. That
-page is then released, less the qwords that other live commands hold,
-before the command's error descriptor. A misaligned or outside ``PRP2``
-holds nothing.
+0, two pages when ``E`` is 1 and a list otherwise. A listed command holds
+its first list page from allocation when ``PRP2`` is qword aligned and
+inside the window, even when another check fails. When a check other than
+the overlap fails, the walker still walks that list to its end and drops
+its entries (see PRP walker). When the page overlaps a live command, the
+page is released at once, less the qwords that other live commands hold.
+A misaligned or outside ``PRP2`` holds nothing.
 
 The overlap check (``sqe_list_claim``) compares the page range with the
 held page of every live context, including a page that is still being
@@ -192,6 +194,15 @@ error descriptor, which follows the segments already read from the old
 page. A pointer may point to the last qword of a page, which then holds
 only the next pointer when more than one entry remains.
 
+A command that has failed or is aborted keeps walking, so that every page
+of its list is cleared before its last descriptor. Its loads leave the
+buffer empty, and its reads do not wait for the buffer. A failed command
+waits for unwritten qwords as a live one does. An aborted command ends its
+walk at the first read that finds an unwritten qword, since the list may
+never be written. A claim that fails ends the walk. ``list_busy`` stays high
+from allocation to the end of the walk, pending next-page claims included,
+and the error and abort descriptors wait for it.
+
 Release engine
 --------------
 
@@ -218,12 +229,11 @@ first, then the rest in segment order.
      - when
      - fields
    * - abort
-     - the queue is disabled, the held page is released and no list read
-       is outstanding
+     - the queue is disabled and the list walk is over
      - status 2, last, first when nothing was sent
    * - error
      - a check failed, the first segment and every buffered segment are
-       sent, the held page is released
+       sent, and the list walk is over
      - status 1, last, first when nothing was sent
    * - first
      - the first segment is not yet sent
@@ -238,7 +248,8 @@ The dispatch picks round-robin among the contexts with a descriptor ready
 and loads the ``desc_`` flops when they are empty or being taken.
 ``desc_ready`` only enables that load, so it stays off the arbitration
 path. Error and abort descriptors carry the entry's SLBA, NSID, CID and
-opcode, with address and length 0. ``COMMAND_ERROR_COUNT`` counts status 1
+opcode, the status code in the address (Interface, section Status codes)
+and length 0. ``COMMAND_ERROR_COUNT`` counts status 1
 descriptors when they are taken.
 
 Heads and queue disable
@@ -253,8 +264,8 @@ round-robin, one update a cycle.
 Writing ``SQ_CTRL.enable`` to 0 stops fetching at once. Every live context
 of the queue whose last descriptor has not been sent is aborted, including
 an entry that is between pick and parse, and a pending error or buffered
-segment is discarded. The held page of each aborted context is released
-before its abort descriptor. When the abort descriptor is taken, the
+segment is discarded. Each aborted context walks the landed part of its
+list and releases it before its abort descriptor. When the abort descriptor is taken, the
 entry's slot is released and the head advances over it with a head update,
 as for a completed command.
 
@@ -331,15 +342,5 @@ Notes for verification
 Open points
 -----------
 
-- The interface chapter does not say whether ``LANE_DROP_COUNT`` counts
-  lanes or beats. The slice counts lanes.
-- The enable overlap rule names "another enabled queue". The slice also
-  counts a disabled queue that is not yet idle, because its clear would
-  otherwise reach the new queue's slots.
 - The design plan's pipeline table places the first descriptor at edge 7.
   The slice delivers it at edge 8, using the spare edge.
-- Two corners need the host to place a list in the slots of a queue, and
-  are left as they are. A list page claimed in the same cycle in which the
-  queue's clear passes over it can lose a written qword. A page release
-  that clears the slot at a fetch pointer can still let that slot be
-  fetched in the next cycle, because the fetch register lags by a cycle.

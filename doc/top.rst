@@ -128,15 +128,15 @@ Round robin
 
    * - edge
      - descriptor path
-   * - 6
-     - slice output flops (with a four-cycle slice)
    * - 7
-     - column stage
+     - slice output flops
    * - 8
-     - half stage
+     - column stage
    * - 9
-     - final stage launches ``dl_valid``
+     - half stage
    * - 10
+     - final stage launches ``dl_valid``
+   * - 11
      - the back end takes the descriptor
 
 Credit link
@@ -146,11 +146,17 @@ Credit link
    returned credit, less the descriptor on the link, is at least one. This
    keeps the send decision to a few gates. ``dl_peer_up`` is registered before
    the send decision and the counter clear, because the pin arrives 444 ps
-   into the cycle, so ``dl_valid`` is low from the second cycle after
-   ``dl_peer_up`` falls, and the counter reads 0 from then on. The credit
-   flop looks at the pin itself, so a credit returned in the first cycle of
-   the link still counts. ``LINK_STATUS`` reads the credits in hand and a registered
-   copy of "link up".
+   into the cycle. The final stage may therefore load a descriptor at the
+   edge where ``dl_peer_up`` is first low. ``dl_valid`` is the final stage's
+   valid gated by the registered link flag, so that descriptor is not sent
+   in the next cycle. It stays in the final stage, marked stale, because the
+   back end may be up again one cycle later and grant only its free entries.
+   A stale descriptor waits for a credit returned or held since the link
+   came up, and is sent in the cycle after it finds one. The counter takes
+   off the descriptor on ``dl_valid`` and reads 0 while the link is down. The
+   credit flop looks at the pin itself, so a credit returned in the first
+   cycle of the link still counts. ``LINK_STATUS`` reads the credits in hand
+   and a registered copy of "link up".
 
 Head link
    The final head stage takes ``hu_ready`` directly as its output ready.
@@ -162,10 +168,12 @@ Reset pipeline
 
 Each reset pin goes through ``sqe_sync``, the two-flop synchronizer, and
 then into nine kept flops: one for the top's own logic and one placed beside
-each slice. Both the top and the slices therefore leave reset in the same
-cycle, three to four cycles after the pin changes. The copies carry a keep
-attribute so that synthesis does not merge them back into one flop. In test
-mode a multiplexer after each copy lets the pin drive the reset directly.
+each slice. The copies carry a keep attribute so that synthesis does not
+merge them back into one flop. Each slice registers its copy once more at
+its pins, so the slices act one cycle after the top. A pin that changes
+close to an edge can be taken by the synchronizer one edge later, which
+moves every row of the table below by one edge. In test mode a multiplexer
+after each copy lets the pin drive the reset directly.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +187,9 @@ mode a multiplexer after each copy lets the pin drive the reset directly.
    * - 3
      - top copy and slice copies
    * - 4
-     - every flop with a synchronous reset
+     - every top flop with a synchronous reset, slice pin flops
+   * - 5
+     - every slice flop with a synchronous reset
 
 ``hw_ready`` and ``dl_up`` come from two separate flops that are 1 out of
 reset, one at the west edge and one at the east edge. They are kept apart for
@@ -246,8 +256,9 @@ Ring reset
    answered with the result of the lost one. This relies on the request
    staying low for at least one core cycle, and on a raised acknowledge
    falling before the ring side leaves reset. Both hold because a ring
-   reset lasts at least one ring cycle (nine core cycles), and the core
-   sees the request fall within three.
+   reset lasts at least one ring cycle and the core sees the request fall
+   within three core cycles. ``ring_clk`` runs at up to 100 MHz, which
+   keeps a ring cycle at nine core cycles or more in ``func``.
 
 Top registers
    ``sqe_top_regs`` answers every access in the cycle of ``reg_valid``. An

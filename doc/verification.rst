@@ -322,9 +322,8 @@ Not covered
 The bench does not exercise scan shifting, the 255-credit limit, saturation
 of ``DROP_COUNT``, ``DOORBELL_ERROR_COUNT`` and ``COMMAND_ERROR_COUNT``
 (65,535 events each, checked only in the model's tests), a write to an
-unknown register, an enable refused because the queue is not yet idle, or a
-doorbell beat whose lane 0 is complete but whose other lanes are partly
-enabled, which the interface chapter leaves open. A ring access that a ring
+unknown register, or an enable refused because the queue is not yet idle.
+A ring access that a ring
 reset abandons while a node's core side still waits for its answer cannot
 happen at 900 MHz: the core side answers within two core cycles, and the
 request can only drop at a ring edge, 10 ns after it rose.
