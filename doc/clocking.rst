@@ -69,16 +69,81 @@ off its layers, and the full route around them ended with no violation.
 
 ``scripts/clock_trunk_report DATABASE`` checks a routed database. It walks
 each clock from its port through buffers, inverters and clock gates,
-classes every net as above, and lists every trunk wire, patch or via on a
-layer outside the level's pair. A shape below the trunk layers is accepted
-only when it is at most 2 um long and each of its ends lies within 1 um of
-a pin of its own net: a via stack, or a hop between two pins side by side.
-A buffer whose output drives nothing is a dummy load of the tree builder
-and counts as a register here. The report prints
-one line per trunk net and a summary, and exits with 1 on any shape outside
-the layers or any unrouted trunk. ``make trunk-report`` runs it on both
-finished levels and then on a copy of the slice in which one trunk has been
-moved to M3 (``tests/cases/clock_trunk_on_m3.py``), where it must fail.
+classes every net as above, and judges every trunk wire, patch and via off
+the level's pair. A buffer whose output drives nothing is a dummy load of
+the tree builder and counts as a register here.
+
+Below the trunk layers the report allows via stacks and nothing else. A
+stack starts with a via that lands on a pin of the net and climbs one layer
+at a time to the lowest trunk layer. Each via must touch the one below it
+on the layer that they share, so a stack can step aside by less than one
+landing per layer, as the router's access vias do. A wire or patch below
+the trunk layers is allowed only as the landing of a stack via. It must
+touch that via, and the landing that it makes must not run past the vias'
+own metal, or past the layer's minimum area at its width if that is longer,
+by more than half the layer's wire width. The router's minimum-area patches
+overshoot by a few nanometres, which that margin covers. Every other shape
+is outside: a wire between two pins, a jog inside a stack, a trunk segment
+on a lower layer, and any via that does not reach from a pin to the trunk
+layers. Shapes above the trunk layers are always outside.
+
+The report prints one line per trunk net, with up to ten of its outside
+shapes, then a table of the shapes off the trunk layers by layer and a
+summary. It exits with 1 on any shape outside or any unrouted trunk, and
+with 2 when it cannot read the database or its wires.
+
+.. list-table:: Columns of the layer table
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``stack shapes``
+     - vias of pin stacks, counted on their cut layer, and their landings
+   * - ``stack um``
+     - wire length of those landings
+   * - ``outside shapes``
+     - every other shape on the layer
+   * - ``outside um``
+     - wire length of the outside wires
+
+Patches and vias count as shapes but add no length. ``make trunk-report``
+runs the report on both finished levels and then on a copy of the slice in
+which one trunk has been moved to M3 (``tests/cases/clock_trunk_on_m3.py``),
+where it must fail.
+
+The route and the ECO passes choose the trunks that they route again with
+``flow/scripts/trunk_offenders``, which reads the wires in the same way but
+leaves out shapes below the trunk layers that stay within 1 um of a pin of
+the net and are at most 2 um long. Routing a trunk again for such a jog
+gives the same jog, so the flow takes up only trunks that run off their
+layers between pins. The report above counts every such jog.
+
+``make trunk-report-fixtures`` needs no layout and is one of the landing
+checks. ``tests/cases/clock_trunk_fixture.py`` draws a small database from
+the kit's technology and cell LEFs, with a BUFx12f root, four BUFx8 leaves
+and an M5-M6 trunk reached through full stacks from M1. The good fixture
+must pass. Each bad one must fail, with its planted wire listed as outside.
+
+.. list-table:: Trunk report fixtures
+   :header-rows: 1
+
+   * - fixture
+     - contents
+     - result
+   * - ``good``
+     - clean stacks, one with a minimum-area patch on M2 and one with VIA45
+       stepped 24 nm aside on M4
+     - pass
+   * - ``hop``
+     - a 0.648 um M2 wire from one leaf's A pin to the stack of the leaf
+       that abuts it, in place of its own stack
+     - fail
+   * - ``m4``
+     - a 4.32 um M4 run from a leaf's pin to another leaf's stack
+     - fail
+   * - ``jog``
+     - a 0.3 um M3 jog inside one leaf's stack
+     - fail
 
 Slice tree
 ----------

@@ -18,8 +18,8 @@ BACKEND_CELL_LEFS := $(BACKEND_KIT)/lef/asap7_tech_1x_201209.lef \
 BACKEND_CELL_GDS := $(BACKEND_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(BACKEND_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: slice-cts slice-route slice-eco slice-finish slice-final-views slice-tree-views top-cts top-route top-eco top-finish \
-	trunk-report trunk-report-slice trunk-report-top trunk-report-selftest clock-report-slice clock-report-top \
-	clock-report-selftest
+	trunk-report trunk-report-slice trunk-report-top trunk-report-selftest trunk-report-fixtures clock-report-slice \
+	clock-report-top clock-report-selftest
 
 # Slice
 BACKEND_SLICE := build/sqe_slice
@@ -44,7 +44,7 @@ slice-cts:
 slice-route: slice-cts
 	@$(BACKEND_STAGE) slice-route --output $(BACKEND_SLICE)/route/routed.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/cts/cts.odb $(BACKEND_SLICE_INPUTS) flow/scripts/route.tcl \
-		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/cts/cts.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
@@ -55,12 +55,12 @@ slice-eco: slice-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco --output $(BACKEND_SLICE)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/route/routed.odb $(BACKEND_SLICE)/eco/routed.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/route/routed.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 	@$(BACKEND_STAGE) slice-eco-trunks --output $(BACKEND_SLICE)/eco/eco_trunks.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco.odb $(BACKEND_SLICE_INPUTS) flow/scripts/eco_trunks.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco_trunks.tcl
 	@$(BACKEND_STAGE) slice-extract-trunks --output $(BACKEND_SLICE)/eco/eco_trunks.spef \
@@ -69,7 +69,7 @@ slice-eco: slice-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco-trim --output $(BACKEND_SLICE)/eco/eco_trim.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE)/eco/eco_trunks.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
@@ -79,7 +79,7 @@ slice-eco: slice-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco-shift --output $(BACKEND_SLICE)/eco/eco_shift.odb \
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE)/eco/eco_trim.spef $(BACKEND_SLICE_INPUTS) \
-		constraints/sqe_slice_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		constraints/sqe_slice_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_SDC=constraints/sqe_slice_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
@@ -157,7 +157,7 @@ top-cts:
 top-route: top-cts
 	@$(BACKEND_STAGE) top-route --output $(BACKEND_TOP)/route/routed.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/cts/cts.odb $(BACKEND_TOP_INPUTS) flow/scripts/route.tcl \
-		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/route_trunks.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/cts/cts.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/route.tcl
 
@@ -168,12 +168,12 @@ top-eco: top-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco --output $(BACKEND_TOP)/eco/eco.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/route/routed.odb $(BACKEND_TOP)/eco/routed.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/route/routed.odb FLOW_SPEF=$(BACKEND_TOP)/eco/routed.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 	@$(BACKEND_STAGE) top-eco-trunks --output $(BACKEND_TOP)/eco/eco_trunks.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco_trunks.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco.odb \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco_trunks.tcl
 	@$(BACKEND_STAGE) top-extract-trunks --output $(BACKEND_TOP)/eco/eco_trunks.spef \
@@ -182,7 +182,7 @@ top-eco: top-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco-trim --output $(BACKEND_TOP)/eco/eco_trim.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP)/eco/eco_trunks.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
@@ -192,7 +192,7 @@ top-eco: top-route
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco-shift --output $(BACKEND_TOP)/eco/eco_shift.odb \
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP)/eco/eco_trim.spef $(BACKEND_TOP_FINAL_INPUTS) \
-		constraints/sqe_top_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl scripts/clock_trunk_report) -- \
+		constraints/sqe_top_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_SDC=constraints/sqe_top_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
@@ -276,3 +276,38 @@ trunk-report-selftest:
 		echo "trunk-report-selftest: FAIL, the report did not flag the trunk on M3 (exit $$status)"; exit 1; \
 	fi; \
 	echo "trunk-report-selftest: the report failed on the trunk moved to M3, as it must"
+
+# Small databases drawn from the kit: the good one must pass, and each bad one must fail
+# with its planted wire listed as outside
+# The fixtures are drawn with M5-M6 trunks, so the report is given those layers rather than
+# a level's.
+BACKEND_FIXTURES ?= build/backend_scratch/trunk_fixtures
+BACKEND_FIXTURE_BAD := hop m4 jog
+BACKEND_FIXTURE_REPORT := scripts/clock_trunk_report --layers M5,M6 --clocks core_clk
+
+trunk-report-fixtures:
+	@mkdir -p $(BACKEND_FIXTURES)
+	@for variant in good $(BACKEND_FIXTURE_BAD); do \
+	  out=$(BACKEND_FIXTURES)/$$variant; \
+	  openroad -python -no_init -exit tests/cases/clock_trunk_fixture.py $$variant $$out.odb > $$out.build.txt 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q "^clock_trunk_fixture: wrote" $$out.build.txt; then \
+	    tail -5 $$out.build.txt; echo "trunk-report-fixtures: FAIL, the $$variant fixture was not built"; exit 1; \
+	  fi; \
+	  planted=$$(sed -n 's/^clock_trunk_fixture: planted \(wire on .*)\) in .*/\1/p' $$out.build.txt); \
+	  echo "trunk-report-fixtures: $$variant fixture built$${planted:+, planted $$planted}"; \
+	  $(BACKEND_FIXTURE_REPORT) $$out.odb > $$out.report.txt 2>&1; \
+	  status=$$?; \
+	  grep -E "^  trunk |^      |^clock_trunk_report: " $$out.report.txt; \
+	  if [ $$variant = good ]; then \
+	    if [ $$status -ne 0 ] || ! grep -q "^clock_trunk_report: PASS$$" $$out.report.txt; then \
+	      echo "trunk-report-fixtures: FAIL, the report did not pass the good fixture (exit $$status)"; exit 1; \
+	    fi; \
+	    echo "trunk-report-fixtures: the good fixture passed, as it must"; \
+	  else \
+	    if [ -z "$$planted" ] || [ $$status -ne 1 ] || ! grep -qF "      $$planted, " $$out.report.txt \
+	      || ! grep -q "^clock_trunk_report: FAIL$$" $$out.report.txt; then \
+	      echo "trunk-report-fixtures: FAIL, the report did not flag the $$variant fixture's wire (exit $$status)"; exit 1; \
+	    fi; \
+	    echo "trunk-report-fixtures: the $$variant fixture failed with its wire outside, as it must"; \
+	  fi; \
+	done

@@ -7,6 +7,7 @@ test:
 	@echo "test: landing checks start"
 	@$(MAKE) --no-print-directory automotive
 	@$(MAKE) --no-print-directory sources
+	@$(MAKE) --no-print-directory trunk-report-fixtures
 	@$(MAKE) --no-print-directory -j4 test-function test-flow test-top-early
 	@echo "test: landing checks passed"
 

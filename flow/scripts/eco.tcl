@@ -336,7 +336,7 @@ if {$mode eq "trim"} {
 # List the trunks that the router took off their layers
 set offenders_file $build/eco/${eco}_trunk_offenders.txt
 file delete $offenders_file
-if {[catch {exec scripts/clock_trunk_report $::env(FLOW_INPUT_DB) --offenders $offenders_file} report]} {
+if {[catch {exec flow/scripts/trunk_offenders $::env(FLOW_INPUT_DB) --offenders $offenders_file} report]} {
   if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1} {
     error "eco: the trunk report did not run: $report"
   }

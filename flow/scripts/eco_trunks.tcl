@@ -11,12 +11,12 @@ set block [ord::get_db_block]
 # The report exits with 1 when it lists offenders, which is no failure here.
 proc trunk_offenders {database offenders_file} {
   file delete $offenders_file
-  if {[catch {exec scripts/clock_trunk_report $database --offenders $offenders_file} report]} {
+  if {[catch {exec flow/scripts/trunk_offenders $database --offenders $offenders_file} report]} {
     if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1} {
       error "eco_trunks: the trunk report did not run: $report"
     }
   }
-  puts [join [lsearch -all -inline [split $report \n] "clock_trunk_report:*"] \n]
+  puts [join [lsearch -all -inline [split $report \n] "trunk_offenders:*"] \n]
   if {![file exists $offenders_file]} {
     error "eco_trunks: the trunk report wrote no offenders list: $report"
   }

@@ -87,8 +87,8 @@ for {set round 1} {$round <= $trunk_route_rounds} {incr round} {
   # Check the trunks
   write_db $build/route/trunks.odb
   file delete $build/route/trunk_offenders.txt
-  catch {exec scripts/clock_trunk_report $build/route/trunks.odb --offenders $build/route/trunk_offenders.txt} report
-  puts [join [lsearch -all -inline [split $report \n] "clock_trunk_report:*"] \n]
+  catch {exec flow/scripts/trunk_offenders $build/route/trunks.odb --offenders $build/route/trunk_offenders.txt} report
+  puts [join [lsearch -all -inline [split $report \n] "trunk_offenders:*"] \n]
   if {![file exists $build/route/trunk_offenders.txt]} {
     error "route_trunks: the trunk report did not run: $report"
   }
