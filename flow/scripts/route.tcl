@@ -31,7 +31,12 @@ proc size_up_drivers {nets target sizes} {
 }
 
 # Route globally
-pin_access
+# The top routes globally from the pins' shapes. From the access points, the slices' clock
+# pins fell in gcells that the M7 straps leave without capacity, and the route ended with
+# 206 overflow (top-route-8); from the shapes it has none.
+if {$level ne "sqe_top"} {
+  pin_access
+}
 global_route -congestion_iterations 100 -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_tns
