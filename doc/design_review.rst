@@ -137,9 +137,11 @@ Second review
      - List qwords left marked as written after a disable or a rejection
        make a later command drop its new list and walk old addresses.
      - serious
-     - A command that ends in any way clears its whole list page, less the
-       qwords that another live command holds, before its last descriptor.
-     - bench ``disable``
+     - A command that ends in any way walks and clears its whole list, less
+       the qwords that another live command holds, before its last
+       descriptor. Release 1.1 cleared only the page that the command held
+       when it ended, which release 1.2 repairs.
+     - bench ``disable``, and ``list_end`` (fails on release 1.1)
    * - R2-3
      - Chains stitched by location alone mix ``core_clk`` and ``ring_clk``
        flops, and the hops between them are never timed.
@@ -231,8 +233,8 @@ section and the released specification and RTL.
      - SC in ``addr[9:2]`` and SCT in ``addr[12:10]``, whose output flops
        and top arcs exist and are timed.
      - bench ``errors``, ``lists``, ``disable`` and ``core_reset`` of
-       ``sqe_slice_eco`` and ``sqe_top_eco`` on the patched RTL and the ECO
-       netlist; ``sqe_top_eco`` hold at FF on ``desc_data``
+       ``sqe_slice`` and ``sqe_top`` on the patched RTL and the release 1.2
+       netlists; ``sqe_top`` hold at FF on ``desc_data``
    * - E-2
      - Opcode 02h with FUSE 01b and ``PRP1[1:0]`` = 01b, and the same
        command with ``SLBA[63:48]`` = 0001h, both reach allocation as one
@@ -251,10 +253,11 @@ section and the released specification and RTL.
        release flow swaps and stitches scan after placement, so the new
        flops would sit outside every chain.
      - moderate
-     - The ECO creates the new flops as scan flops on the clock leaf of a
-       frozen register of the same clock and links each into chain 0 after
-       the nearest chain-0 flop on that leaf.
-     - ``make eco-scan-sim`` on the ECO finals with chain 0's new length
+     - Release 1.2 is laid out again from its RTL, so the release flow
+       swaps the new flops for scan flops and stitches them like every
+       other flop. The ECO's edit stage, which is no longer part of the
+       build, made them scan flops on a frozen register's clock leaf.
+     - own scan shift simulation on the release 1.2 finals
    * - E-4
      - A Flush (opcode 00h) would be reported as Invalid Command Opcode, and
        the firmware would post that for a command that must complete.
@@ -269,8 +272,8 @@ section and the released specification and RTL.
        allocated again.
      - moderate
      - Reproduced on release 1.1 by the case ``claim_race`` (a listed miss
-       of release 1.1 in ``tb/pending``). In release 1.2 a claim holds no
-       page for a context that is no longer live or is aborted.
+       of release 1.1 in ``tb/pending``). In release 1.2 the list stays busy
+       while a next-page claim is pending, so the abort waits for the claim,
+       and an aborted context clears the page that it claims.
      - bench ``claim_race`` on the frozen RTL (``make release-1.1-race``,
-       fails) and on the patched RTL (an extra bench run of
-       ``sqe_top_eco``)
+       fails) and on the patched RTL (an extra bench run of ``sqe_top``)

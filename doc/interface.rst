@@ -420,8 +420,8 @@ Where requests meet
        non-shared qwords are cleared
    * - queue disabled with walks stalled
      - every live context of the queue ends with one abort descriptor
-       (status 2, SC 08h), its slots and the landed part of its list are
-       cleared, and the queue reads idle; a later enable starts from empty
+       (status 2, SC 08h), its slots and its list up to the first qword
+       that has not landed are cleared, and the queue reads idle; a later enable starts from empty
        pointers
    * - queue disabled while a command has failed a check and its error
        descriptor is not yet sent
@@ -734,12 +734,13 @@ has no live context and no slot waiting to be cleared.
 Writing ``SQ_CTRL.enable`` from 0 to 1 is refused, with the error flag, when
 the queue is not idle, ``SQ_SIZE`` is below 2 or above 256,
 ``SQ_BASE + SQ_SIZE`` exceeds 256, or the queue's slots overlap those of
-another queue of the slice that is enabled or not yet idle. Enabling sets the queue's pointers to 0.
-Writing it from 1 to 0 disables the queue: every live context of the queue
-ends with one abort descriptor, the lane-written bits of all the queue's
-slots and of the landed part of its contexts' lists are cleared, the head
-advances with one head update for each aborted entry, and the queue then
-reads idle. Doorbells to a disabled queue are invalid.
+another queue of the slice that is enabled or not yet idle. Enabling sets
+the queue's pointers to 0. Writing it from 1 to 0 disables the queue: every
+live context of the queue ends with one abort descriptor, the lane-written
+bits of all the queue's slots and of its contexts' lists up to the first
+qword that has not landed are cleared, the head advances with one head
+update for each aborted entry, and the queue then reads idle. Doorbells to
+a disabled queue are invalid.
 
 Resets
 ------

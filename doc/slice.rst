@@ -264,8 +264,9 @@ round-robin, one update a cycle.
 Writing ``SQ_CTRL.enable`` to 0 stops fetching at once. Every live context
 of the queue whose last descriptor has not been sent is aborted, including
 an entry that is between pick and parse, and a pending error or buffered
-segment is discarded. Each aborted context walks the landed part of its
-list and releases it before its abort descriptor. When the abort descriptor is taken, the
+segment is discarded. Each aborted context walks its list up to the first
+qword that has not landed and releases each page before its abort
+descriptor. When the abort descriptor is taken, the
 entry's slot is released and the head advances over it with a head update,
 as for a completed command.
 

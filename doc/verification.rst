@@ -32,7 +32,10 @@ writes three files per run into ``tests/cases/``:
      - the script, one 384-bit operation a line
    * - ``NAME.desc.hex``
      - the expected descriptors, grouped by command in segment order, each
-       with the epoch (the number of core resets before it)
+       with the epoch (the number of core resets before it). Bit 247 marks a
+       data descriptor that an abort may overtake, because it may still be
+       in the top's merge stages when the queue is disabled. The bench lets
+       an abort descriptor skip marked descriptors only.
    * - ``NAME.head.hex``
      - the expected head updates, grouped by SQ in entry order, with epochs
 
@@ -165,11 +168,13 @@ These hold from the sixth cycle of the power-up reset on, in every run:
   falls, since the pin acts through its synchronizer (with ``test_mode``
   high the pin acts at the next edge, and the first check applies from the
   second cycle)
-- ``dl_valid`` is low from the second cycle after the link goes down
-  (``dl_up`` or ``dl_peer_up`` low), and a descriptor in the first of them
-  spends a credit held before
-- every descriptor has a credit that the engine received while the link was
-  up, and finds room in the back-end queue
+- a descriptor at the first edge with the link down (``dl_up`` or
+  ``dl_peer_up`` low) spends a credit held before the drop, and
+  ``dl_valid`` is low at every later edge until the link is up again
+- every other descriptor has a credit that the engine received since the
+  link last came up, and finds room in the back-end queue, which makes its
+  grant at link-up before it counts a descriptor that arrives in the same
+  cycle
 - ``hu_valid`` and ``hu_data`` hold while ``hu_ready`` is low
 - ``ring_out_valid`` is low from the sixth ring cycle after ``ring_rst_n``
   falls to the second after it rises
@@ -345,9 +350,9 @@ the top, and 99.3% and 98.4% in the slice.
 Release 1.2
 -----------
 
-The release 1.2 ECO runs the same twelve runs on the patched RTL, with the
-cases written again by the patched model (the ECO chapter). Their new
-scenarios are folded into existing runs, so that they count at a release:
+Release 1.2 runs the same twelve runs on the patched RTL, with the cases
+written again by the patched model (Release 1.2 chapter). Its new scenarios
+are folded into existing runs, so that they count at a release:
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +375,29 @@ scenarios are folded into existing runs, so that they count at a release:
    * - ``contexts``, ``contexts_12``
      - errors and data through one context in turn, with every other
        context stalled
+   * - ``disable``
+     - list marks of ended commands (``list_end``): command A ends by an
+       abort (its walk stopped on the first list page), by a rejection
+       with a two-page list, or by a rejection with a one-page list that
+       lands after it, and command B's list then lands 40 cycles after B's
+       doorbell on qwords of A's list
+   * - ``backend_reset``
+     - one-cycle back-end resets while a descriptor leaves every cycle
+       (``link_blip``), beside two- and three-cycle ones
+   * - ``errors``
+     - doorbell beats with lane 0 full and a partial lane 1, 2 or 3
+       (``doorbell_lanes``)
 
 The case ``claim_race`` sweeps a queue disable over the cycles around a
-next-page claim and runs as an extra run of ``sqe_top_eco``. Release 1.1
-fails it (``make release-1.1-race``). Every data descriptor of every case is
-the same bit for bit as in release 1.1, which the patched copy's
-``tests/test_release_diff.py`` checks.
+next-page claim and runs as an extra run of ``sqe_top``. Release 1.1 fails
+it (``make release-1.1-race``). The scenarios of ``list_end``, ``link_blip``
+and ``doorbell_lanes`` are also cases of their own, and ``make
+repairs-before`` runs them and the three runs that carry them on the
+release 1.2 RTL without the repairs, where each must fail.
+
+Written without the scenarios that release 1.2 adds (``gen_cases.py
+--base``), every case has the same data descriptors, bit for bit, as in
+release 1.1. Its script differs only where the host no longer waits for a
+rejected command's error descriptor before it writes that command's list,
+since the error now follows the walk of the list. The patched copy's
+``tests/test_release_diff.py`` checks both.

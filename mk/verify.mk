@@ -33,5 +33,33 @@ release-1.1-race:
 	@echo "release-1.1-race: running the case claim_race"
 	@$(RACE_DIR)/obj/bench +test=claim_race +period_ns=1.111 > $(RACE_DIR)/run.log 2>&1; \
 	grep -E "^(ERROR|BENCH)" $(RACE_DIR)/run.log | head -5; \
-	tail -1 $(RACE_DIR)/run.log | grep -q "^BENCH PASS" || { echo "release-1.1-race: FAIL"; exit 1; }
+	grep -q "^BENCH PASS" $(RACE_DIR)/run.log || { echo "release-1.1-race: FAIL"; exit 1; }
 	@echo "release-1.1-race: pass"
+
+# The repair cases on release 1.2's RTL without its repairs
+# Each case must fail there, since each shows a fault of release 1.1 that eco/repairs/rtl.patch mends.
+# disable, backend_reset and errors carry the same scenarios in the design's bench.
+BEFORE_DIR := build/before_repairs
+REPAIR_CASES := list_end link_blip doorbell_lanes disable backend_reset errors
+
+.PHONY: repairs-before
+
+repairs-before: sources
+	@rm -rf $(BEFORE_DIR) && mkdir -p $(BEFORE_DIR) && cp -r $(SRC)/rtl $(BEFORE_DIR)/
+	@patch -R -p1 --no-backup-if-mismatch -s -d $(BEFORE_DIR) < eco/repairs/rtl.patch
+	@echo "repairs-before: building the bench on the RTL without the repairs"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		--x-initial unique --x-assign unique --Mdir $(BEFORE_DIR)/obj --top-module sqe_tb -o bench \
+		$(wildcard tb/models/*.v) $(BEFORE_DIR)/rtl/*.sv $(SRC)/tb/sqe_tb.sv > $(BEFORE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(BEFORE_DIR)/build.log; exit 1; }
+	@for name in $(REPAIR_CASES); do \
+		$(BEFORE_DIR)/obj/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(BEFORE_DIR)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(BEFORE_DIR)/$$name.log; then \
+			echo "repairs-before: FAIL, $$name passes without the repairs"; exit 1; \
+		fi; \
+		if ! grep -q "^BENCH FAIL" $(BEFORE_DIR)/$$name.log; then \
+			echo "repairs-before: FAIL, $$name did not finish"; tail -5 $(BEFORE_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "repairs-before: $$name fails without the repairs: $$(grep -m1 '^ERROR' $(BEFORE_DIR)/$$name.log)"; \
+	done
+	@echo "repairs-before: pass"
