@@ -740,7 +740,9 @@ live context of the queue ends with one abort descriptor, the lane-written
 bits of all the queue's slots and of its contexts' lists up to the first
 qword that has not landed are cleared, the head advances with one head
 update for each aborted entry, and the queue then reads idle. Doorbells to
-a disabled queue are invalid.
+a disabled queue are invalid. Data descriptors of an aborted command that
+have already left its slice (up to six, in the top's merge stages) are
+still sent, ahead of its abort descriptor.
 
 Resets
 ------

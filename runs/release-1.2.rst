@@ -1,15 +1,206 @@
-Release 1.2: status codes by ECO
-================================
+Release 1.2
+===========
 
 Release 1.2 carries the NVMe status code in error and abort descriptors and
-ends the race between a queue disable and a next-page claim. The change is
-an ECO on the finished slice of release 1.1 (the ECO chapter). This record
-covers the runs of 2026-12-25. Release 1.2 is not signed off yet: no ECO
-database, sign-off run or own check on the ECO finals exists yet, for the
-reason given under The edit.
+repairs four faults of release 1.1. It was first made as a functional ECO on
+release 1.1's finished slice. That ECO's route did not converge, and three
+of the repairs change laid-out logic, one of them in the top, so release 1.2
+is laid out again from its RTL (Release 1.2 chapter). This record covers
+the runs of 2026-12-25. Release 1.2 is not signed off: its layout had not
+reached sign-off when this record was written.
+
+Repairs
+-------
+
+Each repair is a hunk of ``eco/repairs/rtl.patch`` with a case that fails
+without it. ``make repairs-before`` reverses the repairs on the copy in
+``build/src`` and runs the cases and the three design-bench runs that carry
+them. Every one fails there (first error of each):
+
+.. code-block:: text
+
+   list_end       ERROR cycle 2626: descriptor 1 of command 0108: got ...a666ea3bf5a85000 expected ...319cea7d30fe8000
+   link_blip      ERROR cycle 5262: descriptor sent without a credit granted since the link came up
+   doorbell_lanes ERROR cycle 2220: have 5 descriptors and 4 head updates, expected exactly 0 and 0
+   disable        ERROR cycle 11690: descriptor 1 of command 0121: got ...754fa3cdf9cce000 expected ...0f10cfb42e604000
+   backend_reset  ERROR cycle 3911: dl_valid at the second edge or later with the link down (dl_up 1, dl_peer_up 0)
+   errors         ERROR cycle 74315: have 94 descriptors and 59 head updates, expected exactly 87 and 55
+
+With the repairs all of them pass. The target itself fails when a case
+passes without the repairs (tried with ``REPAIR_CASES=workload``:
+``repairs-before: FAIL, workload passes without the repairs``).
+
+List marks of ended commands
+   The walker cleared only the page that a context held when its command
+   ended, once. A later list page that the walk had not reached, and list
+   writes that landed after that clear, stayed marked, so a later command
+   whose list lay there walked the old entries and its own writes were
+   dropped. Now a rejected command with a walkable first page (aligned, in
+   the window, no overlap) and an aborted command keep walking to the end of
+   the list, page by page through the pointers, with their entries dropped,
+   and ``list_busy`` holds the error or abort descriptor until the walk is
+   over, a pending next-page claim included. A rejected walk waits for its
+   list like a live one; an aborted walk stops at the first qword that has
+   not landed, so that a disable never waits for a list. In ``list_end``'s
+   setups a, b and c (abort on the first page of a two-page list, a
+   rejected Compare with the same list, a rejected Compare whose one-page
+   list lands 30 cycles after the rejection) command B's second descriptor
+   carried A's list entry without the repair. Setup a needs the back end
+   filled first, so that A's walk stops on the first page with 2 credits
+   left (with 16, about 22 descriptors leave and the walk reaches the
+   pointer). Three cases of the design's bench had written no list for, or
+   waited for the error of, a rejected command with a walkable list, which
+   the host rules now forbid; their scripts changed accordingly.
+
+The disable and next-page claim race
+   Now part of the walk above: ``list_busy`` covers the pending claim, so
+   the abort waits for it, and the aborted context clears the page that it
+   claims. ``claim_race`` passes; ``make release-1.1-race`` still fails on
+   release 1.1.
+
+A send after a one-cycle back-end reset
+   ``dl_peer_up`` is registered before the send decision, so at the edge
+   where it is first low the final merge stage could still load a
+   descriptor on a credit from before, and send it in the next cycle to a
+   back end that was up again and had granted only its free entries. Now
+   ``dl_valid`` is the final stage's valid gated by the registered link
+   flag, and a descriptor that was not sent is kept, marked stale, until a
+   credit granted after link-up arrives. One flop (``stale``) is added.
+
+A doorbell beat with a partial lane
+   The ingress tested partial lanes for CMB writes only. A doorbell beat
+   with a partial lane 1, 2 or 3 is now dropped and counted.
+
+Bench credit check
+------------------
+
+The bench turned the credits held at a link drop into grace credits that
+survived the link coming up, and counted a descriptor arriving at link-up
+into the back end's queue before the grant, so it could not fail the send
+above. The grace credits are gone: a descriptor at the first edge with the
+link down may spend a credit held before the drop, any later one with the
+link down fails, and every other needs a credit granted since link-up. The
+back end makes its grant at link-up before it counts a descriptor of the
+same cycle. The old check passed release 1.1's RTL on ``link_blip``; the
+new one fails it, and fails ``backend_reset`` there too (lines above).
+
+Clock-trunk layer report
+------------------------
+
+The report allowed any shape below the trunk layers that was at most 2 um
+long with both ends within 1 um of pins of the net. It now allows only the
+vias of a stack that climbs from a pin of the net to the lowest trunk layer
+and their landings. ``make trunk-report-fixtures`` draws four small
+databases from the kit's LEFs and runs the report on each, in 4.6 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fixture
+     - report now
+     - report before
+   * - good (clean stacks)
+     - PASS, 26 stack shapes
+     - PASS
+   * - hop (0.648 um M2 wire between two leaves)
+     - FAIL, 2 shapes outside
+     - PASS
+   * - m4 (4.32 um M4 run)
+     - FAIL, 4 shapes outside
+     - FAIL
+   * - jog (0.3 um M3 jog inside a stack)
+     - FAIL, 5 shapes outside
+     - PASS
+
+A trial route of a 60-leaf M5-M6 trunk in a scratch database, with M2-M4
+barred outside 0.8 um windows around the pins as the flow's trunk rounds do,
+gave clean stacks at only 6 to 11 of 61 pins and 380 to 450 shapes outside,
+mostly M2 and M3 jogs of pin access. The finals of release 1.2 are
+therefore expected to fail the report until the trunk route is mended; no
+final of either release was on the machine to count. The flow keeps its own
+selection of trunks to route again (``flow/scripts/trunk_offenders``, the
+former rule), because routing a trunk again for a pin-access jog gives the
+same jog.
+
+The layout of release 1.2
+-------------------------
+
+``make signoff`` was started from an empty build folder in a clean clone
+of commit c37ecaa (later pulled to 69b5628, which changed only the trunk
+report and the flow's trunk selection before the route stages started).
+Synthesis: slice 48,068 cells (6,899 flops; release 1.1 47,261 and 6,884),
+top 25,309 (7,594 flops; release 1.1 25,287). Figures from the flow's own
+reports, setup at SS with the aging derate, hold the worst of FF and SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stages and minutes
+     - setup WNS (ps)
+     - hold (ps)
+     - area
+   * - slice-place-7
+     - global placement 6.4, repair 0.4, detailed placement 1.6
+     - -0.69 (144 endpoints before the tree's repair)
+     - n/a
+     - 12,614 um2 (59%)
+   * - slice-cts-7
+     - tree 5.3, shift-mode hold 0.8, tree views 1.2
+     - 0 (met)
+     - +12.00 (1,401 hold buffers)
+     - 13,006 um2 (61%)
+   * - top-place-8
+     - global placement 8.0, repair 1.2, detailed placement 3.3
+     - 0 (met)
+     - n/a
+     - 178,232 um2 (80%)
+   * - top-cts-8
+     - tree 12.4, shift-mode hold 0.5
+     - 0 (met)
+     - +12.03 (69 hold buffers)
+     - 178,449 um2 (80%)
+   * - top-route-8
+     - stopped by GRT-0116 after 9.9
+     - n/a
+     - n/a
+     - 206 overflow
+   * - slice-route-6
+     - stopped by hand after about 55, when the fix below changed the route script
+     - n/a
+     - n/a
+     - n/a
+
+From the empty folder to both routes took 57 minutes. The top's first
+global route ended with 206 overflow (M6 170, M7 32, M5 4) and stopped the
+stage:
+
+.. code-block:: text
+
+   violation type: Vertical congestion  srcs: net:u_slice4_core_clk_buffer_net
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (412.6800, 186.3900) - (413.2500, 186.9600) on Layer -
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every congested gcell that the report names lies at a slice's clock pin.
+The stage runs pin access before its global route, and the access points
+put those pins in gcells that the M7 straps around each pin's cleared
+window leave without capacity. The same global route on the same tree
+database without pin access first has no overflow on any layer (14.54% of
+the resources), so the top now routes globally from the pins' shapes
+(commit 817c701). Detailed routing still starts from pin access at both
+levels. The slice keeps pin access first, but its stage key changed with
+the script, so its route started again with the top's.
+
+Functional ECO
+--------------
+
+The sections below record the functional ECO of the status codes on release
+1.1's finished slice, which release 1.2 no longer uses (its files run at
+commit c27414d).
 
 The change on the RTL
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The patched RTL passes every bench run at both levels, and the mutants and
 coverage checks, in the ECO's sign-off configurations (runs with
@@ -51,7 +242,7 @@ that the race was met. A probe outside the bench showed the disable acting
 in the claim's cycle in rounds 19 and 21 on the patched RTL.
 
 Cone difference
----------------
+~~~~~~~~~~~~~~~
 
 ``make eco-cones`` synthesizes the patched slice with the release scripts
 (48,005 cells, 15 flops more than release 1.1's 47,261 and 6,884) and
@@ -75,7 +266,7 @@ synthesis maps the whole slice anew, so the list of changed registers is
 what keeps the ECO to the change.
 
 The edit
---------
+~~~~~~~~
 
 The edit stage (eco-slice-apply) created the 1,603 cells and the 15 scan
 flops, stitched the flops into chain 0 (now 6,802 flops long), moved the 9
@@ -127,7 +318,7 @@ input of ``held_q`` as a leaf of the new cone would keep the ECO to about
 find that, so it is the next change to try if the route stays slow.
 
 The build from an empty folder
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was started from an empty build folder on the release 1.1
 commit, at the session's start, beside the ECO work and below its

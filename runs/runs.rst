@@ -513,6 +513,66 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - not counted (first pass unfinished)
      - n/a
+   * - slice-place-7
+     - sqe_slice
+     - release 1.2 (status codes and repairs), 48,068 cells, commit c37ecaa
+     - detailed placement
+     - -0.69
+     - -0.69
+     - n/a
+     - n/a
+     - n/a
+     - 12,614 (59%)
+   * - slice-cts-7
+     - sqe_slice
+     - slice-place-7
+     - clock tree and repair, shift-mode hold
+     - met (placement parasitics)
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 13,006 (61%)
+   * - top-place-8
+     - sqe_top
+     - release 1.2, 25,309 cells, slice views of slice-cts-7
+     - detailed placement
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 178,232 (80%)
+   * - top-cts-8
+     - sqe_top
+     - top-place-8
+     - clock tree and repair, shift-mode hold
+     - met (placement parasitics)
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 178,449 (80%)
+   * - top-route-8
+     - sqe_top
+     - top-cts-8, commit 69b5628
+     - global route stopped (GRT-0116) after pin access
+     - n/a
+     - n/a
+     - n/a
+     - 206 (M6 170, M7 32, M5 4)
+     - n/a
+     - n/a
+   * - slice-route-6
+     - sqe_slice
+     - slice-cts-7, commit 69b5628
+     - stopped by hand in detailed routing, when the top's fix changed the route script
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

@@ -14,16 +14,69 @@ The routed top of release 1.1 (top-eco-6) from its GDS, with the slices and thei
 and the supply mesh and fill left out: eight slices in two rows, the spine between them. The slice
 (slice-eco-9) is in `runs/sqe_slice-floorplan-1.1.png`.
 
-**Status: release 1.1, commit da02d3e. Both levels are signed off: SIGNOFF PASS in
-the release runs (`signoff run signoff/NAME.toml --release`) at both levels, and every
-own check passes, the clock-trunk layer report included.** The RTL is frozen at commit
-cebfc31; the flow, constraints and RTL of the release commit are those of commit
-281f8a8 (the later commits change only records and this file). The finals come from
-one `make signoff` in a clean checkout of commit 281f8a8, which ended "signoff: every
-part passed" (runs slice-eco-9 and top-eco-6, record `runs/closure-5.rst`); the release
-runs judged those finals from a clean checkout of commit da02d3e (record
-`runs/release-1.1.rst`). `signoff/pending` is empty and removed. Release 1.0 (commit
-9b2c221, `runs/release-1.0.rst`) had the clock-trunk layer report open.
+**Status: release 1.2 is not signed off. Release 1.1, commit da02d3e, is signed off at
+both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
+descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
+bench are complete and pass the landing checks (`make test`), and it is laid out again from
+its RTL by `make signoff`. That build has not yet reached sign-off, so no release 1.2
+database, sign-off run, own check on its finals or hand-off exists (section "Release 1.2, in
+progress"). The figures under Targets are release 1.1's.
+
+## Release 1.2, in progress
+
+Release 1.2 is release 1.1's frozen RTL (`rtl/`, `tb/`, unchanged) with two patch sets that
+`make sources` applies to a copy in `build/src` (`doc/eco.rst`). Synthesis, the design files
+and both sign-off configurations (`signoff/sqe_slice.toml`, `signoff/sqe_top.toml`) read
+that copy, so `make signoff` builds and judges release 1.2. Record: `runs/release-1.2.rst`.
+
+- `eco/status_codes/`: the status code in `addr[9:2]` and SCT in `addr[12:10]` of error and
+  abort descriptors (interface chapter, section "Status codes"), 15 flops in each slice.
+- `eco/repairs/`: four repairs, each with a case that fails without it (`make
+  repairs-before`, in `make test`):
+  - a command that ends early (rejected or aborted) walks the rest of its list and clears
+    every page of it before its last descriptor; release 1.1 cleared only the page held at
+    the end, so a later command could walk the old list (case `list_end`, in `disable`);
+  - a queue disable no longer races a next-page claim (case `claim_race`; `make
+    release-1.1-race` fails on release 1.1, listed in `tb/pending`);
+  - a descriptor loaded as `dl_peer_up` falls is held and sent on a credit granted after
+    link-up, so a one-cycle back-end reset neither overflows the back end nor loses it (case
+    `link_blip`, in `backend_reset`); the bench's credit check now follows the rule and
+    fails release 1.1's RTL there, where the old check passed;
+  - a doorbell beat with a partial lane is dropped and counted (case `doorbell_lanes`, in
+    `errors`).
+- Landing checks on the release 1.2 RTL (commit 4031ea0, runs with `--only`): `sqe_top` lock,
+  design and bench 16 of 16, coverage 99.5% of lines and 98.8% of branches, mutants 29 of 30
+  and 18 of 20 in control.
+- Mutant survivors: 106 (release 1.1's `bank_read` survivor, see below), 3 (the reset of
+  `next_page_aligned_q` in one context stuck off: the pointer qword's load always writes the
+  bit before a claim reads it, so no test can show the missing reset) and 90
+  (`next_page_ok` stuck at 1 in slice 7's walker: no case had a failing next-page pointer in
+  slice 7; a test for it is being added).
+- The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
+  the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
+  as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
+  shapes outside" was measured with hops of up to 2 um allowed. A trial route of a trunk
+  gave many pin-access jogs, so the release 1.2 finals are expected to show shapes outside,
+  which will stand as a miss with their count until the route is mended.
+- The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
+  aside: its route did not converge, and the repairs change the top too. Its make file,
+  configurations and scripts stay in the tree outside the build and CI, and run as they
+  stand at commit c27414d (`doc/eco.rst`, section "Functional ECO").
+- Open: the release 1.2 layout. See `runs/release-1.2.rst` for the stages run so far and
+  their figures. Not yet run on release 1.2: the routes' repair passes, finish, GDS, the
+  sign-off runs and release runs of both levels, the own checks on the finals (clock
+  report, trunk report, flat timing, scan shift, four-state reset, SLVT share) and the
+  hand-off.
+
+## Release 1.1
+
+The RTL is frozen at commit cebfc31; the flow, constraints and RTL of the release commit
+are those of commit 281f8a8 (the later commits change only records and this file). The
+finals came from one `make signoff` in a clean checkout of commit 281f8a8, which ended
+"signoff: every part passed" (runs slice-eco-9 and top-eco-6, record
+`runs/closure-5.rst`); the release runs judged those finals from a clean checkout of
+commit da02d3e (record `runs/release-1.1.rst`). Release 1.0 (commit 9b2c221,
+`runs/release-1.0.rst`) had the clock-trunk layer report open.
 
 - Slice release run: **SIGNOFF PASS sqe_slice: 29 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults**. Setup +7.9 ps, hold +12.0 ps, 96.1 ps worst data
@@ -35,40 +88,14 @@ runs judged those finals from a clean checkout of commit da02d3e (record
   two more draws, `--seed 2` and `--seed 3`), levels PASS, die 217,035 um2, mutants 30 of 30 and 19 of 20.
 - Own checks on the same finals (`make signoff-own`, record `runs/closure-5.rst`):
   `signoff-own: pass`: the clock report at SS (56.3 ps slice, 54.9 ps top, 60 ps
-  allowed), the clock-trunk layer report (0 shapes off M5-M6 in the slice and off M6-M7
-  at the top), flat timing in both modes at SS and FF (+8.0 ps setup, +12.0 ps hold,
-  every loaded net annotated), scan shift through all 2 and 8 chains, four-state reset
-  and the SLVT share; every bad input fails as it must.
-
-## Release 1.2, in progress
-
-Release 1.2 adds the NVMe status code to error and abort descriptors (`addr[9:2]` SC,
-`addr[12:10]` SCT, interface chapter, section "Status codes") and ends a race in which a queue
-disable left a list page held by an ended context. It is made as an ECO on release 1.1's finished
-slice (`doc/eco.rst`, patches in `eco/status_codes/`), and the top is only streamed again with
-the ECO slice. **Release 1.2 is not signed off.** Record: `runs/release-1.2.rst`.
-
-- Done: specification and model, RTL patch (15 flops at `CONTEXTS = 4`), bench patch with
-  the new scenarios, the ECO's sign-off configurations `sqe_slice_eco` and `sqe_top_eco`. Their
-  lock, design and bench checks pass, and so do coverage (top 99.5% lines, 98.8% branches) and
-  mutants (slice 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20), all in runs with `--only`.
-- The race reproduces on release 1.1 (`make release-1.1-race` fails, listed in `tb/pending`).
-- Cone difference from synthesis of the patched RTL: 1,618 cells, 15 of them flops
-  (`make eco-cones`), so the ECO may add 2,427 cells.
-- Open: the ECO's database. Its edit stage copies the cones, stitches the flops into chain 0
-  and legalizes with no frozen cell moved, but its route did not converge in two runs of
-  about three hours each. The cause found last is that 1,142 nets which the edit did not touch
-  keep M1 and M2 wires over the new cells, which stand where fillers stood. The stage now
-  routes those nets again too; that run was started at the end of the session and has no
-  figure yet. The repair passes, finish, views, the top's stream, both ECO sign-off runs, their
-  release runs, the own checks on the ECO finals and the hand-off of release 1.2 have not run.
-- Open: `make signoff` from an empty build folder. Synthesis, both placements and both trees
-  reproduced release 1.1's files byte for byte, and the top's route the same layout (equal
-  DEF). The slice's route was stopped by the kernel for lack of memory, so the build stands
-  there.
-- Survivors: top mutant 104 as at release 1.1, and mutant 22, the reset of
-  `next_page_aligned_q` in one context stuck off. That bit is always written by the load of a
-  pointer qword before any claim reads it, so no test can show the missing reset.
+  allowed), the clock-trunk layer report as it then stood (0 shapes off M5-M6 in the slice
+  and off M6-M7 at the top, with hops of up to 2 um between pins allowed), flat timing in
+  both modes at SS and FF (+8.0 ps setup, +12.0 ps hold, every loaded net annotated), scan
+  shift through all 2 and 8 chains, four-state reset and the SLVT share; every bad input
+  fails as it must.
+- Faults found after the release, repaired in release 1.2: list marks left by ended
+  commands, the disable and next-page claim race, a send on a stale credit after a
+  one-cycle back-end reset, and doorbell beats with a partial lane taken as doorbells.
 
 ## Targets
 
@@ -113,6 +140,8 @@ holds about half of the slice, and the merge trees and the ingress hold
 
 ## What is closed and what is open
 
+This section describes release 1.1; release 1.2's state is in its own section above.
+
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design
 review table, the reference model, the two Murphi models, the full RTL at
 size with `CONTEXTS = 4` (48,281 cells at 4, 57,715 at 8 and 66,995 at 12
@@ -130,8 +159,9 @@ for no RTL change; a later change needs a reason from a report, a review
 finding or a failing test, named in its commit (`doc/verification.rst`,
 section "RTL freeze").
 
-The clock-trunk layers, open at release 1.0, closed with the ECO's trunk
-pass: after the func pass it takes the signal wires out of the corridors of
+The clock-trunk layers, open at release 1.0, closed at release 1.1 under the report's
+rule of the time, which allowed hops of up to 2 um between pins (see Release 1.2 for the
+rule now). They closed with the ECO's trunk pass: after the func pass it takes the signal wires out of the corridors of
 the trunks that the func pass stepped off their layers, routes those
 trunks alone on their layers and routes the displaced nets again (slice: 4
 trunks, 563 nets; top: 3 trunks, 157 nets; no router violation), and the
@@ -140,7 +170,7 @@ trim pass repairs the setup that a moved trunk costs (`runs/closure-4.rst`,
 
 Open, with no failing check:
 
-- Mutant survivor: top mutant 104 (control), `bank_read` stuck at 0 in
+- Mutant survivor: top mutant 104 (control; 106 on the release 1.2 RTL), `bank_read` stuck at 0 in
   the write pin of one CMB lane's macro (`rtl/sqe_cmb_bank.sv`, line 177,
   slice 3, bank 1, lane 3), so that a list read of that lane also writes
   the waiting write's data over the word just read. The read returns the
@@ -193,8 +223,10 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make signoff` | both levels from synthesis to GDS, the sign-off command at each level, then the own checks |
 | `make own-checks` | four-state reset run, scan shift simulation, SLVT share, flat timing, and each check's bad input |
 | `make clock-report-slice`, `make trunk-report` | clock tree figures with the 60 ps check at SS, and the clock-trunk layer report |
+| `make trunk-report-fixtures` | the clock-trunk layer report on small good and bad databases drawn from the kit (part of `make test`) |
 | `make handoff` | the hand-off views of both finished levels under `build/handoff/`, with a manifest |
-| `make eco-top`, `make eco-own`, `make eco-handoff` | the release 1.2 ECO through the top's stream, its own checks and its hand-off views |
+| `make sources` | the release 1.2 copy of the RTL, bench, model and cases in `build/src` (the patches of `eco/` applied) |
+| `make repairs-before` | the cases of the release 1.2 repairs on its RTL without the repairs, where each must fail |
 | `make release-1.1-race` | the disable and next-page claim race on release 1.1 (fails, see `tb/pending`) |
 
 The test command is `make test`.
@@ -207,6 +239,6 @@ and outcomes), `plan.rst` (structure and pipeline), `slice.rst` and
 sources, scan chains and the flow's stages), `clocking.rst`,
 `constraints.rst` (budgets and exceptions), `models.rst`,
 `verification.rst` (bench, coverage and the RTL freeze), `own_checks.rst`,
-`design_review.rst`, `integration.rst` (for the chip integrator) and `eco.rst` (the release 1.2
-ECO). Run records are in `runs/`, starting at
-`runs/runs.rst`.
+`design_review.rst`, `integration.rst` (for the chip integrator) and `eco.rst` (release 1.2:
+its patches, new registers and the functional ECO set aside). Run records are in `runs/`,
+starting at `runs/runs.rst`.
