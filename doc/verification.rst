@@ -386,7 +386,9 @@ are folded into existing runs, so that they count at a release:
        (``link_blip``), beside two- and three-cycle ones
    * - ``errors``
      - doorbell beats with lane 0 full and a partial lane 1, 2 or 3
-       (``doorbell_lanes``)
+       (``doorbell_lanes``), and next-page pointer faults in slice 7 after
+       2 to 12 sent segments: outside the window or into a live page (02h),
+       and misaligned (13h)
 
 The case ``claim_race`` sweeps a queue disable over the cycles around a
 next-page claim and runs as an extra run of ``sqe_top``. Release 1.1 fails

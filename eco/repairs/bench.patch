@@ -35,7 +35,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      run.doorbell(sq, (first + len(sequence)) % queue.size)
      for entry, code in expected:
          expect_end(run, entry, STATUS_ERROR, code)
-@@ -1574,15 +1584,354 @@
+@@ -1574,15 +1584,408 @@
      read_counters(run, slices=[3])
  
  
@@ -375,6 +375,60 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        run.read(hop_of(sq), queue_reg(sq, REG_SQ_STATE))
 +        run.read(0, REG_DROP_COUNT)
 +    read_counters(run)
++
++
++@extends(errors)
++def pointer_faults_after_errors(run):
++    """Next-page pointers of slice 7 that fail one check each, after some segments were sent.
++
++    A walk of SQ 28 waits on its unwritten list at qwords 1300 to 1319 to be the live command. Each
++    command of SQ 29 has one to eleven entries at the end of page 3, its pointer in qword 2047 and two
++    to forty entries left for the page that the pointer names. Pointers outside the window or over
++    the live page give SC 02h, and misaligned ones in the window give SC 13h. The free pointers name
++    qword 700, which nothing writes, so a pointer taken by mistake stalls the walk there.
++    """
++    run.phase("pointer faults in slice 7")
++    held = 1300
++    held_count = 20
++    free = 700
++    _, stalled_values = list_command(run, 28, run.queue(28).tail, held_count + 1, held, write_list=False)
++    run.sync()
++
++    # Pointer of each command, from the entries left for its next page, and the code expected
++    faults = [
++        (lambda rest: run.cmb_pointer(6, free), SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, free) + 16384, SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, free) ^ (1 << 63), SC_INVALID_FIELD),
++        (lambda rest: (run.host_page() & ~0x3FFF) | (free * 8), SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, held + 4), SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, held - rest + 1), SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, held + held_count - 1), SC_INVALID_FIELD),
++        (lambda rest: run.cmb_pointer(7, free) + 4, SC_PRP_OFFSET_INVALID),
++        (lambda rest: run.cmb_pointer(7, free) + 2, SC_PRP_OFFSET_INVALID),
++        (lambda rest: run.cmb_pointer(7, free) + 1, SC_PRP_OFFSET_INVALID),
++    ]
++    sq = 29
++    for pointer_of, code in faults:
++        count = run.rng.randrange(1, 12)
++        rest = run.rng.randrange(2, 41)
++        start = 4 * PAGE_QWORDS - 1 - count
++        bad = data_command(run, 1 + count + rest, offset=run.rng.choice((0, 0x200, 0x804)))
++        bad.prp2 = run.cmb_pointer(7, start)
++        queue = run.queue(sq)
++        run.write_entry(sq, queue.tail, bad)
++        run.write_qwords(7, start, run.list_values(count) + [pointer_of(rest)])
++        run.doorbell(sq, (queue.tail + 1) % queue.size)
++        expect_end(run, bad, STATUS_ERROR, code)
++        sent = sum(1 for descriptor in run.engine.epoch_descriptors() if descriptor.cid == bad.cid)
++        if sent != count + 2:
++            raise AssertionError(f"{run.name}: command {bad.cid:#x} sends {sent} descriptors, expected "
++                                 f"{count + 1} segments and its error")
++        run.sync()
++
++    # Land the held list
++    run.write_qwords(7, held, stalled_values)
++    run.sync()
++    read_counters(run, slices=[7])
 +
 +
  def main():

@@ -44,14 +44,14 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
     fails release 1.1's RTL there, where the old check passed;
   - a doorbell beat with a partial lane is dropped and counted (case `doorbell_lanes`, in
     `errors`).
-- Landing checks on the release 1.2 RTL (commit 4031ea0, runs with `--only`): `sqe_top` lock,
-  design and bench 16 of 16, coverage 99.5% of lines and 98.8% of branches, mutants 29 of 30
-  and 18 of 20 in control.
-- Mutant survivors: 106 (release 1.1's `bank_read` survivor, see below), 3 (the reset of
+- Landing checks on the release 1.2 RTL (runs with `--only`): `sqe_top` lock, design and
+  bench 16 of 16, coverage 99.5% of lines and 98.8% of branches (commit 4031ea0), mutants
+  29 of 30 and 19 of 20 in control (commit COMMIT_MUT).
+- Mutant survivors: 106 (release 1.1's `bank_read` survivor, see below) and 3 (the reset of
   `next_page_aligned_q` in one context stuck off: the pointer qword's load always writes the
-  bit before a claim reads it, so no test can show the missing reset) and 90
-  (`next_page_ok` stuck at 1 in slice 7's walker: no case had a failing next-page pointer in
-  slice 7; a test for it is being added).
+  bit before a claim reads it, so no test can show the missing reset). Survivor 90
+  (`next_page_ok` stuck at 1 in slice 7's walker) is killed by next-page pointer faults in
+  slice 7, added to `errors`.
 - The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
   the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
   as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
