@@ -46,7 +46,7 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
     `errors`).
 - Landing checks on the release 1.2 RTL (runs with `--only`): `sqe_top` lock, design and
   bench 16 of 16, coverage 99.5% of lines and 98.8% of branches (commit 4031ea0), mutants
-  29 of 30 and 19 of 20 in control (commit COMMIT_MUT).
+  29 of 30 and 19 of 20 in control (commit df2e98a).
 - Mutant survivors: 106 (release 1.1's `bank_read` survivor, see below) and 3 (the reset of
   `next_page_aligned_q` in one context stuck off: the pointer qword's load always writes the
   bit before a claim reads it, so no test can show the missing reset). Survivor 90
