@@ -14,7 +14,9 @@ given in the interface chapter.
 This chapter describes release 1.1 (commit da02d3e). Both levels pass
 every check of the sign-off command in their release runs (Release 1.1,
 section Sign-off command), and every check of the project's own passes on
-the same layouts, the clock-trunk layer report included. The figures in
+the same layouts, the clock-trunk layer report included as it then stood
+(it allowed hops of up to 2 um between the pins of a trunk, which the
+report no longer does). The figures in
 this chapter are those of the layouts that these runs judged: the top of
 top-eco-6 and the slice of slice-eco-9, built by one ``make signoff``
 (Closure runs: ``make signoff`` with the trunk pass). Where a figure has
