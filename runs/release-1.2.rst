@@ -115,9 +115,24 @@ databases from the kit's LEFs and runs the report on each, in 4.6 s:
 A trial route of a 60-leaf M5-M6 trunk in a scratch database, with M2-M4
 barred outside 0.8 um windows around the pins as the flow's trunk rounds do,
 gave clean stacks at only 6 to 11 of 61 pins and 380 to 450 shapes outside,
-mostly M2 and M3 jogs of pin access. The finals of release 1.2 are
-therefore expected to fail the report until the trunk route is mended; no
-final of either release was on the machine to count. The flow keeps its own
+mostly M2 and M3 jogs of pin access. No final of either release was on the machine to count.
+
+On the release 1.2 routes' databases after their trunk rounds
+(``route/trunks.odb`` of slice-route-7 and top-route-9, which the full route
+then keeps), the report finds the same kind of shapes:
+
+.. code-block:: text
+
+   sqe_slice: 312 trunk nets; trunk wire um: M2 76.9 M3 143.8 M4 146.9 M5 4359.4 M6 4148.0
+              6325 trunk shapes outside M5-M6 (M2 75.294 um, M3 140.016 um, M4 141.819 um)
+   sqe_top:   198 trunk nets; trunk wire um: M2 46.5 M3 80.8 M4 94.6 M5 115.0 M6 4531.1 M7 1917.5
+              6130 trunk shapes outside M6-M7 (M2 46.026 um, M3 79.074 um, M4 91.998 um, M5 112.400 um)
+
+In the slice 317 pins are reached by a clean stack and about 845 by a via
+that is not. The trunk rounds bar M2 to M4 (M5 at the top) except in 0.8 um
+windows around each pin, and the router steps aside inside them. The miss
+is listed in ``tb/pending`` until the trunk route is mended, for example
+with windows no larger than a via landing. The flow keeps its own
 selection of trunks to route again (``flow/scripts/trunk_offenders``, the
 former rule), because routing a trunk again for a pin-access jog gives the
 same jog.

@@ -55,9 +55,11 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
   the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
   as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
-  shapes outside" was measured with hops of up to 2 um allowed. A trial route of a trunk
-  gave many pin-access jogs, so the release 1.2 finals are expected to show shapes outside,
-  which will stand as a miss with their count until the route is mended.
+  shapes outside" was measured with hops of up to 2 um allowed. On the release 1.2 routes'
+  databases after their trunk rounds the report finds 6,325 shapes outside M5-M6 in the
+  slice and 6,130 outside M6-M7 at the top, pin-access jogs inside the 0.8 um windows that
+  the trunk rounds leave open at each pin. This is a miss, listed in `tb/pending`
+  (`clock_trunk_layers`) until the trunk route is mended.
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside: its route did not converge, and the repairs change the top too. Its make file,
   configurations and scripts stay in the tree outside the build and CI, and run as they
