@@ -207,6 +207,25 @@ the resources), so the top now routes globally from the pins' shapes
 levels. The slice keeps pin access first, but its stage key changed with
 the script, so its route started again with the top's.
 
+The top's route (top-route-9) then ran in 89.8 minutes at eight threads:
+global route without overflow (14.54% of the resources), setup met and hold
++5.5 ps on the global routes after the repairs and the sizing of 39 clock
+buffers and 449 signal drivers, five trunk rounds, and a full route from
+11,882 violations to 0 in four passes (1,348, 786, 11, 0), with 602,235 um
+of wire and 403,835 vias (release 1.1: 582,327 um and 402,052). Its peak
+memory was 15.2 GB.
+
+The slice's route (slice-route-7) routed globally without overflow (32.17%
+of the resources; release 1.1 34.48%), met setup and kept hold at +0.24 ps
+on the global routes, and finished its six trunk rounds in about 55
+minutes. Its full route started at 19,684 violations. In its second pass,
+after 80.3 minutes in all, the kernel stopped it for lack of memory
+(``Out of memory: Killed process ... (openroad.bin) ... anon-rss:23605380kB``)
+while the top's route and a CI run shared the machine. The slice's route
+needs about 24 GB here, more than the 14 GB seen at release 1.1. It was
+started again alone (slice-route-8), and the top's repair passes wait for
+the slice's final views.
+
 Functional ECO
 --------------
 

@@ -573,6 +573,26 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - n/a
      - n/a
+   * - top-route-9
+     - sqe_top
+     - top-cts-8, commit 817c701 (global route from the pins' shapes)
+     - route, with trunk rounds (602,235 um, 403,835 vias)
+     - met (global-route parasitics)
+     - 0
+     - +5.5
+     - 0
+     - 0 (router)
+     - 178,493 (80%)
+   * - slice-route-7
+     - sqe_slice
+     - slice-cts-7, commit 817c701
+     - killed by the kernel for lack of memory in the full route's second pass (23.6 GB, beside the top's route and a CI run)
+     - met (global-route parasitics)
+     - 0
+     - +0.2
+     - 0
+     - 19,684 after the first pass
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
