@@ -223,8 +223,14 @@ after 80.3 minutes in all, the kernel stopped it for lack of memory
 (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:23605380kB``)
 while the top's route and a CI run shared the machine. The slice's route
 needs about 24 GB here, more than the 14 GB seen at release 1.1. It was
-started again alone (slice-route-8), and the top's repair passes wait for
-the slice's final views.
+started again (slice-route-8), and the kernel stopped it once more after
+43.0 minutes, in its last trunk round at 15.7 GB, because two trials of
+smaller trunk pin windows (13.7 GB each, see Clock-trunk layer report) and
+a CI run had been started beside it. That was a fault of the session's
+load. The route was started a third time (slice-route-9) with at most one
+trial beside it. The top's repair passes wait for the slice's final views.
+Both routes side by side, as ``make signoff`` runs them, need about 40 GB
+of the machine's 47.
 
 Functional ECO
 --------------

@@ -593,6 +593,16 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 19,684 after the first pass
      - n/a
+   * - slice-route-8
+     - sqe_slice
+     - as slice-route-7
+     - killed by the kernel for lack of memory after 43.0 minutes, in its last trunk round, beside two trunk-window trials of 13.7 GB each and a CI run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
