@@ -64,10 +64,17 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   aside: its route did not converge, and the repairs change the top too. Its make file,
   configurations and scripts stay in the tree outside the build and CI, and run as they
   stand at commit c27414d (`doc/eco.rst`, section "Functional ECO").
-- Open: the release 1.2 layout. See `runs/release-1.2.rst` for the stages run so far and
-  their figures. Not yet run on release 1.2: the routes' repair passes, finish, GDS, the
-  sign-off runs and release runs of both levels, the own checks on the finals (clock
-  report, trunk report, flat timing, scan shift, four-state reset, SLVT share) and the
+- Open: the release 1.2 layout, built by `make signoff` from an empty folder with the flow
+  of commit 817c701 (`runs/release-1.2.rst`). Synthesis (slice 48,068 cells, top 25,309),
+  both placements and both trees took 57 minutes, with setup met and hold at +12.0 ps on
+  placement parasitics. The top is routed to no violation (top-route-9: 0 overflow, hold
+  +5.5 ps on the global routes, 602,235 um of wire). The top's first global route stopped
+  at 206 overflow at the slices' clock pins, which routing globally from the pins' shapes
+  removed. The slice's route (about 2.5 hours and 24 GB) was stopped twice by the kernel
+  for lack of memory while other jobs shared the machine, and was running again at this
+  commit. Not yet run on release 1.2: the repair passes of both levels, finish, GDS,
+  the sign-off runs and release runs, the own checks on the finals (clock report, trunk
+  report, flat timing, scan shift, four-state reset, SLVT share), the pictures and the
   hand-off.
 
 ## Release 1.1
