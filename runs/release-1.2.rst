@@ -131,8 +131,29 @@ then keeps), the report finds the same kind of shapes:
 In the slice 317 pins are reached by a clean stack and about 845 by a via
 that is not. The trunk rounds bar M2 to M4 (M5 at the top) except in 0.8 um
 windows around each pin, and the router steps aside inside them. The miss
-is listed in ``tb/pending`` until the trunk route is mended, for example
-with windows no larger than a via landing. The flow keeps its own
+is listed in ``tb/pending`` until the trunk route is mended.
+
+A first attempt at the mend narrowed the windows in which the trunk rounds
+leave M2 to M4 open, from 0.8 um around each pin to 0.1 um and to 0.05 um,
+in two trials of the slice's route on slice-cts-7 (three threads each, in
+scratch folders, stopped after the first trunk round's passes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin window
+     - first round, violations after each pass
+   * - 0.8 um (slice-route-7)
+     - 25, 9, 2, 2, then 0
+   * - 0.1 um
+     - 809, 436, 430, 321, 306, 287, 279, 272 (still routing after about 90 minutes)
+   * - 0.05 um
+     - 4,159 after the first pass (stopped to free memory)
+
+The router cannot reach most pins through a window that small, so a
+narrower window alone is not the mend. The next attempts are to give each
+pin a prepared via stack before the trunk rounds, or to keep the 0.8 um
+window and straighten each stack afterwards. The flow keeps its own
 selection of trunks to route again (``flow/scripts/trunk_offenders``, the
 former rule), because routing a trunk again for a pin-access jog gives the
 same jog.
