@@ -14,7 +14,7 @@ Slice outline
 -------------
 
 The slice starts at 54% utilization, counted as the synthesized cell area
-plus the macros over the outline. The side is rounded to 2.16 um, the
+plus the macros over the outline. The side is rounded down to 2.16 um, the
 smallest step that is a whole number of rows (0.27 um) and of M4 tracks
 (0.048 um), so that the macros, which sit on the M4 track grid, end flush
 with the north edge.
@@ -28,10 +28,14 @@ with the north edge.
      - 5,817 um2
    * - macros, 8 x 16.72 x 42.0 um
      - 5,618 um2
-   * - side, sqrt(11,435 / 0.54) = 145.5 um, rounded to 2.16 um
+   * - side, sqrt(11,435 / 0.54) = 145.5 um, rounded down to 2.16 um
      - 144.72 um
    * - starting utilization
      - 54.6%
+
+Release 1.2 synthesizes to 5,871 um2 of cells (slice-synth of the release
+1.2 build), which gives sqrt(11,489 / 0.54) = 145.9 um and the same
+144.72 um side, at 54.9% starting utilization.
 
 The core stops one row short of the north and south edges. The outer rails
 then keep their vias inside the die, and the macros, which are placed by

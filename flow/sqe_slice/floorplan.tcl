@@ -36,10 +36,14 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d macros, %.1f um2 of macros, %.1f um2 of cells" [llength $macros] $macro_area $cell_area]
 
 # Size the square outline
+# The side is the square root of the synthesized area at the starting utilization, rounded
+# down to the row and track step, as the specification's outline at RTL freeze was sized
+# (144.72 um). Rounded to the nearest step, release 1.2's 54 um2 more of cells gave
+# 146.88 um and a die over the outline's limit at both levels.
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width [ord::dbu_to_microns [$macro_master_db getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master_db getHeight]]
-set side [expr {round(sqrt(($cell_area + $macro_area) / $core_utilization) / $outline_grid) * $outline_grid}]
+set side [expr {floor(sqrt(($cell_area + $macro_area) / $core_utilization) / $outline_grid) * $outline_grid}]
 set array_width [expr {4 * $macro_width + 2 * $min_channel + $macro_gap + 4 * $macro_halo}]
 if {$side < $array_width} {
   puts "floorplan: the macro array sets the outline ([format %.1f $array_width] um)"
