@@ -158,6 +158,69 @@ selection of trunks to route again (``flow/scripts/trunk_offenders``, the
 former rule), because routing a trunk again for a pin-access jog gives the
 same jog.
 
+A second attempt shaped the windows by layer: on each layer below the trunk
+layers a window reaches along the layer's direction only as far as a via
+stack's landing needs, and one or two tracks across it. Probes routed the
+same 32 trunks of the slice (every tenth by name) alone, from slice-route-7's
+global routes, with two router passes, in scratch folders; the strict report
+counted their shapes below M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows below M5 (um beyond each pin, along and across the layer)
+     - router violations after two passes
+     - shapes outside, 32 trunks
+   * - 0.8 all round (the flow, slice-route-7's trunk round)
+     - 0 (after its full round)
+     - 599
+   * - 0.1 all round
+     - 45
+     - 254
+   * - M2 0.08/0.01, M3 0.08/0.04, M4 0.10/0.03
+     - 46
+     - 472
+   * - M2 0.08/0.01, M3 0.08/0.04, M4 0.16/0.03
+     - 25
+     - 568
+
+Shaped windows did worse than a plain 0.1 um window: the router uses
+whatever length a window leaves along a layer, and treats the window's
+edges as metal, so most violations are spacings to the bars on M4 and, on
+M5, between a trunk and a supply strap. A window cannot force a straight
+stack where the router's path cost prefers a step.
+
+A third attempt leaves the stacks to a plan rather than to the router
+(``plan_trunk_stacks``, ``stack_procs.tcl``, trials in scratch folders, not
+in the flow): each trunk pin gets a straight stack of default vias, from a
+point on its M1 shape up to the lowest trunk layer, each via on the tracks
+of its layers and each landing stretched only to its layer's minimum area,
+kept clear of the supply wiring, the macros and the other stacks by each
+layer's spacing, end-of-line and corner rules. While the trunks are routed,
+each planned pin is disconnected and stood in for by a terminal on its
+stack's top, so the router works on the trunk layers only; the pins are then
+joined again and the stacks added to the trunks' wires. On the slice (from
+slice-route-7's global routes):
+
+- 1,055 of the 1,181 trunk pins have room for a stack in place; 126 sit
+  under or beside an M5 supply strap pair (0.312 um every 5.4 um), where no
+  M5 track is free above the pin.
+- Moving the trunk cells that have no room to the nearest free place in
+  their row, or an even number of rows away, up to about 4 um, where every
+  trunk pin of the cell has room, leaves 16 pins of 8 cells without a stack
+  (109 cells moved, 1,165 pins with a stack); the moves come before the
+  incremental global route that precedes the trunk rounds.
+- The first trial (stacks without the moves, one trunk round as the flow
+  routes it) came down to 4 violations in 64 router passes (487, 57, 30,
+  12, 5, then 4 from the 33rd pass on): three M5 spacings between trunks and
+  VSS straps, one M4 short with a bar at a pin without a stack. The flow
+  then hands every trunk of the round to the full route, which would undo
+  the stacks; the trial's rounds instead route again only the trunks that
+  the last violations name.
+- The second trial (with the moves, 16 passes a round) reached 34
+  violations after four passes (453, 80, 48, 34) and was then stopped
+  to keep memory for the release routes beside it.
+
 The layout of release 1.2
 -------------------------
 
@@ -252,6 +315,30 @@ load. The route was started a third time (slice-route-9) with at most one
 trial beside it. The top's repair passes wait for the slice's final views.
 Both routes side by side, as ``make signoff`` runs them, need about 40 GB
 of the machine's 47.
+
+The next session resumed the build (slice-route-10): the slice routed to
+no violation in 79.7 minutes (398,326 um, 633,906 vias, peak 26.1 GB), and
+its ECO passes, finish, GDS and views followed in 23 minutes (flow setup
++12.6 ps, hold +7.6 ps). The release build then stopped at
+``supply-sources-check``: the committed supply feed points no longer
+matched the top's grid, because the top had grown to 667.44 x 333.76 um.
+The floorplan sized the slice as the square root of the synthesized area
+at 54% utilization rounded to the nearest 2.16 um step; release 1.2's
+5,871.3 um2 of cells (release 1.1: 5,817) gave 145.86 um and thus
+146.88 um, a slice of 21,574 um2 against the outline's limit of 20,944
+and a top of 222,765 um2 against 217,100. The specification's outline was
+sized rounded down, so the floorplan now rounds down (commit 852a4c8) and
+the slice stays at 144.72 um (54.9% starting utilization); everything from
+the floorplan was built again, and the 146.88 um build was set aside.
+
+From the floorplan to both routes took 43 minutes (slice-place-8,
+slice-cts-8, top-place-9, top-cts-9). The slice's route (slice-route-11)
+took 92.5 minutes beside the top's: global route without overflow, six
+trunk rounds (one trunk of 309 left to the full route), and a full route
+from 19,883 violations to 0 (400,885 um, 637,339 vias, peak 27.1 GB). A
+trunk-stack trial beside the trunk rounds was stopped by a memory watch
+when less than 6 GB was left, and with both full routes running the machine
+had 6 GB free at the lowest.
 
 Functional ECO
 --------------

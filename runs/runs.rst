@@ -603,6 +603,76 @@ sign-off command's figures are in the sign-off record.
      - 0
      - n/a
      - n/a
+   * - slice-route-9
+     - sqe_slice
+     - as slice-route-7
+     - stopped with its session, in its full route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - slice-route-10
+     - sqe_slice
+     - as slice-route-7 (146.88 um outline), commit 9c6299b
+     - global route, repair, six trunk rounds, full route to no violation in 79.7 minutes (398,326 um, 633,906 vias, 26.1 GB); its ECO passes and finish followed (flow setup +12.6 ps, hold +7.6 ps); set aside, since the outline was over its limit (see below)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 13,087 (61%)
+   * - slice-place-8
+     - sqe_slice
+     - release 1.2, 48,068 cells, 144.72 um outline, commit 852a4c8
+     - global placement 6.7 min, repair 0.6, detailed placement 1.9
+     - 0 (met)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,614 (60%)
+   * - slice-cts-8
+     - sqe_slice
+     - slice-place-8
+     - tree 7.4 min (610 hold buffers), shift-mode hold 0.7, tree views 1.0
+     - 0 (met)
+     - 0
+     - +11.9
+     - n/a
+     - n/a
+     - 12,942 (62%)
+   * - top-place-9
+     - sqe_top
+     - release 1.2, 25,309 cells, on slice-cts-8's views, commit 852a4c8
+     - global placement 7.1 min, repair 1.1, detailed placement 2.9
+     - 0 (met)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 173,180 (80%)
+   * - top-cts-9
+     - sqe_top
+     - top-place-9
+     - tree 12.2 min (1,053 hold buffers), shift-mode hold 0.6 (12 buffers)
+     - 0 (met)
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 173,406 (80%)
+   * - slice-route-11
+     - sqe_slice
+     - slice-cts-8, commit 852a4c8
+     - global route, repair and sizing, six trunk rounds (1 trunk left to the full route), full route to no violation in 92.5 minutes (400,885 um, 637,339 vias, 27.1 GB)
+     - 0 (met, global routes)
+     - 0
+     - -1.3 (global routes, before the ECO)
+     - 0
+     - 0 (router)
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
