@@ -191,8 +191,8 @@ M5, between a trunk and a supply strap. A window cannot force a straight
 stack where the router's path cost prefers a step.
 
 A third attempt leaves the stacks to a plan rather than to the router
-(``plan_trunk_stacks``, ``stack_procs.tcl``, trials in scratch folders, not
-in the flow): each trunk pin gets a straight stack of default vias, from a
+(``flow/trunk_stacks/``: the planner, its procedures and the flow change as
+a patch, not part of ``make signoff``; trials in scratch folders): each trunk pin gets a straight stack of default vias, from a
 point on its M1 shape up to the lowest trunk layer, each via on the tracks
 of its layers and each landing stretched only to its layer's minimum area,
 kept clear of the supply wiring, the macros and the other stacks by each
@@ -220,6 +220,16 @@ slice-route-7's global routes):
 - The second trial (with the moves, 16 passes a round) reached 34
   violations after four passes (453, 80, 48, 34) and was then stopped
   to keep memory for the release routes beside it.
+- The third trial runs the whole routing stage with the change, on
+  slice-cts-8 of the 144.72 um build: 104 trunk cells moved to free places
+  and 10 over other cells (the detailed placer moved those aside), then
+  1,167 of the 1,172 trunk pins got a stack (5 without). Its first trunk
+  round was in its first router pass at this commit (265 violations
+  halfway through); its result, the trunk report on its trunks and its
+  full route are not known yet. The moves are 0.32 um (x plus y) at the
+  median and 4.48 um at most (a clock gate); a moved trunk cell shifts
+  its branch's clock arrival, which the route stage's repairs and the ECO
+  passes would have to absorb; that is not measured yet either.
 
 The layout of release 1.2
 -------------------------

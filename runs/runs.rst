@@ -673,6 +673,26 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 0 (router)
      - n/a
+   * - top-route-10
+     - sqe_top
+     - top-cts-9, slice-cts-8's tree views, commit 852a4c8
+     - global route, repair and sizing, eight trunk rounds (1 trunk left to the full route), full route to no violation in 105.1 minutes (593,279 um, 402,407 vias, 16.2 GB)
+     - 0 (met, global routes)
+     - 0
+     - +2.0 (global routes)
+     - 0
+     - 0 (router)
+     - n/a
+   * - slice-eco-11
+     - sqe_slice
+     - slice-route-11, commit 852a4c8
+     - ECO func pass 22.5 min (router 560, 174, 0), trunk pass not applied (1 trunk still off its layers by the flow's rule), trim pass 16.7 min (9, 0), shift pass 10.0 min, finish 1.1 min, GDS and views
+     - +2.6 (flow extraction, finish)
+     - 0
+     - +5.9 (flow extraction, finish)
+     - n/a
+     - 0 (router)
+     - 13,057 (63%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

@@ -18,9 +18,10 @@ and the supply mesh and fill left out: eight slices in two rows, the spine betwe
 both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
 descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
 bench are complete and pass the landing checks (`make test`), and it is laid out again from
-its RTL by `make signoff`. That build has not yet reached sign-off, so no release 1.2
-database, sign-off run, own check on its finals or hand-off exists (section "Release 1.2, in
-progress"). The figures under Targets are release 1.1's.
+its RTL by `make signoff`. That build, at commit 852a4c8, has routed both levels and
+finished the slice; the top's repair passes and both sign-off runs were running at this
+commit, so no release 1.2 sign-off result, own check on its finals or hand-off exists yet
+(section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -56,26 +57,37 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
   as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
   shapes outside" was measured with hops of up to 2 um allowed. On the release 1.2 routes'
-  databases after their trunk rounds the report finds 6,325 shapes outside M5-M6 in the
-  slice and 6,130 outside M6-M7 at the top, pin-access jogs inside the 0.8 um windows that
-  the trunk rounds leave open at each pin. This is a miss, listed in `tb/pending`
-  (`clock_trunk_layers`) until the trunk route is mended.
+  databases after their trunk rounds (slice-route-7, top-route-9) the report finds 6,325
+  shapes outside M5-M6 in the slice and 6,130 outside M6-M7 at the top, pin-access jogs
+  inside the 0.8 um windows that the trunk rounds leave open at each pin. This is a miss,
+  listed in `tb/pending` (`clock_trunk_layers`); the flow of `make signoff` still routes
+  trunks this way. Mending it: narrower windows (0.1 and 0.05 um) did not converge, and
+  windows shaped by layer left more shapes outside than a plain 0.1 um window (472 and 568
+  against 254 on 32 trunks). The third attempt, in `flow/trunk_stacks/` (a patch and two
+  scripts, not yet part of `make signoff`), draws a straight stack at each trunk pin and
+  routes the trunks to the stacks' tops; on the slice it moves 114 trunk cells off the
+  strap columns and plans stacks at 1,167 of 1,172 trunk pins. Its trial of the whole
+  routing stage had not finished its first trunk round at this commit, so whether it
+  converges, and what it costs in timing, is open (`runs/release-1.2.rst`, section
+  "Clock-trunk layer report").
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside: its route did not converge, and the repairs change the top too. Its make file,
   configurations and scripts stay in the tree outside the build and CI, and run as they
   stand at commit c27414d (`doc/eco.rst`, section "Functional ECO").
-- Open: the release 1.2 layout, built by `make signoff` from an empty folder with the flow
-  of commit 817c701 (`runs/release-1.2.rst`). Synthesis (slice 48,068 cells, top 25,309),
-  both placements and both trees took 57 minutes, with setup met and hold at +12.0 ps on
-  placement parasitics. The top is routed to no violation (top-route-9: 0 overflow, hold
-  +5.5 ps on the global routes, 602,235 um of wire). The top's first global route stopped
-  at 206 overflow at the slices' clock pins, which routing globally from the pins' shapes
-  removed. The slice's route (about 2.5 hours and 24 GB) was stopped twice by the kernel
-  for lack of memory while other jobs shared the machine, and was running again at this
-  commit. Not yet run on release 1.2: the repair passes of both levels, finish, GDS,
-  the sign-off runs and release runs, the own checks on the finals (clock report, trunk
-  report, flat timing, scan shift, four-state reset, SLVT share), the pictures and the
-  hand-off.
+- The release 1.2 layout, built by `make signoff` at commit 852a4c8 (`runs/release-1.2.rst`,
+  section "The layout of release 1.2"; runs in `runs/runs.rst`). A first complete slice
+  route was set aside: the floorplan had rounded the slice's side to the nearest 2.16 um
+  step, and release 1.2's 54 um2 more of cells made it 146.88 um, over the outline's limit
+  at both levels. The floorplan now rounds down, as the specification's outline was sized,
+  and the slice is 144.72 um again. From the floorplan: placements and trees in 43 minutes
+  (setup met, hold +11.9 ps in the slice and +12.0 ps at the top), slice-route-11 to no
+  violation in 92.5 minutes (400,885 um, 27.1 GB), top-route-10 to no violation in 105.1
+  minutes beside it (593,279 um, 16.2 GB), and the slice's repair passes, finish, GDS and
+  views in 58 minutes (flow timing: setup +2.6 ps, hold +5.9 ps; 13,057 um2). Running at
+  this commit: the top's repair passes and finish, and the slice's sign-off run. Not yet
+  run on release 1.2: the top's sign-off run, the release runs, the own checks on the
+  finals (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT
+  share), the pictures and the hand-off.
 
 ## Release 1.1
 
