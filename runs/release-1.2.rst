@@ -350,6 +350,31 @@ trunk-stack trial beside the trunk rounds was stopped by a memory watch
 when less than 6 GB was left, and with both full routes running the machine
 had 6 GB free at the lowest.
 
+The top's route (top-route-10) took 105.1 minutes: eight trunk rounds (one
+trunk left to the full route), a full route from 12,346 violations to 0
+(593,279 um, 402,407 vias, peak 16.2 GB), hold +2.0 ps on the global
+routes. The slice's repair passes (slice-eco-11) took 58 minutes with
+finish, GDS and views: the func pass routed to no violation in three
+router passes (560, 174, 0); the trunk pass was not applied, since one
+trunk stayed off its layers by the flow's rule; the trim pass (9, 0) and
+the shift pass followed. Flow timing on the final: setup +2.6 ps, hold
++5.9 ps.
+
+The sign-off command on the slice's final (``make signoff``'s slice run,
+six jobs, 35 minutes beside the top's repair passes) failed one check:
+
+.. code-block:: text
+
+   electrical  fail  slew/func/SS   1 pins over; worst desc_data[47] 0.1062 ns (at most 0.1)
+                     slew/shift/SS  1 pins over; worst desc_data[47] 0.1062 ns (at most 0.1)
+                     slew/func/TT   0 pins over; worst desc_data[47] 0.09469 ns
+   figures     setup_slack_ns 0.002616, hold_slack_ns 0.011041 (FF), die_area_um2 20943.8784
+
+Every other check passed or did not apply (goals, DRC on 45 of 225
+windows, LVS by tracing, IR drop, clocks, mutants with survivor 114 in
+control). The output port's driver needs a repair on the routed slice; the
+top's repair passes read the slice's views, which this does not change.
+
 Functional ECO
 --------------
 

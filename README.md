@@ -19,9 +19,10 @@ both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abo
 descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
 bench are complete and pass the landing checks (`make test`), and it is laid out again from
 its RTL by `make signoff`. That build, at commit 852a4c8, has routed both levels and
-finished the slice; the top's repair passes and both sign-off runs were running at this
-commit, so no release 1.2 sign-off result, own check on its finals or hand-off exists yet
-(section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
+finished the slice. The slice's sign-off run fails on one output transition (106.2 ps
+against 100 ps at SS); the top's repair passes were running at this commit, so no release
+1.2 level is signed off and no own check on its finals or hand-off exists yet (section
+"Release 1.2, in progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -53,6 +54,13 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   bit before a claim reads it, so no test can show the missing reset). Survivor 90
   (`next_page_ok` stuck at 1 in slice 7's walker) is killed by next-page pointer faults in
   slice 7, added to `errors`.
+- Mutant survivor of the slice's own run (`signoff/sqe_slice.toml`, control set, seen in the
+  CI runs of 23bed5f and a505cfd and not listed until this commit): 114, `claim_ok` stuck at
+  1 in the fail term of walker context 2's next-page claim, so that a next-page claim that
+  fails (bad pointer or overlap) no longer marks that context's command as failed; the
+  hold and pointer bits still see the real `claim_ok`. The mutants check passes with it
+  counted. The slice-level bench has no failing next-page claim in context 2; a case that
+  kills it is owed and not written yet.
 - The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
   the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
   as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
@@ -83,11 +91,17 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   (setup met, hold +11.9 ps in the slice and +12.0 ps at the top), slice-route-11 to no
   violation in 92.5 minutes (400,885 um, 27.1 GB), top-route-10 to no violation in 105.1
   minutes beside it (593,279 um, 16.2 GB), and the slice's repair passes, finish, GDS and
-  views in 58 minutes (flow timing: setup +2.6 ps, hold +5.9 ps; 13,057 um2). Running at
-  this commit: the top's repair passes and finish, and the slice's sign-off run. Not yet
-  run on release 1.2: the top's sign-off run, the release runs, the own checks on the
-  finals (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT
-  share), the pictures and the hand-off.
+  views in 58 minutes (flow timing: setup +2.6 ps, hold +5.9 ps; 13,057 um2).
+- The slice's sign-off run on that final (`signoff run signoff/sqe_slice.toml` in `make
+  signoff`, 35 minutes): **FAIL**, on `electrical` alone. The output port `desc_data[47]`
+  has a transition of 106.2 ps at SS in both modes, against 100 ps; TT (94.7 ps) and FF
+  pass. Every other check passes or does not apply: setup +2.6 ps at SS, hold +11.0 ps
+  (FF), die 20,943.9 um2 (`goals` pass), DRC, LVS by tracing, IR drop, clocks, mutants
+  (survivor 114, below). The port's driver needs an ECO on the routed slice; it is not
+  done yet. Running at this commit: the top's repair passes and finish. Not yet run on
+  release 1.2: the top's sign-off run, the release runs, the own checks on the finals
+  (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT share), the
+  pictures and the hand-off.
 
 ## Release 1.1
 
