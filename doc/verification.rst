@@ -388,7 +388,8 @@ are folded into existing runs, so that they count at a release:
      - doorbell beats with lane 0 full and a partial lane 1, 2 or 3
        (``doorbell_lanes``), and next-page pointer faults in slice 7 after
        2 to 12 sent segments: outside the window or into a live page (02h),
-       and misaligned (13h)
+       and misaligned (13h), first with one context held and then in each
+       of the four contexts in turn
 
 The case ``claim_race`` sweeps a queue disable over the cycles around a
 next-page claim and runs as an extra run of ``sqe_top``. Release 1.1 fails

@@ -71,6 +71,49 @@ A doorbell beat with a partial lane
    The ingress tested partial lanes for CMB writes only. A doorbell beat
    with a partial lane 1, 2 or 3 is now dropped and counted.
 
+Mutant 114 of the slice
+-----------------------
+
+The slice's mutants run (``signoff/sqe_slice.toml``, control set) left
+mutant 114 alive in every CI run on the release 1.2 RTL, and it was not
+listed until commit a91e290:
+
+.. code-block:: text
+
+   survivor 114 (control): src/rtl/sqe_prp_walker.sv:400: u_walker.claim_ok stuck at 1 in
+   '~claim_ok', in the logic of u_walker.g_context[2].fail_q
+
+A slice gives a fetched command its lowest free context, and the pointer
+faults of ``errors`` held only context 0, so every faulting command was
+walked by context 1. The run now also rings faulting commands in slice 7
+while each of its contexts walks them in turn, with walks of SQ 28 that
+wait on unwritten lists holding the lower contexts. Runs with ``--only``
+in a scratch clone on the new bench patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - sqe_slice mutants
+     - 30 of 30, control 19 of 20 (114 survives)
+     - 30 of 30, control 20 of 20
+   * - sqe_slice design, bench
+     - pass
+     - pass (16 of 16)
+   * - sqe_top design, bench
+     - pass
+     - pass (16 of 16)
+   * - ``make repairs-before``
+     - pass
+     - pass (``errors`` still fails without the repairs, before the new phase)
+
+Mutant 114 fails in the new phase (``context 2``, a descriptor missing
+at cycle 101525) and passes the previous cases. Hand-made copies of the
+fault in contexts 0 and 3 fail in their own phases. The top's mutants run
+was not repeated on this bench patch.
+
 Bench credit check
 ------------------
 
@@ -374,6 +417,23 @@ Every other check passed or did not apply (goals, DRC on 45 of 225
 windows, LVS by tracing, IR drop, clocks, mutants with survivor 114 in
 control). The output port's driver needs a repair on the routed slice; the
 top's repair passes read the slice's views, which this does not change.
+
+The clock-trunk layer report on the slice's final (``6_final.odb`` of
+slice-eco-11):
+
+.. code-block:: text
+
+   clock_trunk_report: layer  stack shapes  stack um outside shapes outside um
+   clock_trunk_report: V1              297     0.000            865      0.000
+   clock_trunk_report: M2              297     1.368            956     76.842
+   clock_trunk_report: V2              300     0.000            917      0.000
+   clock_trunk_report: M3              379     3.759            969    142.998
+   clock_trunk_report: V3              300     0.000            757      0.000
+   clock_trunk_report: M4              595     4.947           1160    158.634
+   clock_trunk_report: V4              300     0.000            814      0.000
+   clock_trunk_report: 315 trunk nets, 543 leaf nets; trunk wire um: M2 78.2 M3 146.8 M4 163.6 M5 4470.7 M6 4041.2
+   clock_trunk_report: 6438 trunk shapes outside M5-M6, 0 trunk nets unrouted
+   clock_trunk_report: FAIL
 
 Functional ECO
 --------------

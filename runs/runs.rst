@@ -693,6 +693,16 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (router)
      - 13,057 (63%)
+   * - top-eco-7
+     - sqe_top
+     - top-route-10, slice views of slice-eco-11, commit 852a4c8
+     - ECO func pass 18.4 min, trunk pass not applied (1 trunk still off its layers by the flow's rule), trim pass 0.8 min, shift pass 23.9 min, finish 1.0 min, GDS and picture; own clock report FAIL (2 trunk nets over 60 ps at SS, worst 62.1 ps)
+     - -0.73 (flow extraction, finish)
+     - -0.79
+     - +10.7 (flow extraction, finish)
+     - n/a
+     - 0 (router)
+     - 173,481 (80%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

@@ -19,10 +19,11 @@ both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abo
 descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
 bench are complete and pass the landing checks (`make test`), and it is laid out again from
 its RTL by `make signoff`. That build, at commit 852a4c8, has routed both levels and
-finished the slice. The slice's sign-off run fails on one output transition (106.2 ps
-against 100 ps at SS); the top's repair passes were running at this commit, so no release
-1.2 level is signed off and no own check on its finals or hand-off exists yet (section
-"Release 1.2, in progress"). The figures under Targets are release 1.1's.
+finished both levels. The slice's sign-off run fails on one output transition (106.2 ps
+against 100 ps at SS); the top's final misses setup by 0.73 ps and its clock transition
+limit on two trunk nets in the flow's own reports, and its sign-off run was running at this
+commit. No release 1.2 level is signed off, and no hand-off exists yet (section "Release
+1.2, in progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -54,13 +55,15 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   bit before a claim reads it, so no test can show the missing reset). Survivor 90
   (`next_page_ok` stuck at 1 in slice 7's walker) is killed by next-page pointer faults in
   slice 7, added to `errors`.
-- Mutant survivor of the slice's own run (`signoff/sqe_slice.toml`, control set, seen in the
-  CI runs of 23bed5f and a505cfd and not listed until this commit): 114, `claim_ok` stuck at
-  1 in the fail term of walker context 2's next-page claim, so that a next-page claim that
-  fails (bad pointer or overlap) no longer marks that context's command as failed; the
-  hold and pointer bits still see the real `claim_ok`. The mutants check passes with it
-  counted. The slice-level bench has no failing next-page claim in context 2; a case that
-  kills it is owed and not written yet.
+- Mutant 114 of the slice's own run (`signoff/sqe_slice.toml`, control set) survived until
+  commit a91e290: `claim_ok` stuck at 1 in the fail term of walker context 2's next-page
+  claim, so that a failed next-page claim did not mark that context's command as failed.
+  The bench's pointer faults all fell in context 1, since a slice gives a command its lowest
+  free context. The run `errors` now also makes next-page pointer faults in slice 7 while
+  each of its four contexts walks the faulting command (walks with unwritten lists hold the
+  lower contexts), and kills 114: the slice's mutants run caught 30 of 30 and 20 of 20 in
+  control, and its bench, the top's bench and `make repairs-before` pass (runs with `--only`
+  in a scratch folder on this bench patch).
 - The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
   the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
   as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
@@ -77,7 +80,8 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   strap columns and plans stacks at 1,167 of 1,172 trunk pins. Its trial of the whole
   routing stage had not finished its first trunk round at this commit, so whether it
   converges, and what it costs in timing, is open (`runs/release-1.2.rst`, section
-  "Clock-trunk layer report").
+  "Clock-trunk layer report"). On the release 1.2 slice final the report finds 6,438
+  shapes outside M5-M6 (76.8 um of wire on M2, 143.0 on M3, 158.6 on M4).
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside: its route did not converge, and the repairs change the top too. Its make file,
   configurations and scripts stay in the tree outside the build and CI, and run as they
@@ -98,7 +102,13 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   pass. Every other check passes or does not apply: setup +2.6 ps at SS, hold +11.0 ps
   (FF), die 20,943.9 um2 (`goals` pass), DRC, LVS by tracing, IR drop, clocks, mutants
   (survivor 114, below). The port's driver needs an ECO on the routed slice; it is not
-  done yet. Running at this commit: the top's repair passes and finish. Not yet run on
+  done yet. The slice's final is pictured in `runs/sqe_slice-floorplan-1.2.png` (the
+  flow's picture stage).
+- The top's repair passes and finish (top-eco-7, 55 minutes) ended with setup at -0.73 ps
+  and hold at +10.7 ps in the flow's own timing, and the own clock report fails there: two
+  nets of the top's own core_clk trunk (76.5 and 155.8 um spans, BUFx24 drivers) reach
+  62.1 and 61.8 ps at SS against 60 ps (the slice's worst is 55.7 ps). The top's sign-off
+  run and the other own checks were running at this commit. Not yet run on
   release 1.2: the top's sign-off run, the release runs, the own checks on the finals
   (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT share), the
   pictures and the hand-off.
