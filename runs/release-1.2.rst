@@ -266,10 +266,11 @@ slice-route-7's global routes):
 - The third trial runs the whole routing stage with the change, on
   slice-cts-8 of the 144.72 um build: 104 trunk cells moved to free places
   and 10 over other cells (the detailed placer moved those aside), then
-  1,167 of the 1,172 trunk pins got a stack (5 without). Its first trunk
-  round was in its first router pass at this commit (265 violations
-  halfway through); its result, the trunk report on its trunks and its
-  full route are not known yet. The moves are 0.32 um (x plus y) at the
+  1,167 of the 1,172 trunk pins got a stack (5 without). A memory watch
+  stopped it in the first router pass of its first trunk round (265
+  violations halfway through), when the machine had 5.4 GB left beside the
+  release build; its result, the trunk report on its trunks and its full
+  route are not known. The moves are 0.32 um (x plus y) at the
   median and 4.48 um at most (a clock gate); a moved trunk cell shifts
   its branch's clock arrival, which the route stage's repairs and the ECO
   passes would have to absorb; that is not measured yet either.

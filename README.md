@@ -78,8 +78,9 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   scripts, not yet part of `make signoff`), draws a straight stack at each trunk pin and
   routes the trunks to the stacks' tops; on the slice it moves 114 trunk cells off the
   strap columns and plans stacks at 1,167 of 1,172 trunk pins. Its trial of the whole
-  routing stage had not finished its first trunk round at this commit, so whether it
-  converges, and what it costs in timing, is open (`runs/release-1.2.rst`, section
+  routing stage was stopped by a memory watch in its first trunk round (to keep memory for
+  the release build beside it), so whether it converges, and what it costs in timing, is
+  open (`runs/release-1.2.rst`, section
   "Clock-trunk layer report"). On the release 1.2 slice final the report finds 6,438
   shapes outside M5-M6 (76.8 um of wire on M2, 143.0 on M3, 158.6 on M4).
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
