@@ -436,6 +436,53 @@ slice-eco-11):
    clock_trunk_report: 6438 trunk shapes outside M5-M6, 0 trunk nets unrouted
    clock_trunk_report: FAIL
 
+The top's repair passes (top-eco-7, on the slice's final views) and finish
+ended at setup -0.73 ps and hold +10.7 ps in the flow's timing. The top's
+sign-off run (``make signoff``, eleven jobs, about 80 minutes beside the
+own checks) failed three checks:
+
+.. code-block:: text
+
+   slack   fail  setup/func/SS -0.022582 ns, hw_data[57] to u_ingress.capture_data[57]$_DFF_P_/D;
+                 45 of 17799 endpoints miss, by 0.2521 ns in all
+   levels  fail  sqe_slice: build/signoff/sqe_slice/report.json says FAIL
+   record  fail  setup_slack_ns -0.022582, recorded as 0.016547 (within 0.0222)
+   SIGNOFF FAIL sqe_top (not signed off): 27 passed; failed: slack, levels, record
+
+Clocks, electrical, DRC (2,178 windows drawn, 436 judged), IR drop, goals
+(217,035 um2) and the function checks passed; hold +12.3 ps at FF. The own
+checks of ``make signoff`` on both finals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - top
+   * - clock report (60 ps at SS)
+     - pass, 55.7 ps
+     - fail, 2 nets of the top's own core_clk trunk at 62.1 and 61.8 ps
+   * - clock-trunk layer report
+     - fail, 6,438 shapes outside M5-M6
+     - fail, 6,208 shapes outside M6-M7
+   * - flat timing
+     - fail, setup -47.7 ps (func, SS); 9 loaded nets without parasitics in one run
+     -
+   * - scan shift
+     - pass, 2 chains, 6,899 flops
+     - pass, 8 chains, 62,786 flops
+   * - four-state reset
+     - pass, 0 unknown of 4,068 samples
+     -
+   * - SLVT share
+     - 6.9%
+     - 5.9%
+
+The input ports of the top's ingress carry 65% of the period from across the
+die, and the top's own ECO did not close them on the release 1.2 tree; the
+slice's port transition and the top's trunk slews need repairs of their
+own. None of these was attempted at this stop.
+
 Functional ECO
 --------------
 

@@ -18,12 +18,11 @@ and the supply mesh and fill left out: eight slices in two rows, the spine betwe
 both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
 descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
 bench are complete and pass the landing checks (`make test`), and it is laid out again from
-its RTL by `make signoff`. That build, at commit 852a4c8, has routed both levels and
-finished both levels. The slice's sign-off run fails on one output transition (106.2 ps
-against 100 ps at SS); the top's final misses setup by 0.73 ps and its clock transition
-limit on two trunk nets in the flow's own reports, and its sign-off run was running at this
-commit. No release 1.2 level is signed off, and no hand-off exists yet (section "Release
-1.2, in progress"). The figures under Targets are release 1.1's.
+its RTL by `make signoff`. That build, at commit 852a4c8, ran to the end: the slice's
+sign-off run fails on one output transition (106.2 ps against 100 ps at SS), the top's on
+setup (-22.6 ps at SS on 45 ingress endpoints) and on the slice's result, and the own
+checks fail on the top's trunk slews, flat timing and the clock-trunk layers. No hand-off
+was made (section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -108,8 +107,16 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - The top's repair passes and finish (top-eco-7, 55 minutes) ended with setup at -0.73 ps
   and hold at +10.7 ps in the flow's own timing, and the own clock report fails there: two
   nets of the top's own core_clk trunk (76.5 and 155.8 um spans, BUFx24 drivers) reach
-  62.1 and 61.8 ps at SS against 60 ps (the slice's worst is 55.7 ps). The top's sign-off
-  run and the other own checks were running at this commit. Not yet run on
+  62.1 and 61.8 ps at SS against 60 ps (the slice's worst is 55.7 ps).
+- The top's sign-off run on its final: **FAIL** on `slack` (setup -22.6 ps at SS from
+  `hw_data[57]` into `u_ingress.capture_data[57]`, 45 of 17,799 endpoints), `levels` (the
+  slice's run failed) and `record`; clocks, electrical, DRC, IR drop, goals (217,035 um2)
+  and hold (+12.3 ps) pass. Own checks: clock report fails at the top (above), the trunk
+  report fails at both levels (6,438 and 6,208 shapes outside), flat timing fails (setup
+  -47.7 ps), scan shift (2 and 8 chains), four-state reset (0 of 4,068) and SLVT share
+  (6.9% and 5.9%) pass. The top's final is pictured in `runs/sqe_top-floorplan-1.2.png`.
+  Repairs of the slice's port transition, the top's ingress setup and its trunk slews are
+  the next work; none was attempted yet. Not yet run on
   release 1.2: the top's sign-off run, the release runs, the own checks on the finals
   (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT share), the
   pictures and the hand-off.
