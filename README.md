@@ -116,10 +116,8 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   -47.7 ps), scan shift (2 and 8 chains), four-state reset (0 of 4,068) and SLVT share
   (6.9% and 5.9%) pass. The top's final is pictured in `runs/sqe_top-floorplan-1.2.png`.
   Repairs of the slice's port transition, the top's ingress setup and its trunk slews are
-  the next work; none was attempted yet. Not yet run on
-  release 1.2: the top's sign-off run, the release runs, the own checks on the finals
-  (clock report, trunk report, flat timing, scan shift, four-state reset, SLVT share), the
-  pictures and the hand-off.
+  the next work; none was attempted yet. Not run on release 1.2: the release runs with the
+  lock and the hand-off.
 
 ## Release 1.1
 
