@@ -366,10 +366,30 @@ its list has been cleared by then.
   page overlaps a live command walks nothing, and only the qwords of that
   page that no other live command holds are cleared.
 - An aborted command reads only what has landed. Its walk stops at the
-  first qword that has not been written, so a disable never waits for a
-  list.
+  first qword that has not been written and clears its page, so a disable
+  never waits for a list. A list sweeper takes the rest of the list.
 - A walk stops at a next-page pointer that fails its checks. The page that
   such a pointer names is not cleared.
+
+The rest of an aborted list can still be on its way, because a doorbell can
+overtake its list by any time. Each slice has as many list sweepers as
+contexts, and each sweeper takes the rest of one aborted list, from the
+qword at which its walk stopped. A list write that lands on the qwords
+that a sweeper waits for is part of the old list. Its data is written, but
+the qword is not marked as written, so no later command reads it, and
+``LANE_DROP_COUNT`` does not change. The sweeper follows the list in order,
+a half at a time, and at a next-page pointer it goes on at the qword that
+the pointer names, when the pointer is qword aligned and inside the window.
+It ends after the list's last entry, at a pointer that fails these checks,
+when a write to the qwords that it waits for meets a qword that a live
+command holds or an in-flight slot (the write is then handled as usual),
+and when a queue disable clears the slot that it waits for. With every
+sweeper busy, an aborted list replaces one of them in turn.
+
+A sweeper relies on the writes of one list landing in the order in which
+the host issued them, and ahead of any later write to the same qwords. A
+list write that lands ahead of an earlier qword of its list is not taken
+by the sweeper and is marked as written.
 
 You must write every list entry again for each command, a retried command,
 an unchanged list and a command that the engine will reject included. A
@@ -421,8 +441,12 @@ Where requests meet
    * - queue disabled with walks stalled
      - every live context of the queue ends with one abort descriptor
        (status 2, SC 08h), its slots and its list up to the first qword
-       that has not landed are cleared, and the queue reads idle; a later enable starts from empty
-       pointers
+       that has not landed are cleared, a list sweeper takes the rest of
+       each list, and the queue reads idle; a later enable starts from
+       empty pointers
+   * - list write of an aborted command that lands after the abort
+     - taken by the command's list sweeper, neither marked as written nor
+       counted
    * - queue disabled while a command has failed a check and its error
        descriptor is not yet sent
      - one abort descriptor (SC 08h) and no error descriptor
@@ -463,6 +487,12 @@ stalled, the slice's other queues wait too.
   lane-written bits, and a later command that uses it could read the old
   list. The rule above prevents this, since every rung command is fetched
   before the disable and then aborted, which clears its list.
+- Write every list that you ring, also for a command that you then
+  disable. The list of an aborted command that never lands keeps its
+  sweeper waiting, and the next writes to the qwords that the sweeper waits
+  for are taken as that list. Before you use those qwords for another list,
+  write the rest of the old list, or enable and disable a queue over their
+  slots.
 - Enabling a queue does not clear the lane-written bits of its slots. Clear
   slots that held list data, by enabling and disabling a queue over them,
   before a queue uses them.
@@ -738,8 +768,10 @@ another queue of the slice that is enabled or not yet idle. Enabling sets
 the queue's pointers to 0. Writing it from 1 to 0 disables the queue: every
 live context of the queue ends with one abort descriptor, the lane-written
 bits of all the queue's slots and of its contexts' lists up to the first
-qword that has not landed are cleared, the head advances with one head
-update for each aborted entry, and the queue then reads idle. Doorbells to
+qword that has not landed are cleared, the rest of each list goes to a list
+sweeper, the head advances with one head update for each aborted entry, and
+the queue then reads idle. The disable also ends every sweeper that waits
+for a qword in the queue's slots. Doorbells to
 a disabled queue are invalid. Data descriptors of an aborted command that
 have already left its slice (up to six, in the top's merge stages) are
 still sent, ahead of its abort descriptor.

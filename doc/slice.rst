@@ -36,6 +36,8 @@ Units
      - entry capture, command checks, first list page
    * - ``sqe_prp_walker``
      - list state of each context, list reads, entry buffers, page moves
+   * - ``sqe_list_sweeper``
+     - the rest of each aborted list, taken as it lands
    * - ``sqe_segmenter``
      - command state of each context, descriptor dispatch, slot release
    * - ``sqe_list_claim``
@@ -199,9 +201,39 @@ of its list is cleared before its last descriptor. Its loads leave the
 buffer empty, and its reads do not wait for the buffer. A failed command
 waits for unwritten qwords as a live one does. An aborted command ends its
 walk at the first read that finds an unwritten qword, since the list may
-never be written. A claim that fails ends the walk. ``list_busy`` stays high
+never be written, and hands the rest of its list to a list sweeper (see
+List sweepers). A claim that fails ends the walk. ``list_busy`` stays high
 from allocation to the end of the walk, pending next-page claims included,
 and the error and abort descriptors wait for it.
+
+List sweepers
+-------------
+
+A slice has as many list sweepers as contexts. When an aborted context's
+read fails its check, the walker hands the rest of the list to a free
+sweeper, or else to the next one in turn. The rest starts at the first lane
+of that read that has not landed, since the lanes before it are cleared with
+the context's page. The hand-over carries that qword, the end of the held
+range, whether the range ends in a pointer and the entries left from that
+qword on.
+
+A sweeper waits for a run of qwords: from its next qword to the end of the
+half or of the range. It compares every write that a bank stores (the
+bank's ``write_enable``) with that run, in the cycle in which the write
+lands, so no later write to the same qwords can pass it. Lanes of the run
+that a write covers are taken: the macros store the data, but the
+lane-written bits stay clear and ``LANE_DROP_COUNT`` does not count them.
+A sweeper that receives its hand-over in a cycle also takes the writes of
+that cycle. When the whole run is taken, the sweeper moves on to the next
+half, or at a pointer to the qword that it names. The pointer is read from
+the offered write data, and its checks are those of the walker except the
+overlap check, which has no meaning for a list that no command holds.
+
+A sweeper ends after its last entry or at a failing pointer. It also ends
+when a write to its run meets a lane that the write check guards (held by a
+live context, or in an in-flight slot), and that write is then handled as
+usual. It ends as well when the release engine's job for a disabled queue
+passes the slot of its run.
 
 Release engine
 --------------
@@ -266,7 +298,8 @@ of the queue whose last descriptor has not been sent is aborted, including
 an entry that is between pick and parse, and a pending error or buffered
 segment is discarded. Each aborted context walks its list up to the first
 qword that has not landed and releases each page before its abort
-descriptor. When the abort descriptor is taken, the
+descriptor. The rest of each list goes to a sweeper. When the abort
+descriptor is taken, the
 entry's slot is released and the head advances over it with a head update,
 as for a completed command.
 

@@ -1,7 +1,8 @@
 # Release 1.2 sources: the frozen RTL, bench, model and cases with the patches of eco/ applied
 
 SRC := build/src
-SRC_PATCHES := $(sort $(wildcard eco/status_codes/*.patch)) $(sort $(wildcard eco/repairs/*.patch))
+SRC_PATCHES := $(sort $(wildcard eco/status_codes/*.patch)) $(sort $(wildcard eco/repairs/*.patch)) \
+	$(sort $(wildcard eco/late_lists/*.patch))
 
 .PHONY: sources
 

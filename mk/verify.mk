@@ -45,8 +45,8 @@ REPAIR_CASES := list_end link_blip doorbell_lanes disable backend_reset errors
 .PHONY: repairs-before
 
 repairs-before: sources
-	@rm -rf $(BEFORE_DIR) && mkdir -p $(BEFORE_DIR) && cp -r $(SRC)/rtl $(BEFORE_DIR)/
-	@patch -R -p1 --no-backup-if-mismatch -s -d $(BEFORE_DIR) < eco/repairs/rtl.patch
+	@rm -rf $(BEFORE_DIR) && mkdir -p $(BEFORE_DIR) && cp -r rtl $(BEFORE_DIR)/
+	@patch -p1 --no-backup-if-mismatch -s -d $(BEFORE_DIR) < eco/status_codes/rtl.patch
 	@echo "repairs-before: building the bench on the RTL without the repairs"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--x-initial unique --x-assign unique --Mdir $(BEFORE_DIR)/obj --top-module sqe_tb -o bench \

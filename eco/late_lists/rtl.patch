@@ -1,0 +1,432 @@
+--- a/rtl/sqe_cmb_bank.sv
++++ b/rtl/sqe_cmb_bank.sv
+@@ -17,6 +17,7 @@
+   output logic [1:0]        offer_valid,
+   output logic [1:0][7:0]   offer_slot,
+   output logic [1:0][3:0]   offer_lanes,
++  output logic [1:0][63:0]  offer_pointer,
+   input  logic [1:0][3:0]   offer_accept,
+   output logic [1:0]        write_enable,
+   output logic [1:0]        queue_room,
+@@ -97,6 +98,7 @@
+     assign offer_slot[bank] = offer_slot_q;
+     assign offer_lanes[bank] = offer_lanes_q;
+     assign offer_data = queued ? queue_data[head] : write_data;
++    assign offer_pointer[bank] = offer_data[255:192];
+     assign write_enable[bank] = offer_valid[bank] & ~bank_read;
+ 
+     // Queue a write that meets a read or an earlier queued write
+--- a/rtl/sqe_list_sweeper.sv
++++ b/rtl/sqe_list_sweeper.sv
+@@ -0,0 +1,195 @@
++// List sweepers
++
++module sqe_list_sweeper #(
++  parameter  int SWEEPERS     = 4,
++  localparam int SWEEPER_BITS = $clog2(SWEEPERS)
++) (
++  input  logic                 core_clk,
++  input  logic                 rst_n,
++  input  logic                 hand_valid,
++  input  logic [10:0]          hand_next,
++  input  logic [10:0]          hand_high,
++  input  logic                 hand_pointer,
++  input  logic [13:0]          hand_entries,
++  input  logic [1:0]           write_enable,
++  input  logic [1:0][7:0]      offer_slot,
++  input  logic [1:0][3:0]      offer_lanes,
++  input  logic [1:0][3:0]      offer_guarded,
++  input  logic [1:0][63:0]     offer_pointer,
++  input  logic [49:0]          list_base,
++  input  logic                 queue_clear,
++  input  logic [7:0]           queue_clear_slot,
++  output logic [1:0][3:0]      consume
++);
++
++  logic [SWEEPERS-1:0]       active;
++  logic                      free_found;
++  logic [SWEEPER_BITS-1:0]   free_sweeper;
++  logic [SWEEPER_BITS-1:0]   turn_sweeper;
++  logic [SWEEPER_BITS-1:0]   hand_sweeper;
++  logic [SWEEPERS-1:0][1:0][3:0] sweeper_consume;
++
++  // Take a free sweeper, or else replace the next one in turn
++  always_comb begin
++    free_found = 1'b0;
++    free_sweeper = '0;
++    for (int s = SWEEPERS - 1; s >= 0; s--) begin
++      if (!active[s]) begin
++        free_found = 1'b1;
++        free_sweeper = SWEEPER_BITS'(s);
++      end
++    end
++  end
++
++  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
++
++  always_ff @(posedge core_clk) begin
++    if (!rst_n) begin
++      turn_sweeper <= '0;
++    end else if (hand_valid && !free_found) begin
++      turn_sweeper <= (turn_sweeper == SWEEPER_BITS'(SWEEPERS - 1)) ? '0 : turn_sweeper + 1'b1;
++    end
++  end
++
++  // Check a pointer as it lands
++  logic [1:0]       pointer_ok;
++  logic [1:0][10:0] pointer_low;
++
++  for (genvar bank = 0; bank < 2; bank++) begin : g_pointer
++    assign pointer_low[bank] = offer_pointer[bank][13:3];
++    assign pointer_ok[bank] = (offer_pointer[bank][2:0] == 3'd0) & (offer_pointer[bank][63:14] == list_base);
++  end
++
++  for (genvar s = 0; s < SWEEPERS; s++) begin : g_sweeper
++    logic        taken;
++    logic        active_q;
++    logic [10:0] low_q;
++    logic [10:0] next_q;
++    logic [10:0] high_q;
++    logic        pointer_q;
++    logic [13:0] entries_q;
++    logic [3:0]  done_q;
++    logic        saved_ok_q;
++    logic [10:0] saved_low_q;
++
++    // Start from the hand-over in the cycle it arrives, so that a write in that cycle is taken
++    logic        active_in;
++    logic [10:0] low_in;
++    logic [10:0] next_in;
++    logic [10:0] high_in;
++    logic        pointer_in;
++    logic [13:0] entries_in;
++    logic [3:0]  done_in;
++
++    assign taken = hand_valid & (hand_sweeper == SWEEPER_BITS'(s));
++    assign active_in = taken | active_q;
++    assign low_in = taken ? hand_next : low_q;
++    assign next_in = taken ? hand_next : next_q;
++    assign high_in = taken ? hand_high : high_q;
++    assign pointer_in = taken ? hand_pointer : pointer_q;
++    assign entries_in = taken ? hand_entries : entries_q;
++    assign done_in = taken ? 4'd0 : done_q;
++
++    // Match the writes that land on the run of qwords that the sweeper waits for
++    logic       bank;
++    logic       page_end;
++    logic [1:0] last_lane;
++    logic [3:0] run;
++    logic       match;
++    logic [3:0] hit;
++    logic       blocked;
++    logic [3:0] taken_lanes;
++    logic [3:0] done_next;
++    logic       run_done;
++    logic       at_pointer;
++    logic       landed_ok;
++    logic [10:0] landed_low;
++
++    assign bank = next_in[2];
++    assign page_end = next_in[10:2] == high_in[10:2];
++    assign last_lane = page_end ? high_in[1:0] : 2'd3;
++    assign run = (4'hF << next_in[1:0]) & (4'hF >> (2'd3 - last_lane));
++    assign match = active_in & write_enable[bank] & (offer_slot[bank] == next_in[10:3]);
++    assign hit = {4{match}} & offer_lanes[bank] & run & ~done_in;
++    assign blocked = |(hit & offer_guarded[bank])
++                   | (active_in & queue_clear & (queue_clear_slot == next_in[10:3]));
++    assign taken_lanes = blocked ? 4'd0 : hit;
++    assign done_next = done_in | taken_lanes;
++    assign run_done = (done_next & run) == run;
++    assign at_pointer = page_end & pointer_in;
++
++    // The pointer is the last lane of its page; keep it if it lands before the rest of its run
++    assign landed_ok = taken_lanes[3] ? pointer_ok[bank] : saved_ok_q;
++    assign landed_low = taken_lanes[3] ? pointer_low[bank] : saved_low_q;
++
++    // Work out the next page as the walker's claim does
++    logic [13:0] entries_rest;
++    logic [14:0] reach;
++    logic        next_pointer;
++    logic [10:0] next_high;
++
++    assign entries_rest = entries_in - {3'd0, high_in - low_in};
++    assign reach = {6'd0, landed_low[8:0]} + {1'b0, entries_rest};
++    assign next_pointer = reach > 15'd512;
++    assign next_high[10:9] = landed_low[10:9];
++    assign next_high[8:0] = next_pointer ? 9'h1FF : landed_low[8:0] + entries_rest[8:0] - 9'd1;
++
++    always_ff @(posedge core_clk) begin
++      if (!rst_n) begin
++        active_q <= 1'b0;
++        low_q <= '0;
++        next_q <= '0;
++        high_q <= '0;
++        pointer_q <= 1'b0;
++        entries_q <= '0;
++        done_q <= '0;
++        saved_ok_q <= 1'b0;
++        saved_low_q <= '0;
++      end else begin
++        active_q <= active_in;
++        low_q <= low_in;
++        next_q <= next_in;
++        high_q <= high_in;
++        pointer_q <= pointer_in;
++        entries_q <= entries_in;
++        done_q <= done_next;
++        if (taken_lanes[3]) begin
++          saved_ok_q <= pointer_ok[bank];
++          saved_low_q <= pointer_low[bank];
++        end
++
++        // End at a qword that a live command holds or a queue disable clears, at the end of
++        // the list or at a bad pointer; else go on to the next run or the next page
++        if (blocked) begin
++          active_q <= 1'b0;
++        end else if (active_in && run_done) begin
++          done_q <= '0;
++          if (at_pointer) begin
++            active_q <= landed_ok;
++            low_q <= landed_low;
++            next_q <= landed_low;
++            high_q <= next_high;
++            pointer_q <= next_pointer;
++            entries_q <= entries_rest;
++          end else if (page_end) begin
++            active_q <= 1'b0;
++          end else begin
++            next_q <= {next_in[10:2] + 9'd1, 2'd0};
++          end
++        end
++      end
++    end
++
++    assign active[s] = active_q;
++    assign sweeper_consume[s][0] = bank ? 4'd0 : taken_lanes;
++    assign sweeper_consume[s][1] = bank ? taken_lanes : 4'd0;
++  end
++
++  always_comb begin
++    consume = '0;
++    for (int s = 0; s < SWEEPERS; s++) begin
++      consume = consume | sweeper_consume[s];
++    end
++  end
++
++endmodule
+--- a/rtl/sqe_prp_walker.sv
++++ b/rtl/sqe_prp_walker.sv
+@@ -31,6 +31,11 @@
+   output logic [CONTEXTS-1:0][10:0] held_low,
+   output logic [CONTEXTS-1:0][10:0] held_high,
+   output logic [CONTEXTS-1:0]       release_request,
++  output logic                      sweep_valid,
++  output logic [10:0]               sweep_next,
++  output logic [10:0]               sweep_high,
++  output logic                      sweep_pointer,
++  output logic [13:0]               sweep_entries,
+   input  logic [CONTEXTS-1:0]       release_done,
+   input  logic [255:0][7:0]         lane_written,
+   input  logic [255:0]              in_flight,
+@@ -151,6 +156,29 @@
+   assign check_ok = &((check_addr[0] ? check_slot_written[7:4] : check_slot_written[3:0]) | ~check_lanes);
+   assign check_reject = check_valid & ~check_ok;
+ 
++  // Hand the rest of a list to the sweepers where an aborted walk stops. The rest starts at
++  // the first lane of the read that has not landed, since the lanes before it are cleared
++  // with the page.
++  logic [3:0] check_missing;
++  logic [1:0] missing_lane;
++
++  assign check_missing = check_lanes & ~(check_addr[0] ? check_slot_written[7:4] : check_slot_written[3:0]);
++
++  always_comb begin
++    missing_lane = 2'd0;
++    for (int lane = 3; lane >= 0; lane--) begin
++      if (check_missing[lane]) begin
++        missing_lane = 2'(lane);
++      end
++    end
++  end
++
++  assign sweep_valid = check_reject & context_abort[check_context];
++  assign sweep_next = {check_addr, missing_lane};
++  assign sweep_high = held_high[check_context];
++  assign sweep_pointer = pointer[check_context];
++  assign sweep_entries = entries_left[check_context] - {12'd0, missing_lane - next_qword[check_context][1:0]};
++
+   assign list_read = issue_valid & queue_room[issue_addr[0]];
+   assign list_addr = issue_addr;
+   assign list_lanes = issue_lanes;
+--- a/rtl/sqe_slice.sv
++++ b/rtl/sqe_slice.sv
+@@ -135,6 +135,9 @@
+   logic [1:0][7:0]   offer_slot;
+   logic [1:0][3:0]   offer_lanes;
+   logic [1:0][3:0]   offer_accept;
++  logic [1:0][3:0]   offer_guarded;
++  logic [1:0][3:0]   offer_consume;
++  logic [1:0][63:0]  offer_pointer;
+   logic [1:0]        write_enable;
+   logic [1:0]        queue_room;
+   logic [3:0]        queued_valid;
+@@ -158,7 +161,8 @@
+     .offer_valid  (offer_valid),
+     .offer_slot   (offer_slot),
+     .offer_lanes  (offer_lanes),
+-    .offer_accept (offer_accept),
++    .offer_accept  (offer_accept),
++    .offer_pointer (offer_pointer),
+     .write_enable (write_enable),
+     .queue_room   (queue_room),
+     .queued_valid (queued_valid),
+@@ -179,6 +183,8 @@
+   logic [CONTEXTS-1:0]       release_done;
+   logic                      entry_release;
+   logic [7:0]                entry_release_slot;
++  logic                      queue_clear;
++  logic [7:0]                queue_clear_slot;
+   logic [255:0][7:0]         lane_written;
+   logic [255:0]              in_flight;
+ 
+@@ -207,6 +213,8 @@
+     .offer_slot         (offer_slot),
+     .offer_lanes        (offer_lanes),
+     .offer_accept       (offer_accept),
++    .offer_guarded      (offer_guarded),
++    .offer_consume      (offer_consume),
+     .write_enable       (write_enable),
+     .queue_room         (queue_room),
+     .queued_valid       (queued_valid),
+@@ -224,6 +232,8 @@
+     .held_high          (held_high),
+     .release_request    (release_request),
+     .release_done       (release_done),
++    .queue_clear        (queue_clear),
++    .queue_clear_slot   (queue_clear_slot),
+     .entry_release      (entry_release),
+     .entry_release_slot (entry_release_slot),
+     .lane_written       (lane_written),
+@@ -302,6 +312,11 @@
+   logic [CONTEXTS-1:0]       context_fail;
+   logic [CONTEXTS-1:0][1:0]  context_cause;
+   logic [CONTEXTS-1:0]       list_busy;
++  logic                      sweep_valid;
++  logic [10:0]               sweep_next;
++  logic [10:0]               sweep_high;
++  logic                      sweep_pointer;
++  logic [13:0]               sweep_entries;
+ 
+   sqe_prp_walker #(
+     .CONTEXTS (CONTEXTS)
+@@ -333,6 +348,11 @@
+     .held_low        (held_low),
+     .held_high       (held_high),
+     .release_request (release_request),
++    .sweep_valid     (sweep_valid),
++    .sweep_next      (sweep_next),
++    .sweep_high      (sweep_high),
++    .sweep_pointer   (sweep_pointer),
++    .sweep_entries   (sweep_entries),
+     .release_done    (release_done),
+     .lane_written    (lane_written),
+     .in_flight       (in_flight),
+@@ -345,6 +365,28 @@
+     .parse_busy      (alloc_valid)
+   );
+ 
++  // List sweepers
++  sqe_list_sweeper #(
++    .SWEEPERS (CONTEXTS)
++  ) u_sweeper (
++    .core_clk         (core_clk),
++    .rst_n            (core_reset_n),
++    .hand_valid       (sweep_valid),
++    .hand_next        (sweep_next),
++    .hand_high        (sweep_high),
++    .hand_pointer     (sweep_pointer),
++    .hand_entries     (sweep_entries),
++    .write_enable     (write_enable),
++    .offer_slot       (offer_slot),
++    .offer_lanes      (offer_lanes),
++    .offer_guarded    (offer_guarded),
++    .offer_pointer    (offer_pointer),
++    .list_base        (list_base),
++    .queue_clear      (queue_clear),
++    .queue_clear_slot (queue_clear_slot),
++    .consume          (offer_consume)
++  );
++
+   // Segmenter and dispatch
+   sqe_segmenter #(
+     .CONTEXTS (CONTEXTS)
+--- a/rtl/sqe_slot_tracker.sv
++++ b/rtl/sqe_slot_tracker.sv
+@@ -26,6 +26,8 @@
+   input  logic [1:0][7:0]           offer_slot,
+   input  logic [1:0][3:0]           offer_lanes,
+   output logic [1:0][3:0]           offer_accept,
++  output logic [1:0][3:0]           offer_guarded,
++  input  logic [1:0][3:0]           offer_consume,
+   input  logic [1:0]                write_enable,
+   input  logic [1:0]                queue_room,
+   input  logic [3:0]                queued_valid,
+@@ -43,6 +45,8 @@
+   input  logic [CONTEXTS-1:0][10:0] held_high,
+   input  logic [CONTEXTS-1:0]       release_request,
+   output logic [CONTEXTS-1:0]       release_done,
++  output logic                      queue_clear,
++  output logic [7:0]                queue_clear_slot,
+   input  logic                      entry_release,
+   input  logic [7:0]                entry_release_slot,
+   output logic [255:0][7:0]         lane_written,
+@@ -315,7 +319,8 @@
+     .held_valid   (held_valid),
+     .held_low     (held_low),
+     .held_high    (held_high),
+-    .offer_accept (offer_accept)
++    .offer_accept  (offer_accept),
++    .offer_guarded (offer_guarded)
+   );
+ 
+   // Count dropped lanes a cycle later
+@@ -470,6 +475,9 @@
+     end
+   end
+ 
++  assign queue_clear = release_active & release_queue_job & ~entry_release;
++  assign queue_clear_slot = release_slot;
++
+   for (genvar c = 0; c < CONTEXTS; c++) begin : g_release_done
+     assign release_done[c] = release_active & ~entry_release & release_last & ~release_queue_job
+                            & (release_owner == CONTEXT_BITS'(c));
+@@ -546,7 +554,8 @@
+ 
+       // A write in the same cycle as a release is kept
+       assign lane_clear = {8{clear_hit[SLOT]}} & clear_lanes;
+-      assign lane_set = {offer_accept[1] & {4{write_hit_high[SLOT]}}, offer_accept[0] & {4{write_hit_low[SLOT]}}};
++      assign lane_set = {offer_accept[1] & ~offer_consume[1] & {4{write_hit_high[SLOT]}},
++                         offer_accept[0] & ~offer_consume[0] & {4{write_hit_low[SLOT]}}};
+ 
+       always_ff @(posedge group_clk) begin
+         if (!rst_n) begin
+--- a/rtl/sqe_write_check.sv
++++ b/rtl/sqe_write_check.sv
+@@ -10,7 +10,8 @@
+   input  logic [CONTEXTS-1:0]       held_valid,
+   input  logic [CONTEXTS-1:0][10:0] held_low,
+   input  logic [CONTEXTS-1:0][10:0] held_high,
+-  output logic [1:0][3:0]           offer_accept
++  output logic [1:0][3:0]           offer_accept,
++  output logic [1:0][3:0]           offer_guarded
+ );
+ 
+   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+@@ -63,6 +64,7 @@
+     assign guarded = held_any[4*bank +: 4] | {4{flight}};
+     assign dropped = offer_lanes[bank] & written & guarded;
+     assign offer_accept[bank] = offer_lanes[bank] & ~dropped;
++    assign offer_guarded[bank] = guarded;
+   end
+ 
+ endmodule
