@@ -67,28 +67,28 @@ slice-eco: slice-route
 		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
 		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
-	@$(BACKEND_STAGE) slice-eco-trim --output $(BACKEND_SLICE)/eco/eco_trim.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE)/eco/eco_trunks.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
-		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
-		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
-	@$(BACKEND_STAGE) slice-extract-trim --output $(BACKEND_SLICE)/eco/eco_trim.spef \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
-		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) slice-eco-shift --output $(BACKEND_SLICE)/eco/eco_shift.odb \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE)/eco/eco_trim.spef $(BACKEND_SLICE_INPUTS) \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trunks.odb $(BACKEND_SLICE)/eco/eco_trunks.spef $(BACKEND_SLICE_INPUTS) \
 		constraints/sqe_slice_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_SLICE_ENV) FLOW_SDC=constraints/sqe_slice_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trunks.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) slice-extract-shift --output $(BACKEND_SLICE)/eco/eco_shift.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_shift.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_shift.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) slice-eco-trim --output $(BACKEND_SLICE)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_shift.odb $(BACKEND_SLICE)/eco/eco_shift.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
+		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_shift.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
 	@$(BACKEND_STAGE) slice-finish --output $(BACKEND_SLICE)/final/6_final.odb \
 		--output $(BACKEND_SLICE)/final/6_final.def --output $(BACKEND_SLICE)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_shift.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_shift.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) slice-gds --output $(BACKEND_SLICE)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.def flow/scripts/stream_gds.sh \
@@ -180,28 +180,28 @@ top-eco: top-route
 		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
 		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
-	@$(BACKEND_STAGE) top-eco-trim --output $(BACKEND_TOP)/eco/eco_trim.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP)/eco/eco_trunks.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
-		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
-		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
-	@$(BACKEND_STAGE) top-extract-trim --output $(BACKEND_TOP)/eco/eco_trim.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
-		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
 	@$(BACKEND_STAGE) top-eco-shift --output $(BACKEND_TOP)/eco/eco_shift.odb \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP)/eco/eco_trim.spef $(BACKEND_TOP_FINAL_INPUTS) \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trunks.odb $(BACKEND_TOP)/eco/eco_trunks.spef $(BACKEND_TOP_FINAL_INPUTS) \
 		constraints/sqe_top_shift.sdc flow/scripts/eco.tcl flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
 		$(BACKEND_TOP_FINAL_ENV) FLOW_SDC=constraints/sqe_top_shift.sdc FLOW_MODE=shift FLOW_TREE_BUILT=1 \
-		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trunks.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trunks.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) top-extract-shift --output $(BACKEND_TOP)/eco/eco_shift.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_shift.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_shift.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) top-eco-trim --output $(BACKEND_TOP)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_shift.odb $(BACKEND_TOP)/eco/eco_shift.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_shift.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
 	@$(BACKEND_STAGE) top-finish --output $(BACKEND_TOP)/final/6_final.odb \
 		--output $(BACKEND_TOP)/final/6_final.def --output $(BACKEND_TOP)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_shift.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_shift.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) top-gds --output $(BACKEND_TOP)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.def flow/scripts/stream_gds.sh \

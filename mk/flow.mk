@@ -35,7 +35,7 @@ SLICE_ENV := env FLOW_LEVEL=sqe_slice FLOW_BUILD=$(SLICE) FLOW_SDC=constraints/s
 slice-floorplan:
 	@$(FLOW_STAGE) slice-floorplan --output $(SLICE)/floorplan/floorplan.odb \
 		$(addprefix --input ,$(SLICE_NETLIST) $(SLICE_SETUP) $(SLICE_SDC) $(FLOW_FLOORPLAN) \
-		flow/sqe_slice/floorplan.tcl flow/sqe_slice/pins.tcl) -- \
+		flow/sqe_slice/floorplan.tcl flow/sqe_slice/pins.tcl signoff/sqe_slice.limits.toml) -- \
 		$(SLICE_ENV) FLOW_NETLIST=$(SLICE_NETLIST) $(FLOW_OPENROAD) flow/sqe_slice/floorplan.tcl
 
 slice-pdn: slice-floorplan

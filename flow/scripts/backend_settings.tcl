@@ -35,7 +35,9 @@ set macro_relay_levels 6
 set partition_master [expr {[info exists block_master] ? $block_master : ""}]
 set trunk_clocks {core_clk ring_clk}
 set trunk_buffer_master BUFx16f_ASAP7_75t_SL
-set trunk_segment 80.0
+# A repeater every 80 um left core_clk_trunk_east_1 at 62.1 ps at SS over 76.5 um
+# (top-eco-7, BUFx24), over the 60 ps clock limit.
+set trunk_segment 64.0
 set trunk_pad_buffer BUFx4_ASAP7_75t_SL
 set slice_pin_buffer BUFx12f_ASAP7_75t_SL
 set slice_pin_gap 2.0

@@ -8,11 +8,14 @@ file mkdir $build/eco
 set block [ord::get_db_block]
 
 # Name this pass's outputs by mode
-# The func pass repairs everything. The trim pass reads the extracted route of the trunk
-# pass that follows it under the func constraints, takes back delay cells that cost setup
-# where hold allows it, and repairs setup that is still missed. The shift pass that follows reads the trim pass's extracted route and repairs hold
-# under the shift constraints, and the transitions that the earlier routes left; setup is
-# looser in shift mode.
+# The func pass repairs everything. The shift pass reads the extracted route of the trunk
+# pass that follows it and repairs hold under the shift constraints, and the transitions
+# that the earlier routes left; setup is looser in shift mode. The trim pass comes last: it
+# reads the shift pass's extracted route under the func constraints, takes back delay cells
+# that cost setup where hold allows it, and repairs setup that is still missed. It follows
+# the shift pass because each hold buffer that the shift pass adds spends func setup that
+# the shift constraints do not show (hold33012 on hw_data[57], top-eco-7: -22.6 ps at SS at
+# sign-off, where hold passed by 68 ps at FF).
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 if {$mode ni {func trim shift}} {
   error "eco: unknown pass $mode"
@@ -424,7 +427,7 @@ if {$mode eq "trim"} {
   set trim_setup_margin [expr {$setup_margin + 10}]
   set trimmed [trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]
 
-  # Repair the setup that the trunk pass took
+  # Repair the setup that the trunk and shift passes took
   # A trunk routed again on its layers moves the clock of its registers: on slice-eco-8
   # the group-15 tracker lanes lost 10 ps and missed by 3.4 ps, on paths with no delay
   # cell to take back. The repair runs only on a miss, since after it no pass repairs func
@@ -432,6 +435,12 @@ if {$mode eq "trim"} {
   set repaired 0
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+    set repaired 1
+  }
+
+  # Repair the transitions of nets that the trim joined
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design
     set repaired 1
   }
   if {!$trimmed && !$repaired} {

@@ -26,6 +26,33 @@ if {$place_timing_driven} {
 }
 unset_dont_touch $scan_nets
 
+# Bring each port buffer to its port
+# Timing-driven placement leaves a port buffer beside the logic that it serves, on the slice
+# up to 95 um from its pin, and the port's wire then sets its transition (desc_data[47] at
+# 106 ps at SS, slice-eco-11). Legalization and repair follow.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "global place: $moved port buffers moved to their ports"
+
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 

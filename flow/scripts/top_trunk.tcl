@@ -106,9 +106,13 @@ foreach port $trunk_clocks {
 
   # Split west and east to the middle of each half, then to each column
   set half_columns [list [lrange $columns 0 1] [lrange $columns 2 3]]
+  # Each side's run starts from a buffer of its own at the spine
+  # The rise's last buffer driving both runs saw both first segments, 155.8 um of wire, at
+  # 61.8 ps at SS (top-eco-7), over the 60 ps limit.
   foreach side {west east} half $half_columns {
     set half_x [expr {([dict get $column_x [lindex $half 0]] + [dict get $column_x [lindex $half 1]]) / 2.0}]
-    set half_net [trunk_run $block $net ${port}_trunk_$side $trunk_buffer_master $pin_x $spine_y $half_x $spine_y $trunk_segment]
+    set side_net [trunk_buffer $block $net ${port}_trunk_${side}_start $trunk_buffer_master $pin_x $spine_y]
+    set half_net [trunk_run $block $side_net ${port}_trunk_$side $trunk_buffer_master $pin_x $spine_y $half_x $spine_y $trunk_segment]
     # Each column's run starts from a buffer of its own at the split
     # One buffer driving both runs saw 155.8 um of wire and 70.6 ps (core) and 74.3 ps
     # (ring) at SS, over the 60 ps limit (top-route-5).

@@ -44,6 +44,21 @@ set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width [ord::dbu_to_microns [$macro_master_db getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master_db getHeight]]
 set side [expr {floor(sqrt(($cell_area + $macro_area) / $core_utilization) / $outline_grid) * $outline_grid}]
+
+# Keep the outline within the specification's die area goal
+# The list sweepers of the aborted-list repair add cells after the outline was set, so the
+# utilization rises instead of the die.
+set limits [open signoff/$level.limits.toml]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits_text match die_goal]} {
+  error "floorplan: no die area goal in signoff/$level.limits.toml"
+}
+set side_goal [expr {floor(sqrt($die_goal) / $outline_grid) * $outline_grid}]
+if {$side > $side_goal} {
+  puts [format "floorplan: the die area goal (%.0f um2) caps the side at %.2f um" $die_goal $side_goal]
+  set side $side_goal
+}
 set array_width [expr {4 * $macro_width + 2 * $min_channel + $macro_gap + 4 * $macro_halo}]
 if {$side < $array_width} {
   puts "floorplan: the macro array sets the outline ([format %.1f $array_width] um)"
