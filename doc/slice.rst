@@ -230,9 +230,11 @@ the offered write data, and its checks are those of the walker except the
 overlap check, which has no meaning for a list that no command holds.
 
 A sweeper ends after its last entry or at a failing pointer. It also ends
-when a write to its run meets a lane that the write check guards (held by a
-live context, or in an in-flight slot), and that write is then handled as
-usual. It ends as well when the release engine's job for a disabled queue
+when a write to its run meets a lane that a live context holds or that lies
+in an in-flight slot, and that write is then handled as usual. The page of
+an aborted context, which stays held until the release engine has cleared
+it, does not stop a sweeper, because the rest of that context's list is
+what the sweeper waits for. It ends as well when the release engine's job for a disabled queue
 passes the slot of its run.
 
 Release engine

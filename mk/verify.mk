@@ -63,3 +63,31 @@ repairs-before: sources
 		echo "repairs-before: $$name fails without the repairs: $$(grep -m1 '^ERROR' $(BEFORE_DIR)/$$name.log)"; \
 	done
 	@echo "repairs-before: pass"
+
+# The aborted-list case on release 1.2's RTL with its repairs but without the list sweepers
+# It must fail there, since it shows the fault that eco/late_lists/rtl.patch mends.
+LATE_DIR := build/before_late_lists
+LATE_CASES := late_list
+
+.PHONY: late-lists-before
+
+late-lists-before: sources
+	@rm -rf $(LATE_DIR) && mkdir -p $(LATE_DIR) && cp -r rtl $(LATE_DIR)/
+	@patch -p1 --no-backup-if-mismatch -s -d $(LATE_DIR) < eco/status_codes/rtl.patch
+	@patch -p1 --no-backup-if-mismatch -s -d $(LATE_DIR) < eco/repairs/rtl.patch
+	@echo "late-lists-before: building the bench on the RTL without the list sweepers"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		--x-initial unique --x-assign unique --Mdir $(LATE_DIR)/obj --top-module sqe_tb -o bench \
+		$(wildcard tb/models/*.v) $(LATE_DIR)/rtl/*.sv $(SRC)/tb/sqe_tb.sv > $(LATE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(LATE_DIR)/build.log; exit 1; }
+	@for name in $(LATE_CASES); do \
+		$(LATE_DIR)/obj/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(LATE_DIR)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(LATE_DIR)/$$name.log; then \
+			echo "late-lists-before: FAIL, $$name passes without the list sweepers"; exit 1; \
+		fi; \
+		if ! grep -q "^BENCH FAIL" $(LATE_DIR)/$$name.log; then \
+			echo "late-lists-before: FAIL, $$name did not finish"; tail -5 $(LATE_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "late-lists-before: $$name fails without the list sweepers: $$(grep -m1 '^ERROR' $(LATE_DIR)/$$name.log)"; \
+	done
+	@echo "late-lists-before: pass"

@@ -280,7 +280,15 @@
      .write_enable (write_enable),
      .queue_room   (queue_room),
      .queued_valid (queued_valid),
-@@ -179,6 +183,8 @@
+@@ -167,6 +171,7 @@
+   );
+ 
+   // Slot tracker
++  logic [CONTEXTS-1:0]       context_abort;
+   logic [CONTEXTS-1:0]       context_free;
+   logic                      pick_valid;
+   logic [1:0]                pick_queue;
+@@ -179,6 +184,8 @@
    logic [CONTEXTS-1:0]       release_done;
    logic                      entry_release;
    logic [7:0]                entry_release_slot;
@@ -289,7 +297,7 @@
    logic [255:0][7:0]         lane_written;
    logic [255:0]              in_flight;
  
-@@ -207,6 +213,8 @@
+@@ -207,6 +214,8 @@
      .offer_slot         (offer_slot),
      .offer_lanes        (offer_lanes),
      .offer_accept       (offer_accept),
@@ -298,7 +306,12 @@
      .write_enable       (write_enable),
      .queue_room         (queue_room),
      .queued_valid       (queued_valid),
-@@ -224,6 +232,8 @@
+@@ -220,10 +229,13 @@
+     .pick_slot          (pick_slot),
+     .pick_context       (pick_context),
+     .held_valid         (held_valid),
++    .held_live          (~context_abort),
+     .held_low           (held_low),
      .held_high          (held_high),
      .release_request    (release_request),
      .release_done       (release_done),
@@ -307,7 +320,14 @@
      .entry_release      (entry_release),
      .entry_release_slot (entry_release_slot),
      .lane_written       (lane_written),
-@@ -302,6 +312,11 @@
+@@ -295,13 +307,17 @@
+ 
+   // PRP walker
+   logic [CONTEXTS-1:0]       context_live;
+-  logic [CONTEXTS-1:0]       context_abort;
+   logic [CONTEXTS-1:0]       buffer_pop;
+   logic [CONTEXTS-1:0]       buffer_ready;
+   logic [CONTEXTS-1:0][51:0] buffer_page;
    logic [CONTEXTS-1:0]       context_fail;
    logic [CONTEXTS-1:0][1:0]  context_cause;
    logic [CONTEXTS-1:0]       list_busy;
@@ -319,7 +339,7 @@
  
    sqe_prp_walker #(
      .CONTEXTS (CONTEXTS)
-@@ -333,6 +348,11 @@
+@@ -333,6 +349,11 @@
      .held_low        (held_low),
      .held_high       (held_high),
      .release_request (release_request),
@@ -331,7 +351,7 @@
      .release_done    (release_done),
      .lane_written    (lane_written),
      .in_flight       (in_flight),
-@@ -345,6 +365,28 @@
+@@ -345,6 +366,28 @@
      .parse_busy      (alloc_valid)
    );
  
@@ -371,7 +391,12 @@
    input  logic [1:0]                write_enable,
    input  logic [1:0]                queue_room,
    input  logic [3:0]                queued_valid,
-@@ -43,6 +45,8 @@
+@@ -39,10 +41,13 @@
+   output logic [7:0]                pick_slot,
+   output logic [CONTEXT_BITS-1:0]   pick_context,
+   input  logic [CONTEXTS-1:0]       held_valid,
++  input  logic [CONTEXTS-1:0]       held_live,
+   input  logic [CONTEXTS-1:0][10:0] held_low,
    input  logic [CONTEXTS-1:0][10:0] held_high,
    input  logic [CONTEXTS-1:0]       release_request,
    output logic [CONTEXTS-1:0]       release_done,
@@ -380,8 +405,11 @@
    input  logic                      entry_release,
    input  logic [7:0]                entry_release_slot,
    output logic [255:0][7:0]         lane_written,
-@@ -315,7 +319,8 @@
+@@ -313,9 +318,11 @@
+     .lane_written (lane_written),
+     .in_flight    (in_flight),
      .held_valid   (held_valid),
++    .held_live    (held_live),
      .held_low     (held_low),
      .held_high    (held_high),
 -    .offer_accept (offer_accept)
@@ -390,7 +418,7 @@
    );
  
    // Count dropped lanes a cycle later
-@@ -470,6 +475,9 @@
+@@ -470,6 +477,9 @@
      end
    end
  
@@ -400,7 +428,7 @@
    for (genvar c = 0; c < CONTEXTS; c++) begin : g_release_done
      assign release_done[c] = release_active & ~entry_release & release_last & ~release_queue_job
                             & (release_owner == CONTEXT_BITS'(c));
-@@ -546,7 +554,8 @@
+@@ -546,7 +556,8 @@
  
        // A write in the same cycle as a release is kept
        assign lane_clear = {8{clear_hit[SLOT]}} & clear_lanes;
@@ -412,8 +440,11 @@
          if (!rst_n) begin
 --- a/rtl/sqe_write_check.sv
 +++ b/rtl/sqe_write_check.sv
-@@ -10,7 +10,8 @@
+@@ -8,14 +8,17 @@
+   input  logic [255:0][7:0]         lane_written,
+   input  logic [255:0]              in_flight,
    input  logic [CONTEXTS-1:0]       held_valid,
++  input  logic [CONTEXTS-1:0]       held_live,
    input  logic [CONTEXTS-1:0][10:0] held_low,
    input  logic [CONTEXTS-1:0][10:0] held_high,
 -  output logic [1:0][3:0]           offer_accept
@@ -422,11 +453,30 @@
  );
  
    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-@@ -63,6 +64,7 @@
+     logic [CONTEXTS-1:0][7:0] held_hit;
+     logic [7:0]               held_any;
++    logic [7:0]               held_by_live;
+     logic [255:0][3:0]        bank_written;
+     logic [3:0]               written;
+     logic                     flight;
+@@ -34,8 +37,10 @@
+ 
+     always_comb begin
+       held_any = '0;
++      held_by_live = '0;
+       for (int c = 0; c < CONTEXTS; c++) begin
+         held_any = held_any | held_hit[c];
++        held_by_live = held_by_live | (held_hit[c] & {8{held_live[c]}});
+       end
+     end
+ 
+@@ -63,6 +68,9 @@
      assign guarded = held_any[4*bank +: 4] | {4{flight}};
      assign dropped = offer_lanes[bank] & written & guarded;
      assign offer_accept[bank] = offer_lanes[bank] & ~dropped;
-+    assign offer_guarded[bank] = guarded;
++    // A sweeper takes no lane that a live command holds; an aborted context's page, still
++    // held until the release engine has cleared it, is the sweeper's own list
++    assign offer_guarded[bank] = held_by_live[4*bank +: 4] | {4{flight}};
    end
  
  endmodule
