@@ -133,7 +133,7 @@ reason = "tester inputs, cut in func where scan_en holds every scan flop on its 
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
 defines = { SQE_CONTEXTS = 12 }
-plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/", "+test=late_list_12 +cases=build/src/tests/cases/"]
 
 # List reuse in slice 3 at the default count. The design's bench already has the twelve runs that
 # signoff allows, so this run counts for coverage and mutants but not at a release.
@@ -141,6 +141,13 @@ plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=b
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
 plusargs = ["+test=list_reuse +cases=build/src/tests/cases/"]
+
+# Lists of aborted commands that land after the abort (release 1.2 without the list sweepers
+# fails it)
+[[extra_bench]]
+top = "sqe_tb"
+files = ["build/src/tb/sqe_tb.sv"]
+plusargs = ["+test=late_list +cases=build/src/tests/cases/"]
 
 # The race of a queue disable with a next-page claim (release 1.1 fails it, see tb/pending)
 [[extra_bench]]
