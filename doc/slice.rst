@@ -215,7 +215,11 @@ sweeper, or else to the next one in turn. The rest starts at the first lane
 of that read that has not landed, since the lanes before it are cleared with
 the context's page. The hand-over carries that qword, the end of the held
 range, whether the range ends in a pointer and the entries left from that
-qword on.
+qword on. It is registered before a sweeper takes it, which keeps the
+sweepers off the path from the walker's check stage to the lane-written
+bits. Writes that land in the cycle of the check are registered with it:
+they are marked as usual and then cleared with the aborted context's page,
+and the sweeper counts the lanes of its run that they cover as taken.
 
 A sweeper waits for a run of qwords: from its next qword to the end of the
 half or of the range. It compares every write that a bank stores (the
@@ -223,8 +227,8 @@ bank's ``write_enable``) with that run, in the cycle in which the write
 lands, so no later write to the same qwords can pass it. Lanes of the run
 that a write covers are taken: the macros store the data, but the
 lane-written bits stay clear and ``LANE_DROP_COUNT`` does not count them.
-A sweeper that receives its hand-over in a cycle also takes the writes of
-that cycle. When the whole run is taken, the sweeper moves on to the next
+A sweeper also takes the writes of the cycle in which it receives its
+hand-over. When the whole run is taken, the sweeper moves on to the next
 half, or at a pointer to the qword that it names. The pointer is read from
 the offered write data, and its checks are those of the walker except the
 overlap check, which has no meaning for a list that no command holds.

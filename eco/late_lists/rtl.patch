@@ -18,7 +18,7 @@
      // Queue a write that meets a read or an earlier queued write
 --- a/rtl/sqe_list_sweeper.sv
 +++ b/rtl/sqe_list_sweeper.sv
-@@ -0,0 +1,195 @@
+@@ -0,0 +1,258 @@
 +// List sweepers
 +
 +module sqe_list_sweeper #(
@@ -62,16 +62,6 @@
 +    end
 +  end
 +
-+  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
-+
-+  always_ff @(posedge core_clk) begin
-+    if (!rst_n) begin
-+      turn_sweeper <= '0;
-+    end else if (hand_valid && !free_found) begin
-+      turn_sweeper <= (turn_sweeper == SWEEPER_BITS'(SWEEPERS - 1)) ? '0 : turn_sweeper + 1'b1;
-+    end
-+  end
-+
 +  // Check a pointer as it lands
 +  logic [1:0]       pointer_ok;
 +  logic [1:0][10:0] pointer_low;
@@ -79,6 +69,76 @@
 +  for (genvar bank = 0; bank < 2; bank++) begin : g_pointer
 +    assign pointer_low[bank] = offer_pointer[bank][13:3];
 +    assign pointer_ok[bank] = (offer_pointer[bank][2:0] == 3'd0) & (offer_pointer[bank][63:14] == list_base);
++  end
++
++  // Register the hand-over, with the writes that land in its cycle
++  // The hand-over comes from the walker's check stage, so it is registered to keep the
++  // sweepers off that path. The writes of its cycle are marked as usual and then cleared
++  // with the aborted context's page, so they only count as taken.
++  logic             hand_q;
++  logic [10:0]      hand_next_q;
++  logic [10:0]      hand_high_q;
++  logic             hand_pointer_q;
++  logic [13:0]      hand_entries_q;
++  logic [1:0]       early_enable_q;
++  logic [1:0][7:0]  early_slot_q;
++  logic [1:0][3:0]  early_lanes_q;
++  logic [1:0][3:0]  early_guarded_q;
++  logic [1:0]       early_ok_q;
++  logic [1:0][10:0] early_low_q;
++
++  always_ff @(posedge core_clk) begin
++    if (!rst_n) begin
++      hand_q <= 1'b0;
++      hand_next_q <= '0;
++      hand_high_q <= '0;
++      hand_pointer_q <= 1'b0;
++      hand_entries_q <= '0;
++      early_enable_q <= '0;
++      early_slot_q <= '0;
++      early_lanes_q <= '0;
++      early_guarded_q <= '0;
++      early_ok_q <= '0;
++      early_low_q <= '0;
++    end else begin
++      hand_q <= hand_valid;
++      hand_next_q <= hand_next;
++      hand_high_q <= hand_high;
++      hand_pointer_q <= hand_pointer;
++      hand_entries_q <= hand_entries;
++      early_enable_q <= write_enable;
++      early_slot_q <= offer_slot;
++      early_lanes_q <= offer_lanes;
++      early_guarded_q <= offer_guarded;
++      early_ok_q <= pointer_ok;
++      early_low_q <= pointer_low;
++    end
++  end
++
++  // Count the early writes that cover the handed-over run
++  logic       hand_bank;
++  logic       hand_page_end;
++  logic [1:0] hand_last_lane;
++  logic [3:0] hand_run;
++  logic [3:0] early_hit;
++  logic       early_blocked;
++
++  assign hand_bank = hand_next_q[2];
++  assign hand_page_end = hand_next_q[10:2] == hand_high_q[10:2];
++  assign hand_last_lane = hand_page_end ? hand_high_q[1:0] : 2'd3;
++  assign hand_run = (4'hF << hand_next_q[1:0]) & (4'hF >> (2'd3 - hand_last_lane));
++  assign early_hit = {4{early_enable_q[hand_bank] & (early_slot_q[hand_bank] == hand_next_q[10:3])}}
++                   & early_lanes_q[hand_bank] & hand_run;
++  assign early_blocked = |(early_hit & early_guarded_q[hand_bank]);
++
++  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
++
++  always_ff @(posedge core_clk) begin
++    if (!rst_n) begin
++      turn_sweeper <= '0;
++    end else if (hand_q && !early_blocked && !free_found) begin
++      turn_sweeper <= (turn_sweeper == SWEEPER_BITS'(SWEEPERS - 1)) ? '0 : turn_sweeper + 1'b1;
++    end
 +  end
 +
 +  for (genvar s = 0; s < SWEEPERS; s++) begin : g_sweeper
@@ -93,7 +153,7 @@
 +    logic        saved_ok_q;
 +    logic [10:0] saved_low_q;
 +
-+    // Start from the hand-over in the cycle it arrives, so that a write in that cycle is taken
++    // Start from the registered hand-over, with the lanes that landed in its cycle
 +    logic        active_in;
 +    logic [10:0] low_in;
 +    logic [10:0] next_in;
@@ -102,14 +162,14 @@
 +    logic [13:0] entries_in;
 +    logic [3:0]  done_in;
 +
-+    assign taken = hand_valid & (hand_sweeper == SWEEPER_BITS'(s));
++    assign taken = hand_q & ~early_blocked & (hand_sweeper == SWEEPER_BITS'(s));
 +    assign active_in = taken | active_q;
-+    assign low_in = taken ? hand_next : low_q;
-+    assign next_in = taken ? hand_next : next_q;
-+    assign high_in = taken ? hand_high : high_q;
-+    assign pointer_in = taken ? hand_pointer : pointer_q;
-+    assign entries_in = taken ? hand_entries : entries_q;
-+    assign done_in = taken ? 4'd0 : done_q;
++    assign low_in = taken ? hand_next_q : low_q;
++    assign next_in = taken ? hand_next_q : next_q;
++    assign high_in = taken ? hand_high_q : high_q;
++    assign pointer_in = taken ? hand_pointer_q : pointer_q;
++    assign entries_in = taken ? hand_entries_q : entries_q;
++    assign done_in = taken ? early_hit : done_q;
 +
 +    // Match the writes that land on the run of qwords that the sweeper waits for
 +    logic       bank;
@@ -140,8 +200,13 @@
 +    assign at_pointer = page_end & pointer_in;
 +
 +    // The pointer is the last lane of its page; keep it if it lands before the rest of its run
-+    assign landed_ok = taken_lanes[3] ? pointer_ok[bank] : saved_ok_q;
-+    assign landed_low = taken_lanes[3] ? pointer_low[bank] : saved_low_q;
++    logic saved_ok_in;
++    logic [10:0] saved_low_in;
++
++    assign saved_ok_in = (taken && early_hit[3]) ? early_ok_q[bank] : saved_ok_q;
++    assign saved_low_in = (taken && early_hit[3]) ? early_low_q[bank] : saved_low_q;
++    assign landed_ok = taken_lanes[3] ? pointer_ok[bank] : saved_ok_in;
++    assign landed_low = taken_lanes[3] ? pointer_low[bank] : saved_low_in;
 +
 +    // Work out the next page as the walker's claim does
 +    logic [13:0] entries_rest;
@@ -174,10 +239,8 @@
 +        pointer_q <= pointer_in;
 +        entries_q <= entries_in;
 +        done_q <= done_next;
-+        if (taken_lanes[3]) begin
-+          saved_ok_q <= pointer_ok[bank];
-+          saved_low_q <= pointer_low[bank];
-+        end
++        saved_ok_q <= landed_ok;
++        saved_low_q <= landed_low;
 +
 +        // End at a qword that a live command holds or a queue disable clears, at the end of
 +        // the list or at a bad pointer; else go on to the next run or the next page
