@@ -214,32 +214,34 @@ read fails its check, the walker hands the rest of the list to a free
 sweeper, or else to the next one in turn. The rest starts at the first lane
 of that read that has not landed, since the lanes before it are cleared with
 the context's page. The hand-over carries that qword, the end of the held
-range, whether the range ends in a pointer and the entries left from that
-qword on. It is registered before a sweeper takes it, which keeps the
-sweepers off the path from the walker's check stage to the lane-written
-bits. Writes that land in the cycle of the check are registered with it:
-they are marked as usual and then cleared with the aborted context's page,
-and the sweeper counts the lanes of its run that they cover as taken.
+range, whether the range ends in a pointer, the first qword of the read and
+the entries left from it, and is registered before a sweeper takes it.
 
 A sweeper waits for a run of qwords: from its next qword to the end of the
-half or of the range. It compares every write that a bank stores (the
-bank's ``write_enable``) with that run, in the cycle in which the write
-lands, so no later write to the same qwords can pass it. Lanes of the run
-that a write covers are taken: the macros store the data, but the
-lane-written bits stay clear and ``LANE_DROP_COUNT`` does not count them.
-A sweeper also takes the writes of the cycle in which it receives its
-hand-over. When the whole run is taken, the sweeper moves on to the next
-half, or at a pointer to the qword that it names. The pointer is read from
-the offered write data, and its checks are those of the walker except the
-overlap check, which has no meaning for a list that no command holds.
+half or of the range. Every write that a bank offers is compared with the
+run, and the lanes of the run that it covers are kept from being marked:
+the macros store the data, but the lane-written bits stay clear and
+``LANE_DROP_COUNT`` does not count them. Those lanes count as taken once
+the bank stores the write (its ``write_enable``), so no later write to the
+same qwords can pass them. The kept lanes come from the sweeper's registered
+state and the offered write alone, which keeps the lane-written bits' path
+short. Writes in the two cycles of a hand-over are marked as usual, cleared
+later with the aborted context's page, and counted as taken.
+
+When the whole run is taken, the sweeper moves on to the next half, or at a
+pointer to the qword that it names. The pointer is read from the offered
+write data, and its checks are those of the walker except the overlap
+check, which has no meaning for a list that no command holds. The sweeper
+keeps the number of entries beyond its page, so that the next page's end
+and pointer come from one addition, as in the walker's claim.
 
 A sweeper ends after its last entry or at a failing pointer. It also ends
 when a write to its run meets a lane that a live context holds or that lies
 in an in-flight slot, and that write is then handled as usual. The page of
 an aborted context, which stays held until the release engine has cleared
 it, does not stop a sweeper, because the rest of that context's list is
-what the sweeper waits for. It ends as well when the release engine's job for a disabled queue
-passes the slot of its run.
+what the sweeper waits for. It ends as well when the release engine's job
+for a disabled queue passes the slot of its run.
 
 Release engine
 --------------

@@ -13,9 +13,10 @@ Repairs
 -------
 
 Each repair is a hunk of ``eco/repairs/rtl.patch`` with a case that fails
-without it. ``make repairs-before`` reverses the repairs on the copy in
-``build/src`` and runs the cases and the three design-bench runs that carry
-them. Every one fails there (first error of each):
+without it. ``make repairs-before`` builds the RTL without the repairs (the
+frozen RTL with the status-code patch) and runs the cases and the three
+design-bench runs that carry them. Every one fails there (first error of
+each, on the bench of 2026-12-25):
 
 .. code-block:: text
 
@@ -71,6 +72,22 @@ A doorbell beat with a partial lane
    The ingress tested partial lanes for CMB writes only. A doorbell beat
    with a partial lane 1, 2 or 3 is now dropped and counted.
 
+Lists of aborted commands that land late
+   The list walk of an aborted command stops at the first qword that has
+   not landed and clears its page, so that a disable never waits for a
+   list. A list that the host wrote before the doorbell can still land
+   after the abort, since a doorbell may overtake its list by any time.
+   Such a write met a qword that was neither held nor in flight, was
+   accepted and marked, and a later command B whose list lay there walked
+   A's entries (B's second descriptor carried A's list entry with bits 11:0
+   cleared), in both variants of the case ``late_list`` (none of A's list
+   landed before the disable, or only its first page with the pointer) and
+   at four and twelve contexts. The mend is a set of list sweepers,
+   ``eco/late_lists/rtl.patch`` on top of the repairs (Interface chapter,
+   section PRP lists; Slice chapter, section List sweepers). ``make
+   late-lists-before`` runs ``late_list`` on the RTL with the repairs and
+   without the sweepers, where it fails.
+
 Mutant 114 of the slice
 -----------------------
 
@@ -113,6 +130,49 @@ Mutant 114 fails in the new phase (``context 2``, a descriptor missing
 at cycle 101525) and passes the previous cases. Hand-made copies of the
 fault in contexts 0 and 3 fail in their own phases. The top's mutants run
 was not repeated on this bench patch.
+
+List sweepers
+-------------
+
+The mend of late list writes went through three RTL versions on the bench
+(verilator, four contexts, every case; twelve contexts for ``mixed``,
+``lists``, ``contexts_12``, ``list_end``, ``claim_race``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - what it did
+     - result
+   * - sweepers as walks
+     - eight walk slots, the second four taking over aborted walks through
+       the walker's read pipeline and holding their pages
+     - ``claim_race`` hung: it writes the named page twice back to back,
+       and the second write, the next use's, landed before the sweep had
+       read the first and was cleared with it; ``disable`` and ``list_end``
+       setup f rejected a later list that overlapped a page whose list
+       never lands
+   * - sweepers at the write check
+     - each sweeper compares the writes that land with the run of qwords it
+       waits for and takes them in that cycle, unmarked (commit e648fc9)
+     - every case passes; a probe by the bench's author found a window of
+       46 to 104 cycles after the disable (400 entries) in which a late
+       write met the aborted context's own page, still held until its
+       release, and ended the sweeper; mended in eefcfd5
+   * - registered hand-over
+     - the first release build (r14 at eefcfd5) came out of placement
+       repair at -256.5 ps, every failing endpoint a lane-written flop
+       reached from the walker's check stage through the combinational
+       hand-over; the hand-over is now registered, with the writes of its
+       cycle (commit 468c569)
+     - every case passes
+
+Synthesis of the slice with the sweepers (r14 at 468c569): 51,557 cells,
+7,248 flops and 6,268.8 um2 of cell area, against 48,068, 6,899 and 5,869.5
+for release 1.2 without them; the 349 added flops are the sweepers' state
+and the registered hand-over. The outline stays at the specification's
+144.72 um (the floorplan now caps the side at the die area goal), so the
+floorplan starts at 56.8% utilization against 54.9%.
 
 Bench credit check
 ------------------

@@ -18,7 +18,7 @@
      // Queue a write that meets a read or an earlier queued write
 --- a/rtl/sqe_list_sweeper.sv
 +++ b/rtl/sqe_list_sweeper.sv
-@@ -0,0 +1,258 @@
+@@ -0,0 +1,267 @@
 +// List sweepers
 +
 +module sqe_list_sweeper #(
@@ -31,7 +31,9 @@
 +  input  logic [10:0]          hand_next,
 +  input  logic [10:0]          hand_high,
 +  input  logic                 hand_pointer,
++  input  logic [10:0]          hand_start,
 +  input  logic [13:0]          hand_entries,
++  input  logic [1:0]           offer_valid,
 +  input  logic [1:0]           write_enable,
 +  input  logic [1:0][7:0]      offer_slot,
 +  input  logic [1:0][3:0]      offer_lanes,
@@ -42,25 +44,6 @@
 +  input  logic [7:0]           queue_clear_slot,
 +  output logic [1:0][3:0]      consume
 +);
-+
-+  logic [SWEEPERS-1:0]       active;
-+  logic                      free_found;
-+  logic [SWEEPER_BITS-1:0]   free_sweeper;
-+  logic [SWEEPER_BITS-1:0]   turn_sweeper;
-+  logic [SWEEPER_BITS-1:0]   hand_sweeper;
-+  logic [SWEEPERS-1:0][1:0][3:0] sweeper_consume;
-+
-+  // Take a free sweeper, or else replace the next one in turn
-+  always_comb begin
-+    free_found = 1'b0;
-+    free_sweeper = '0;
-+    for (int s = SWEEPERS - 1; s >= 0; s--) begin
-+      if (!active[s]) begin
-+        free_found = 1'b1;
-+        free_sweeper = SWEEPER_BITS'(s);
-+      end
-+    end
-+  end
 +
 +  // Check a pointer as it lands
 +  logic [1:0]       pointer_ok;
@@ -73,12 +56,12 @@
 +
 +  // Register the hand-over, with the writes that land in its cycle
 +  // The hand-over comes from the walker's check stage, so it is registered to keep the
-+  // sweepers off that path. The writes of its cycle are marked as usual and then cleared
-+  // with the aborted context's page, so they only count as taken.
++  // sweepers off that path.
 +  logic             hand_q;
 +  logic [10:0]      hand_next_q;
 +  logic [10:0]      hand_high_q;
 +  logic             hand_pointer_q;
++  logic [10:0]      hand_start_q;
 +  logic [13:0]      hand_entries_q;
 +  logic [1:0]       early_enable_q;
 +  logic [1:0][7:0]  early_slot_q;
@@ -93,6 +76,7 @@
 +      hand_next_q <= '0;
 +      hand_high_q <= '0;
 +      hand_pointer_q <= 1'b0;
++      hand_start_q <= '0;
 +      hand_entries_q <= '0;
 +      early_enable_q <= '0;
 +      early_slot_q <= '0;
@@ -105,6 +89,7 @@
 +      hand_next_q <= hand_next;
 +      hand_high_q <= hand_high;
 +      hand_pointer_q <= hand_pointer;
++      hand_start_q <= hand_start;
 +      hand_entries_q <= hand_entries;
 +      early_enable_q <= write_enable;
 +      early_slot_q <= offer_slot;
@@ -115,13 +100,20 @@
 +    end
 +  end
 +
-+  // Count the early writes that cover the handed-over run
++  // Count the writes of the hand-over's two cycles as taken
++  // They are marked as usual and then cleared with the aborted context's page, so only the
++  // sweepers' own writes later on need to be kept unmarked.
 +  logic       hand_bank;
 +  logic       hand_page_end;
 +  logic [1:0] hand_last_lane;
 +  logic [3:0] hand_run;
 +  logic [3:0] early_hit;
-+  logic       early_blocked;
++  logic [3:0] now_hit;
++  logic [3:0] hand_done;
++  logic       hand_blocked;
++  logic       hand_ok;
++  logic [10:0] hand_low;
++  logic [13:0] hand_rest;
 +
 +  assign hand_bank = hand_next_q[2];
 +  assign hand_page_end = hand_next_q[10:2] == hand_high_q[10:2];
@@ -129,144 +121,161 @@
 +  assign hand_run = (4'hF << hand_next_q[1:0]) & (4'hF >> (2'd3 - hand_last_lane));
 +  assign early_hit = {4{early_enable_q[hand_bank] & (early_slot_q[hand_bank] == hand_next_q[10:3])}}
 +                   & early_lanes_q[hand_bank] & hand_run;
-+  assign early_blocked = |(early_hit & early_guarded_q[hand_bank]);
++  assign now_hit = {4{write_enable[hand_bank] & (offer_slot[hand_bank] == hand_next_q[10:3])}}
++                 & offer_lanes[hand_bank] & hand_run;
++  assign hand_done = early_hit | now_hit;
++  assign hand_blocked = |(early_hit & early_guarded_q[hand_bank]) | |(now_hit & offer_guarded[hand_bank]);
++  assign hand_ok = now_hit[3] ? pointer_ok[hand_bank] : early_ok_q[hand_bank];
++  assign hand_low = now_hit[3] ? pointer_low[hand_bank] : early_low_q[hand_bank];
++
++  // Count the entries beyond the page, where the page ends in a pointer
++  // The walker gives the entries left from the start of its rejected read.
++  assign hand_rest = hand_entries_q - {3'd0, hand_high_q - hand_start_q};
++
++  // Give a sweeper's state after its run, in the same way for the hand-over and the sweepers
++  typedef struct packed {
++    logic        active;
++    logic [10:0] next;
++    logic [10:0] high;
++    logic        pointer;
++    logic [13:0] rest;
++    logic [3:0]  done;
++    logic        saved_ok;
++    logic [10:0] saved_low;
++  } sweep_t;
++
++  function automatic sweep_t advance(sweep_t state, logic [3:0] run, logic page_end, logic landed_ok,
++                                     logic [10:0] landed_low);
++    sweep_t after;
++    logic [14:0] reach;
++    logic        more;
++
++    after = state;
++    after.saved_ok = landed_ok;
++    after.saved_low = landed_low;
++    reach = {6'd0, landed_low[8:0]} + {1'b0, state.rest};
++    more = reach > 15'd512;
++    if ((state.done & run) == run) begin
++      after.done = '0;
++      if (page_end && state.pointer) begin
++        after.active = landed_ok;
++        after.next = landed_low;
++        after.high = {landed_low[10:9], more ? 9'h1FF : landed_low[8:0] + state.rest[8:0] - 9'd1};
++        after.pointer = more;
++        after.rest = reach[13:0] - 14'd511;
++      end else if (page_end) begin
++        after.active = 1'b0;
++      end else begin
++        after.next = {state.next[10:2] + 9'd1, 2'd0};
++      end
++    end
++    return after;
++  endfunction
++
++  sweep_t hand_state;
++  sweep_t hand_after;
++
++  always_comb begin
++    hand_state.active = 1'b1;
++    hand_state.next = hand_next_q;
++    hand_state.high = hand_high_q;
++    hand_state.pointer = hand_pointer_q;
++    hand_state.rest = hand_rest;
++    hand_state.done = hand_done;
++    hand_state.saved_ok = 1'b0;
++    hand_state.saved_low = '0;
++    hand_after = advance(hand_state, hand_run, hand_page_end, hand_ok, hand_low);
++  end
++
++  // Take a free sweeper, or else replace the next one in turn
++  logic [SWEEPERS-1:0]     active;
++  logic                    free_found;
++  logic [SWEEPER_BITS-1:0] free_sweeper;
++  logic [SWEEPER_BITS-1:0] turn_sweeper;
++  logic [SWEEPER_BITS-1:0] hand_sweeper;
++  logic                    hand_take;
++
++  always_comb begin
++    free_found = 1'b0;
++    free_sweeper = '0;
++    for (int s = SWEEPERS - 1; s >= 0; s--) begin
++      if (!active[s]) begin
++        free_found = 1'b1;
++        free_sweeper = SWEEPER_BITS'(s);
++      end
++    end
++  end
 +
 +  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
++  assign hand_take = hand_q & ~hand_blocked & hand_after.active;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (!rst_n) begin
 +      turn_sweeper <= '0;
-+    end else if (hand_q && !early_blocked && !free_found) begin
++    end else if (hand_take && !free_found) begin
 +      turn_sweeper <= (turn_sweeper == SWEEPER_BITS'(SWEEPERS - 1)) ? '0 : turn_sweeper + 1'b1;
 +    end
 +  end
 +
++  // Take the lanes of each sweeper's run as they land
++  // The lanes that a sweeper keeps unmarked come from its registered state and the offered
++  // write alone, so that the lane-written bits see only a compare and the write check's
++  // guard. An offer that its bank does not store in this cycle marks nothing anyway, and
++  // the sweeper counts its lanes only when they are stored.
++  logic [SWEEPERS-1:0][1:0][3:0] sweeper_consume;
++
 +  for (genvar s = 0; s < SWEEPERS; s++) begin : g_sweeper
-+    logic        taken;
-+    logic        active_q;
-+    logic [10:0] low_q;
-+    logic [10:0] next_q;
-+    logic [10:0] high_q;
-+    logic        pointer_q;
-+    logic [13:0] entries_q;
-+    logic [3:0]  done_q;
-+    logic        saved_ok_q;
-+    logic [10:0] saved_low_q;
++    sweep_t      state_q;
++    sweep_t      after;
++    logic        bank;
++    logic        page_end;
++    logic [1:0]  last_lane;
++    logic [3:0]  run;
++    logic [3:0]  offered;
++    logic [3:0]  hit;
++    logic        blocked;
++    logic [3:0]  kept;
++    logic [3:0]  taken;
++    logic        cleared;
++    sweep_t      landed;
 +
-+    // Start from the registered hand-over, with the lanes that landed in its cycle
-+    logic        active_in;
-+    logic [10:0] low_in;
-+    logic [10:0] next_in;
-+    logic [10:0] high_in;
-+    logic        pointer_in;
-+    logic [13:0] entries_in;
-+    logic [3:0]  done_in;
++    assign bank = state_q.next[2];
++    assign page_end = state_q.next[10:2] == state_q.high[10:2];
++    assign last_lane = page_end ? state_q.high[1:0] : 2'd3;
++    assign run = (4'hF << state_q.next[1:0]) & (4'hF >> (2'd3 - last_lane));
++    assign offered = {4{state_q.active & offer_valid[bank] & (offer_slot[bank] == state_q.next[10:3])}}
++                   & offer_lanes[bank] & run & ~state_q.done;
++    assign kept = |(offered & offer_guarded[bank]) ? 4'd0 : offered;
++    assign hit = offered & {4{write_enable[bank]}};
++    assign blocked = |(hit & offer_guarded[bank]);
++    assign taken = blocked ? 4'd0 : hit;
++    assign cleared = queue_clear & (queue_clear_slot == state_q.next[10:3]);
 +
-+    assign taken = hand_q & ~early_blocked & (hand_sweeper == SWEEPER_BITS'(s));
-+    assign active_in = taken | active_q;
-+    assign low_in = taken ? hand_next_q : low_q;
-+    assign next_in = taken ? hand_next_q : next_q;
-+    assign high_in = taken ? hand_high_q : high_q;
-+    assign pointer_in = taken ? hand_pointer_q : pointer_q;
-+    assign entries_in = taken ? hand_entries_q : entries_q;
-+    assign done_in = taken ? early_hit : done_q;
++    always_comb begin
++      landed = state_q;
++      landed.done = state_q.done | taken;
++      after = advance(landed, run, page_end, taken[3] ? pointer_ok[bank] : state_q.saved_ok,
++                      taken[3] ? pointer_low[bank] : state_q.saved_low);
++    end
 +
-+    // Match the writes that land on the run of qwords that the sweeper waits for
-+    logic       bank;
-+    logic       page_end;
-+    logic [1:0] last_lane;
-+    logic [3:0] run;
-+    logic       match;
-+    logic [3:0] hit;
-+    logic       blocked;
-+    logic [3:0] taken_lanes;
-+    logic [3:0] done_next;
-+    logic       run_done;
-+    logic       at_pointer;
-+    logic       landed_ok;
-+    logic [10:0] landed_low;
-+
-+    assign bank = next_in[2];
-+    assign page_end = next_in[10:2] == high_in[10:2];
-+    assign last_lane = page_end ? high_in[1:0] : 2'd3;
-+    assign run = (4'hF << next_in[1:0]) & (4'hF >> (2'd3 - last_lane));
-+    assign match = active_in & write_enable[bank] & (offer_slot[bank] == next_in[10:3]);
-+    assign hit = {4{match}} & offer_lanes[bank] & run & ~done_in;
-+    assign blocked = |(hit & offer_guarded[bank])
-+                   | (active_in & queue_clear & (queue_clear_slot == next_in[10:3]));
-+    assign taken_lanes = blocked ? 4'd0 : hit;
-+    assign done_next = done_in | taken_lanes;
-+    assign run_done = (done_next & run) == run;
-+    assign at_pointer = page_end & pointer_in;
-+
-+    // The pointer is the last lane of its page; keep it if it lands before the rest of its run
-+    logic saved_ok_in;
-+    logic [10:0] saved_low_in;
-+
-+    assign saved_ok_in = (taken && early_hit[3]) ? early_ok_q[bank] : saved_ok_q;
-+    assign saved_low_in = (taken && early_hit[3]) ? early_low_q[bank] : saved_low_q;
-+    assign landed_ok = taken_lanes[3] ? pointer_ok[bank] : saved_ok_in;
-+    assign landed_low = taken_lanes[3] ? pointer_low[bank] : saved_low_in;
-+
-+    // Work out the next page as the walker's claim does
-+    logic [13:0] entries_rest;
-+    logic [14:0] reach;
-+    logic        next_pointer;
-+    logic [10:0] next_high;
-+
-+    assign entries_rest = entries_in - {3'd0, high_in - low_in};
-+    assign reach = {6'd0, landed_low[8:0]} + {1'b0, entries_rest};
-+    assign next_pointer = reach > 15'd512;
-+    assign next_high[10:9] = landed_low[10:9];
-+    assign next_high[8:0] = next_pointer ? 9'h1FF : landed_low[8:0] + entries_rest[8:0] - 9'd1;
-+
++    // End at a qword that a live command holds or a queue disable clears, at the end of the
++    // list or at a bad pointer; else go on to the next run or the next page
 +    always_ff @(posedge core_clk) begin
 +      if (!rst_n) begin
-+        active_q <= 1'b0;
-+        low_q <= '0;
-+        next_q <= '0;
-+        high_q <= '0;
-+        pointer_q <= 1'b0;
-+        entries_q <= '0;
-+        done_q <= '0;
-+        saved_ok_q <= 1'b0;
-+        saved_low_q <= '0;
-+      end else begin
-+        active_q <= active_in;
-+        low_q <= low_in;
-+        next_q <= next_in;
-+        high_q <= high_in;
-+        pointer_q <= pointer_in;
-+        entries_q <= entries_in;
-+        done_q <= done_next;
-+        saved_ok_q <= landed_ok;
-+        saved_low_q <= landed_low;
-+
-+        // End at a qword that a live command holds or a queue disable clears, at the end of
-+        // the list or at a bad pointer; else go on to the next run or the next page
-+        if (blocked) begin
-+          active_q <= 1'b0;
-+        end else if (active_in && run_done) begin
-+          done_q <= '0;
-+          if (at_pointer) begin
-+            active_q <= landed_ok;
-+            low_q <= landed_low;
-+            next_q <= landed_low;
-+            high_q <= next_high;
-+            pointer_q <= next_pointer;
-+            entries_q <= entries_rest;
-+          end else if (page_end) begin
-+            active_q <= 1'b0;
-+          end else begin
-+            next_q <= {next_in[10:2] + 9'd1, 2'd0};
-+          end
++        state_q <= '0;
++      end else if (hand_take && hand_sweeper == SWEEPER_BITS'(s)) begin
++        state_q <= hand_after;
++      end else if (state_q.active) begin
++        state_q <= after;
++        if (blocked || cleared) begin
++          state_q.active <= 1'b0;
 +        end
 +      end
 +    end
 +
-+    assign active[s] = active_q;
-+    assign sweeper_consume[s][0] = bank ? 4'd0 : taken_lanes;
-+    assign sweeper_consume[s][1] = bank ? taken_lanes : 4'd0;
++    assign active[s] = state_q.active;
++    assign sweeper_consume[s][0] = bank ? 4'd0 : kept;
++    assign sweeper_consume[s][1] = bank ? kept : 4'd0;
 +  end
 +
 +  always_comb begin
@@ -279,7 +288,7 @@
 +endmodule
 --- a/rtl/sqe_prp_walker.sv
 +++ b/rtl/sqe_prp_walker.sv
-@@ -31,6 +31,11 @@
+@@ -31,6 +31,12 @@
    output logic [CONTEXTS-1:0][10:0] held_low,
    output logic [CONTEXTS-1:0][10:0] held_high,
    output logic [CONTEXTS-1:0]       release_request,
@@ -287,11 +296,12 @@
 +  output logic [10:0]               sweep_next,
 +  output logic [10:0]               sweep_high,
 +  output logic                      sweep_pointer,
++  output logic [10:0]               sweep_start,
 +  output logic [13:0]               sweep_entries,
    input  logic [CONTEXTS-1:0]       release_done,
    input  logic [255:0][7:0]         lane_written,
    input  logic [255:0]              in_flight,
-@@ -151,6 +156,29 @@
+@@ -151,6 +157,30 @@
    assign check_ok = &((check_addr[0] ? check_slot_written[7:4] : check_slot_written[3:0]) | ~check_lanes);
    assign check_reject = check_valid & ~check_ok;
  
@@ -316,7 +326,8 @@
 +  assign sweep_next = {check_addr, missing_lane};
 +  assign sweep_high = held_high[check_context];
 +  assign sweep_pointer = pointer[check_context];
-+  assign sweep_entries = entries_left[check_context] - {12'd0, missing_lane - next_qword[check_context][1:0]};
++  assign sweep_start = next_qword[check_context];
++  assign sweep_entries = entries_left[check_context];
 +
    assign list_read = issue_valid & queue_room[issue_addr[0]];
    assign list_addr = issue_addr;
@@ -383,7 +394,7 @@
      .entry_release      (entry_release),
      .entry_release_slot (entry_release_slot),
      .lane_written       (lane_written),
-@@ -295,13 +307,17 @@
+@@ -295,13 +307,18 @@
  
    // PRP walker
    logic [CONTEXTS-1:0]       context_live;
@@ -398,11 +409,12 @@
 +  logic [10:0]               sweep_next;
 +  logic [10:0]               sweep_high;
 +  logic                      sweep_pointer;
++  logic [10:0]               sweep_start;
 +  logic [13:0]               sweep_entries;
  
    sqe_prp_walker #(
      .CONTEXTS (CONTEXTS)
-@@ -333,6 +349,11 @@
+@@ -333,6 +350,12 @@
      .held_low        (held_low),
      .held_high       (held_high),
      .release_request (release_request),
@@ -410,11 +422,12 @@
 +    .sweep_next      (sweep_next),
 +    .sweep_high      (sweep_high),
 +    .sweep_pointer   (sweep_pointer),
++    .sweep_start     (sweep_start),
 +    .sweep_entries   (sweep_entries),
      .release_done    (release_done),
      .lane_written    (lane_written),
      .in_flight       (in_flight),
-@@ -345,6 +366,28 @@
+@@ -345,6 +368,30 @@
      .parse_busy      (alloc_valid)
    );
  
@@ -428,7 +441,9 @@
 +    .hand_next        (sweep_next),
 +    .hand_high        (sweep_high),
 +    .hand_pointer     (sweep_pointer),
++    .hand_start       (sweep_start),
 +    .hand_entries     (sweep_entries),
++    .offer_valid      (offer_valid),
 +    .write_enable     (write_enable),
 +    .offer_slot       (offer_slot),
 +    .offer_lanes      (offer_lanes),
