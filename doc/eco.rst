@@ -6,7 +6,9 @@ Release 1.2 adds the NVMe status code to error and abort descriptors
 release 1.1: the race between a queue disable and a next-page claim, list
 qwords left marked as written by a command that ended early, a descriptor
 sent on a credit from before a one-cycle back-end reset, and a doorbell beat
-with a partial lane taken as a doorbell. The RTL and bench of release 1.1
+with a partial lane taken as a doorbell. List sweepers take the lists of
+aborted commands that land after the abort (interface chapter, section PRP
+lists). The RTL and bench of release 1.1
 stay frozen in ``rtl/`` and ``tb/``. Every change is a patch, and release
 1.2 is laid out again from its RTL by the release flow.
 
@@ -14,8 +16,9 @@ Sources
 -------
 
 ``make sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
-``build/src/``, applies the patches of ``eco/status_codes/`` and then those
-of ``eco/repairs/``, each set in name order, and writes every case again
+``build/src/``, applies the patches of ``eco/status_codes/``, then those of
+``eco/repairs/`` and then those of ``eco/late_lists/``, each set in name
+order, and writes every case again
 from the patched model. The copy is made again whenever a patch or one of
 the copied files changes. Synthesis, the design files and both sign-off
 configurations read the copy, so ``make signoff`` builds release 1.2.
@@ -40,8 +43,13 @@ configurations read the copy, so ``make signoff`` builds release 1.2.
        descriptor of the final merge stage (``sqe_dispatch_merge``) and the
        partial-lane test of doorbell beats (``sqe_ingress``)
    * - ``eco/repairs/bench.patch``
-     - the repaired model, the cases of the three repairs and the bench's
+     - the repaired model with the list sweepers, the cases of the repairs
+       (``late_list`` and ``late_list_12`` among them) and the bench's
        credit check
+   * - ``eco/late_lists/rtl.patch``
+     - the list sweepers (``sqe_list_sweeper``), the hand-over from the
+       walker, the sweepers' guard in the write check, the unmarked lanes
+       in the slot tracker and the pointer lane of each bank's offer
 
 The bench reads its cases from the folder that ``+cases=`` names, with
 its trailing slash, or from ``tests/cases/`` without it.
@@ -50,7 +58,10 @@ New registers
 -------------
 
 At ``CONTEXTS`` = 4 the status codes add 15 flops to the slice, all on
-``core_clk``. The repairs add one flop to the top.
+``core_clk``. The repairs add one flop to the top. The list sweepers add
+the flops of ``u_sweeper`` to the slice (section List sweepers of the slice
+chapter): the registered hand-over with the writes of its cycle, and each
+sweeper's state.
 
 .. list-table::
    :header-rows: 1
