@@ -381,6 +381,14 @@ are folded into existing runs, so that they count at a release:
        with a two-page list, or by a rejection with a one-page list that
        lands after it, and command B's list then lands 40 cycles after B's
        doorbell on qwords of A's list
+   * - ``disable``
+     - lists of aborted commands that land after the abort (``late_list``),
+       in slice 0: over one and three pages, one qword a beat, with a
+       failing pointer, with the walk stopped inside a half, four at once
+       (one in each sweeper), and landing 72 cycles (400 entries) and 56
+       cycles (100 entries) after a disable that is not waited for, while
+       the aborted command's page is still being released. Then four at
+       once in each of slices 1 to 7, side by side.
    * - ``backend_reset``
      - one-cycle back-end resets while a descriptor leaves every cycle
        (``link_blip``), beside two- and three-cycle ones
@@ -397,6 +405,15 @@ it (``make release-1.1-race``). The scenarios of ``list_end``, ``link_blip``
 and ``doorbell_lanes`` are also cases of their own, and ``make
 repairs-before`` runs them and the three runs that carry them on the
 release 1.2 RTL without the repairs, where each must fail.
+
+The case ``late_list`` (and ``late_list_12``, modelled at twelve contexts)
+holds every late-list try. Its last tries sweep the delay from the disable
+to the first list write from 32 to 116 cycles, for lists of 400 and 100
+entries. If a sweeper ended at its own aborted context's page, which stays
+held until the release engine has cleared it, B would read A's entries for
+delays of 44 to 104 cycles at 400 entries and 46 to 66 at 100. ``make
+late-lists-before`` runs ``late_list`` and ``disable`` on the RTL without
+the list sweepers, where both must fail.
 
 Written without the scenarios that release 1.2 adds (``gen_cases.py
 --base``), every case has the same data descriptors, bit for bit, as in

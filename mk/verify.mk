@@ -66,8 +66,9 @@ repairs-before: sources
 
 # The aborted-list case on release 1.2's RTL with its repairs but without the list sweepers
 # It must fail there, since it shows the fault that eco/late_lists/rtl.patch mends.
+# disable carries the same scenarios in the design's bench.
 LATE_DIR := build/before_late_lists
-LATE_CASES := late_list
+LATE_CASES := late_list disable
 
 .PHONY: late-lists-before
 
