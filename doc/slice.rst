@@ -213,35 +213,43 @@ A slice has as many list sweepers as contexts. When an aborted context's
 read fails its check, the walker hands the rest of the list to a free
 sweeper, or else to the next one in turn. The rest starts at the first lane
 of that read that has not landed, since the lanes before it are cleared with
-the context's page. The hand-over carries that qword, the end of the held
-range, whether the range ends in a pointer, the first qword of the read and
-the entries left from it, and is registered before a sweeper takes it.
+the context's page. The hand-over carries that qword, the lanes of the read
+that have not landed, whether the read ends the held range, the end of the
+range, whether it ends in a pointer, the first qword of the read and the
+entries left from it.
 
-A sweeper waits for a run of qwords: from its next qword to the end of the
-half or of the range. Every write that a bank offers is compared with the
-run, and the lanes of the run that it covers are kept from being marked:
-the macros store the data, but the lane-written bits stay clear and
-``LANE_DROP_COUNT`` does not count them. Those lanes count as taken once
-the bank stores the write (its ``write_enable``), so no later write to the
-same qwords can pass them. The kept lanes come from the sweeper's registered
-state and the offered write alone, which keeps the lane-written bits' path
-short. Writes in the two cycles of a hand-over are marked as usual, cleared
-later with the aborted context's page, and counted as taken.
+A sweeper waits on a window of two halves: the half of its next qword, from
+that qword on, and the half after it on the same page, since the two banks
+can store consecutive halves of a list in one cycle. Every write that a bank
+offers is compared with the window, and the lanes that it covers are kept
+from being marked: the macros store the data, but the lane-written bits stay
+clear and ``LANE_DROP_COUNT`` does not count them. Those lanes count as
+taken once the bank stores the write (its ``write_enable``), so no later
+write to the same qwords can pass them. The kept lanes come from the
+sweeper's registered state and the offered write alone, which keeps the
+lane-written bits' path short.
 
-When the whole run is taken, the sweeper moves on to the next half, or at a
-pointer to the qword that it names. The pointer is read from the offered
-write data, and its checks are those of the walker except the overlap
-check, which has no meaning for a list that no command holds. The sweeper
-keeps the number of entries beyond its page, so that the next page's end
-and pointer come from one addition, as in the walker's claim.
+The hand-over is registered before a sweeper takes it, and its two cycles
+are covered on their own: in the cycle of the check, the writes that land
+on the read's missing lanes and on the next half are kept by the walker's
+hand-over signals directly, and in the next cycle by the registered
+hand-over, as a sweeper would keep them.
+
+When the first half of the window is taken, the window moves on by a half,
+or at the page's end to the qword that its pointer names. The pointer is
+read from the offered write data, and its checks are those of the walker
+except the overlap check, which has no meaning for a list that no command
+holds. The sweeper keeps the number of entries beyond its page, so that the
+next page's end and pointer come from one addition, as in the walker's
+claim.
 
 A sweeper ends after its last entry or at a failing pointer. It also ends
-when a write to its run meets a lane that a live context holds or that lies
-in an in-flight slot, and that write is then handled as usual. The page of
-an aborted context, which stays held until the release engine has cleared
-it, does not stop a sweeper, because the rest of that context's list is
-what the sweeper waits for. It ends as well when the release engine's job
-for a disabled queue passes the slot of its run.
+when a write to its window meets a lane that a live context holds or that
+lies in an in-flight slot, and that write is then handled as usual. The
+page of an aborted context, which stays held until the release engine has
+cleared it, does not stop a sweeper, because the rest of that context's
+list is what the sweeper waits for. It ends as well when the release
+engine's job for a disabled queue passes the slot of its next qword.
 
 Release engine
 --------------

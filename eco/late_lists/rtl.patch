@@ -18,7 +18,7 @@
      // Queue a write that meets a read or an earlier queued write
 --- a/rtl/sqe_list_sweeper.sv
 +++ b/rtl/sqe_list_sweeper.sv
-@@ -0,0 +1,267 @@
+@@ -0,0 +1,304 @@
 +// List sweepers
 +
 +module sqe_list_sweeper #(
@@ -29,6 +29,8 @@
 +  input  logic                 rst_n,
 +  input  logic                 hand_valid,
 +  input  logic [10:0]          hand_next,
++  input  logic [3:0]           hand_missing,
++  input  logic                 hand_end,
 +  input  logic [10:0]          hand_high,
 +  input  logic                 hand_pointer,
 +  input  logic [10:0]          hand_start,
@@ -45,6 +47,21 @@
 +  output logic [1:0][3:0]      consume
 +);
 +
++  // A sweeper waits on a window of two halves, the half of its next qword and the one after
++  // it on the same page, since the two banks can store consecutive halves of a list in one
++  // cycle
++  typedef struct packed {
++    logic        active;
++    logic [10:0] next;
++    logic [10:0] high;
++    logic        pointer;
++    logic [13:0] rest;
++    logic [3:0]  done;
++    logic [3:0]  done_after;
++    logic        saved_ok;
++    logic [10:0] saved_low;
++  } sweep_t;
++
 +  // Check a pointer as it lands
 +  logic [1:0]       pointer_ok;
 +  logic [1:0][10:0] pointer_low;
@@ -54,137 +71,182 @@
 +    assign pointer_ok[bank] = (offer_pointer[bank][2:0] == 3'd0) & (offer_pointer[bank][63:14] == list_base);
 +  end
 +
-+  // Register the hand-over, with the writes that land in its cycle
-+  // The hand-over comes from the walker's check stage, so it is registered to keep the
-+  // sweepers off that path.
-+  logic             hand_q;
-+  logic [10:0]      hand_next_q;
-+  logic [10:0]      hand_high_q;
-+  logic             hand_pointer_q;
-+  logic [10:0]      hand_start_q;
-+  logic [13:0]      hand_entries_q;
-+  logic [1:0]       early_enable_q;
-+  logic [1:0][7:0]  early_slot_q;
-+  logic [1:0][3:0]  early_lanes_q;
-+  logic [1:0][3:0]  early_guarded_q;
-+  logic [1:0]       early_ok_q;
-+  logic [1:0][10:0] early_low_q;
++  // Give the lanes of a half that a range needs, from a first lane to its end
++  function automatic logic [3:0] run_lanes(logic [8:0] half, logic [1:0] first, logic [10:0] high);
++    logic [1:0] last;
 +
-+  always_ff @(posedge core_clk) begin
-+    if (!rst_n) begin
-+      hand_q <= 1'b0;
-+      hand_next_q <= '0;
-+      hand_high_q <= '0;
-+      hand_pointer_q <= 1'b0;
-+      hand_start_q <= '0;
-+      hand_entries_q <= '0;
-+      early_enable_q <= '0;
-+      early_slot_q <= '0;
-+      early_lanes_q <= '0;
-+      early_guarded_q <= '0;
-+      early_ok_q <= '0;
-+      early_low_q <= '0;
-+    end else begin
-+      hand_q <= hand_valid;
-+      hand_next_q <= hand_next;
-+      hand_high_q <= hand_high;
-+      hand_pointer_q <= hand_pointer;
-+      hand_start_q <= hand_start;
-+      hand_entries_q <= hand_entries;
-+      early_enable_q <= write_enable;
-+      early_slot_q <= offer_slot;
-+      early_lanes_q <= offer_lanes;
-+      early_guarded_q <= offer_guarded;
-+      early_ok_q <= pointer_ok;
-+      early_low_q <= pointer_low;
-+    end
-+  end
++    last = (half == high[10:2]) ? high[1:0] : 2'd3;
++    return (4'hF << first) & (4'hF >> (2'd3 - last));
++  endfunction
 +
-+  // Count the writes of the hand-over's two cycles as taken
-+  // They are marked as usual and then cleared with the aborted context's page, so only the
-+  // sweepers' own writes later on need to be kept unmarked.
-+  logic       hand_bank;
-+  logic       hand_page_end;
-+  logic [1:0] hand_last_lane;
-+  logic [3:0] hand_run;
-+  logic [3:0] early_hit;
-+  logic [3:0] now_hit;
-+  logic [3:0] hand_done;
-+  logic       hand_blocked;
-+  logic       hand_ok;
-+  logic [10:0] hand_low;
-+  logic [13:0] hand_rest;
-+
-+  assign hand_bank = hand_next_q[2];
-+  assign hand_page_end = hand_next_q[10:2] == hand_high_q[10:2];
-+  assign hand_last_lane = hand_page_end ? hand_high_q[1:0] : 2'd3;
-+  assign hand_run = (4'hF << hand_next_q[1:0]) & (4'hF >> (2'd3 - hand_last_lane));
-+  assign early_hit = {4{early_enable_q[hand_bank] & (early_slot_q[hand_bank] == hand_next_q[10:3])}}
-+                   & early_lanes_q[hand_bank] & hand_run;
-+  assign now_hit = {4{write_enable[hand_bank] & (offer_slot[hand_bank] == hand_next_q[10:3])}}
-+                 & offer_lanes[hand_bank] & hand_run;
-+  assign hand_done = early_hit | now_hit;
-+  assign hand_blocked = |(early_hit & early_guarded_q[hand_bank]) | |(now_hit & offer_guarded[hand_bank]);
-+  assign hand_ok = now_hit[3] ? pointer_ok[hand_bank] : early_ok_q[hand_bank];
-+  assign hand_low = now_hit[3] ? pointer_low[hand_bank] : early_low_q[hand_bank];
-+
-+  // Count the entries beyond the page, where the page ends in a pointer
-+  // The walker gives the entries left from the start of its rejected read.
-+  assign hand_rest = hand_entries_q - {3'd0, hand_high_q - hand_start_q};
-+
-+  // Give a sweeper's state after its run, in the same way for the hand-over and the sweepers
++  // Take the lanes of a window that the offered writes cover
++  // A write that meets a lane that a live command holds or that lies in an in-flight slot is
++  // handled as usual, and the sweeper ends. The kept lanes come from the window and the
++  // offered write alone; the taken ones also need the bank to store the write.
 +  typedef struct packed {
-+    logic        active;
-+    logic [10:0] next;
-+    logic [10:0] high;
-+    logic        pointer;
-+    logic [13:0] rest;
-+    logic [3:0]  done;
-+    logic        saved_ok;
-+    logic [10:0] saved_low;
-+  } sweep_t;
++    logic [1:0][3:0] kept;
++    logic [3:0]      taken;
++    logic [3:0]      taken_after;
++    logic            blocked;
++  } step_t;
 +
-+  function automatic sweep_t advance(sweep_t state, logic [3:0] run, logic page_end, logic landed_ok,
-+                                     logic [10:0] landed_low);
-+    sweep_t after;
++  function automatic step_t take(logic active, logic [8:0] half, logic [3:0] run, logic [3:0] run_after,
++                                 logic has_after, logic [3:0] done, logic [3:0] done_after,
++                                 logic [1:0] offer_valid, logic [1:0] write_enable,
++                                 logic [1:0][7:0] offer_slot, logic [1:0][3:0] offer_lanes,
++                                 logic [1:0][3:0] offer_guarded);
++    step_t       result;
++    logic [8:0]  half_after;
++    logic [3:0]  offered;
++    logic [3:0]  offered_after;
++    logic        bank;
++    logic        bank_after;
++
++    half_after = half + 9'd1;
++    bank = half[0];
++    bank_after = half_after[0];
++    offered = {4{active & offer_valid[bank] & (offer_slot[bank] == half[8:1])}} & offer_lanes[bank] & run & ~done;
++    offered_after = {4{active & has_after & offer_valid[bank_after] & (offer_slot[bank_after] == half_after[8:1])}}
++                  & offer_lanes[bank_after] & run_after & ~done_after;
++    result.kept = '0;
++    result.kept[bank] = |(offered & offer_guarded[bank]) ? 4'd0 : offered;
++    result.kept[bank_after] = |(offered_after & offer_guarded[bank_after]) ? 4'd0 : offered_after;
++    result.taken = result.kept[bank] & {4{write_enable[bank]}};
++    result.taken_after = result.kept[bank_after] & {4{write_enable[bank_after]}};
++    result.blocked = |(offered & offer_guarded[bank] & {4{write_enable[bank]}})
++                   | |(offered_after & offer_guarded[bank_after] & {4{write_enable[bank_after]}});
++    return result;
++  endfunction
++
++  // Give a sweeper's state after a cycle's writes
++  function automatic sweep_t advance(sweep_t state, step_t step, logic [1:0] pointer_ok,
++                                     logic [1:0][10:0] pointer_low);
++    sweep_t      after;
++    logic [8:0]  half;
++    logic [8:0]  half_after;
++    logic        page_end;
++    logic        after_end;
++    logic [3:0]  run;
++    logic [3:0]  done;
++    logic [3:0]  done_after;
++    logic        landed_ok;
++    logic [10:0] landed_low;
 +    logic [14:0] reach;
 +    logic        more;
 +
++    half = state.next[10:2];
++    half_after = half + 9'd1;
++    page_end = half == state.high[10:2];
++    after_end = half_after == state.high[10:2];
++    run = run_lanes(half, state.next[1:0], state.high);
++    done = state.done | step.taken;
++    done_after = state.done_after | step.taken_after;
++
++    // Keep the page's pointer as it lands
++    landed_ok = state.saved_ok;
++    landed_low = state.saved_low;
++    if (state.pointer && page_end && step.taken[3]) begin
++      landed_ok = pointer_ok[half[0]];
++      landed_low = pointer_low[half[0]];
++    end
++    if (state.pointer && after_end && step.taken_after[3]) begin
++      landed_ok = pointer_ok[half_after[0]];
++      landed_low = pointer_low[half_after[0]];
++    end
++
++    reach = {6'd0, landed_low[8:0]} + {1'b0, state.rest};
++    more = reach > 15'd512;
 +    after = state;
 +    after.saved_ok = landed_ok;
 +    after.saved_low = landed_low;
-+    reach = {6'd0, landed_low[8:0]} + {1'b0, state.rest};
-+    more = reach > 15'd512;
-+    if ((state.done & run) == run) begin
-+      after.done = '0;
++    after.done = done;
++    after.done_after = done_after;
++
++    // Go on to the next half, or at the page's end to the page that its pointer names
++    if ((done & run) == run) begin
++      after.done = done_after;
++      after.done_after = '0;
 +      if (page_end && state.pointer) begin
 +        after.active = landed_ok;
 +        after.next = landed_low;
 +        after.high = {landed_low[10:9], more ? 9'h1FF : landed_low[8:0] + state.rest[8:0] - 9'd1};
 +        after.pointer = more;
 +        after.rest = reach[13:0] - 14'd511;
++        after.done = '0;
 +      end else if (page_end) begin
 +        after.active = 1'b0;
 +      end else begin
-+        after.next = {state.next[10:2] + 9'd1, 2'd0};
++        after.next = {half_after, 2'd0};
 +      end
 +    end
 +    return after;
 +  endfunction
 +
++  // Take the writes of the walker's check cycle for the list it hands over
++  step_t  probe;
++  logic   probe_has_after;
++
++  assign probe_has_after = ~hand_end;
++  assign probe = take(hand_valid, hand_next[10:2], hand_missing,
++                      run_lanes(hand_next[10:2] + 9'd1, 2'd0, hand_high), probe_has_after, 4'd0, 4'd0,
++                      offer_valid, write_enable, offer_slot, offer_lanes, offer_guarded);
++
++  // Register the hand-over with the lanes taken in its cycle
++  // The hand-over comes from the walker's check stage, so it is registered to keep the
++  // sweepers off that path, and its state takes the next cycle's writes before a sweeper
++  // takes it.
++  logic        hand_q;
++  logic        hand_blocked_q;
++  sweep_t      hand_state_q;
++  logic [10:0] hand_start_q;
++  logic [13:0] hand_entries_q;
++
++  always_ff @(posedge core_clk) begin
++    if (!rst_n) begin
++      hand_q <= 1'b0;
++      hand_blocked_q <= 1'b0;
++      hand_state_q <= '0;
++      hand_start_q <= '0;
++      hand_entries_q <= '0;
++    end else begin
++      hand_q <= hand_valid;
++      hand_blocked_q <= probe.blocked;
++      hand_state_q.active <= 1'b1;
++      hand_state_q.next <= hand_next;
++      hand_state_q.high <= hand_high;
++      hand_state_q.pointer <= hand_pointer;
++      hand_state_q.rest <= '0;
++      hand_state_q.done <= probe.taken | (run_lanes(hand_next[10:2], hand_next[1:0], hand_high) & ~hand_missing);
++      hand_state_q.done_after <= probe.taken_after;
++      hand_state_q.saved_ok <= 1'b0;
++      hand_state_q.saved_low <= '0;
++      if (hand_pointer && hand_end && probe.taken[3]) begin
++        hand_state_q.saved_ok <= pointer_ok[hand_next[2]];
++        hand_state_q.saved_low <= pointer_low[hand_next[2]];
++      end
++      if (hand_pointer && !hand_end && (hand_next[10:2] + 9'd1 == hand_high[10:2]) && probe.taken_after[3]) begin
++        hand_state_q.saved_ok <= pointer_ok[~hand_next[2]];
++        hand_state_q.saved_low <= pointer_low[~hand_next[2]];
++      end
++      hand_start_q <= hand_start;
++      hand_entries_q <= hand_entries;
++    end
++  end
++
++  // Count the entries beyond the page, where the page ends in a pointer
++  // The walker gives the entries left from the start of its rejected read.
 +  sweep_t hand_state;
++  step_t  hand_step;
 +  sweep_t hand_after;
 +
 +  always_comb begin
-+    hand_state.active = 1'b1;
-+    hand_state.next = hand_next_q;
-+    hand_state.high = hand_high_q;
-+    hand_state.pointer = hand_pointer_q;
-+    hand_state.rest = hand_rest;
-+    hand_state.done = hand_done;
-+    hand_state.saved_ok = 1'b0;
-+    hand_state.saved_low = '0;
-+    hand_after = advance(hand_state, hand_run, hand_page_end, hand_ok, hand_low);
++    hand_state = hand_state_q;
++    hand_state.rest = hand_entries_q - {3'd0, hand_state_q.high - hand_start_q};
++    hand_step = take(hand_q, hand_state.next[10:2], run_lanes(hand_state.next[10:2], hand_state.next[1:0], hand_state.high),
++                     run_lanes(hand_state.next[10:2] + 9'd1, 2'd0, hand_state.high),
++                     hand_state.next[10:2] != hand_state.high[10:2], hand_state.done, hand_state.done_after,
++                     offer_valid, write_enable, offer_slot, offer_lanes, offer_guarded);
++    hand_after = advance(hand_state, hand_step, pointer_ok, pointer_low);
 +  end
 +
 +  // Take a free sweeper, or else replace the next one in turn
@@ -207,7 +269,7 @@
 +  end
 +
 +  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
-+  assign hand_take = hand_q & ~hand_blocked & hand_after.active;
++  assign hand_take = hand_q & ~hand_blocked_q & ~hand_step.blocked & hand_after.active;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (!rst_n) begin
@@ -217,49 +279,25 @@
 +    end
 +  end
 +
-+  // Take the lanes of each sweeper's run as they land
-+  // The lanes that a sweeper keeps unmarked come from its registered state and the offered
-+  // write alone, so that the lane-written bits see only a compare and the write check's
-+  // guard. An offer that its bank does not store in this cycle marks nothing anyway, and
-+  // the sweeper counts its lanes only when they are stored.
++  // Run the sweepers
 +  logic [SWEEPERS-1:0][1:0][3:0] sweeper_consume;
 +
 +  for (genvar s = 0; s < SWEEPERS; s++) begin : g_sweeper
-+    sweep_t      state_q;
-+    sweep_t      after;
-+    logic        bank;
-+    logic        page_end;
-+    logic [1:0]  last_lane;
-+    logic [3:0]  run;
-+    logic [3:0]  offered;
-+    logic [3:0]  hit;
-+    logic        blocked;
-+    logic [3:0]  kept;
-+    logic [3:0]  taken;
-+    logic        cleared;
-+    sweep_t      landed;
++    sweep_t state_q;
++    step_t  step;
++    sweep_t after;
++    logic   cleared;
 +
-+    assign bank = state_q.next[2];
-+    assign page_end = state_q.next[10:2] == state_q.high[10:2];
-+    assign last_lane = page_end ? state_q.high[1:0] : 2'd3;
-+    assign run = (4'hF << state_q.next[1:0]) & (4'hF >> (2'd3 - last_lane));
-+    assign offered = {4{state_q.active & offer_valid[bank] & (offer_slot[bank] == state_q.next[10:3])}}
-+                   & offer_lanes[bank] & run & ~state_q.done;
-+    assign kept = |(offered & offer_guarded[bank]) ? 4'd0 : offered;
-+    assign hit = offered & {4{write_enable[bank]}};
-+    assign blocked = |(hit & offer_guarded[bank]);
-+    assign taken = blocked ? 4'd0 : hit;
++    assign step = take(state_q.active, state_q.next[10:2],
++                       run_lanes(state_q.next[10:2], state_q.next[1:0], state_q.high),
++                       run_lanes(state_q.next[10:2] + 9'd1, 2'd0, state_q.high),
++                       state_q.next[10:2] != state_q.high[10:2], state_q.done, state_q.done_after,
++                       offer_valid, write_enable, offer_slot, offer_lanes, offer_guarded);
++    assign after = advance(state_q, step, pointer_ok, pointer_low);
 +    assign cleared = queue_clear & (queue_clear_slot == state_q.next[10:3]);
 +
-+    always_comb begin
-+      landed = state_q;
-+      landed.done = state_q.done | taken;
-+      after = advance(landed, run, page_end, taken[3] ? pointer_ok[bank] : state_q.saved_ok,
-+                      taken[3] ? pointer_low[bank] : state_q.saved_low);
-+    end
-+
-+    // End at a qword that a live command holds or a queue disable clears, at the end of the
-+    // list or at a bad pointer; else go on to the next run or the next page
++    // End at a lane that a live command holds or a queue disable clears, at the end of the
++    // list or at a bad pointer
 +    always_ff @(posedge core_clk) begin
 +      if (!rst_n) begin
 +        state_q <= '0;
@@ -267,19 +305,18 @@
 +        state_q <= hand_after;
 +      end else if (state_q.active) begin
 +        state_q <= after;
-+        if (blocked || cleared) begin
++        if (step.blocked || cleared) begin
 +          state_q.active <= 1'b0;
 +        end
 +      end
 +    end
 +
 +    assign active[s] = state_q.active;
-+    assign sweeper_consume[s][0] = bank ? 4'd0 : kept;
-+    assign sweeper_consume[s][1] = bank ? kept : 4'd0;
++    assign sweeper_consume[s] = step.kept;
 +  end
 +
 +  always_comb begin
-+    consume = '0;
++    consume = probe.kept | hand_step.kept;
 +    for (int s = 0; s < SWEEPERS; s++) begin
 +      consume = consume | sweeper_consume[s];
 +    end
@@ -288,12 +325,14 @@
 +endmodule
 --- a/rtl/sqe_prp_walker.sv
 +++ b/rtl/sqe_prp_walker.sv
-@@ -31,6 +31,12 @@
+@@ -31,6 +31,14 @@
    output logic [CONTEXTS-1:0][10:0] held_low,
    output logic [CONTEXTS-1:0][10:0] held_high,
    output logic [CONTEXTS-1:0]       release_request,
 +  output logic                      sweep_valid,
 +  output logic [10:0]               sweep_next,
++  output logic [3:0]                sweep_missing,
++  output logic                      sweep_end,
 +  output logic [10:0]               sweep_high,
 +  output logic                      sweep_pointer,
 +  output logic [10:0]               sweep_start,
@@ -301,7 +340,7 @@
    input  logic [CONTEXTS-1:0]       release_done,
    input  logic [255:0][7:0]         lane_written,
    input  logic [255:0]              in_flight,
-@@ -151,6 +157,30 @@
+@@ -151,6 +159,32 @@
    assign check_ok = &((check_addr[0] ? check_slot_written[7:4] : check_slot_written[3:0]) | ~check_lanes);
    assign check_reject = check_valid & ~check_ok;
  
@@ -324,6 +363,8 @@
 +
 +  assign sweep_valid = check_reject & context_abort[check_context];
 +  assign sweep_next = {check_addr, missing_lane};
++  assign sweep_missing = check_missing;
++  assign sweep_end = check_end;
 +  assign sweep_high = held_high[check_context];
 +  assign sweep_pointer = pointer[check_context];
 +  assign sweep_start = next_qword[check_context];
@@ -394,7 +435,7 @@
      .entry_release      (entry_release),
      .entry_release_slot (entry_release_slot),
      .lane_written       (lane_written),
-@@ -295,13 +307,18 @@
+@@ -295,13 +307,20 @@
  
    // PRP walker
    logic [CONTEXTS-1:0]       context_live;
@@ -407,6 +448,8 @@
    logic [CONTEXTS-1:0]       list_busy;
 +  logic                      sweep_valid;
 +  logic [10:0]               sweep_next;
++  logic [3:0]                sweep_missing;
++  logic                      sweep_end;
 +  logic [10:0]               sweep_high;
 +  logic                      sweep_pointer;
 +  logic [10:0]               sweep_start;
@@ -414,12 +457,14 @@
  
    sqe_prp_walker #(
      .CONTEXTS (CONTEXTS)
-@@ -333,6 +350,12 @@
+@@ -333,6 +352,14 @@
      .held_low        (held_low),
      .held_high       (held_high),
      .release_request (release_request),
 +    .sweep_valid     (sweep_valid),
 +    .sweep_next      (sweep_next),
++    .sweep_missing   (sweep_missing),
++    .sweep_end       (sweep_end),
 +    .sweep_high      (sweep_high),
 +    .sweep_pointer   (sweep_pointer),
 +    .sweep_start     (sweep_start),
@@ -427,7 +472,7 @@
      .release_done    (release_done),
      .lane_written    (lane_written),
      .in_flight       (in_flight),
-@@ -345,6 +368,30 @@
+@@ -345,6 +372,32 @@
      .parse_busy      (alloc_valid)
    );
  
@@ -439,6 +484,8 @@
 +    .rst_n            (core_reset_n),
 +    .hand_valid       (sweep_valid),
 +    .hand_next        (sweep_next),
++    .hand_missing     (sweep_missing),
++    .hand_end         (sweep_end),
 +    .hand_high        (sweep_high),
 +    .hand_pointer     (sweep_pointer),
 +    .hand_start       (sweep_start),
