@@ -378,8 +378,9 @@ qword at which its walk stopped. A list write that lands on the qwords
 that a sweeper waits for is part of the old list. Its data is written, but
 the qword is not marked as written, so no later command reads it, and
 ``LANE_DROP_COUNT`` does not change. The sweeper follows the list in order,
-a half at a time, and at a next-page pointer it goes on at the qword that
-the pointer names, when the pointer is qword aligned and inside the window.
+taking the half that it waits on and the next half of the page, and at a
+next-page pointer it goes on at the qword that the pointer names, when the
+pointer is qword aligned and inside the window.
 It ends after the list's last entry, at a pointer that fails these checks,
 when a write to the qwords that it waits for meets a qword that a live
 command holds or an in-flight slot (the write is then handled as usual),
@@ -388,7 +389,8 @@ sweeper busy, an aborted list replaces one of them in turn.
 
 A sweeper relies on the writes of one list landing in the order in which
 the host issued them, and ahead of any later write to the same qwords. A
-list write that lands ahead of an earlier qword of its list is not taken
+list write that lands more than a half ahead of the first qword of its list
+that has not landed, or on the next page before the pointer, is not taken
 by the sweeper and is marked as written.
 
 You must write every list entry again for each command, a retried command,
