@@ -163,9 +163,39 @@ The mend of late list writes went through three RTL versions on the bench
      - the first release build (r14 at eefcfd5) came out of placement
        repair at -256.5 ps, every failing endpoint a lane-written flop
        reached from the walker's check stage through the combinational
-       hand-over; the hand-over is now registered, with the writes of its
+       hand-over; the hand-over is registered, with the writes of its
        cycle (commit 468c569)
-     - every case passes
+     - every case of the bench of the time passes
+   * - short path to the lane-written bits
+     - the build at 468c569 reached its slice tree at -132.2 ps, 2,289
+       endpoints, 929 of them lane-written flops from the release engine's
+       queue clear and 713 from the registered hand-over, through the
+       sweeper's next-state muxes into its output; the kept lanes now come
+       from registered state and the offered write only (commit cac8d15)
+     - every case of the bench of the time passes; on the bench of
+       5f4324d ``late_list_12`` fails in try 62 (100 entries, 44 cycles):
+       B's descriptors 26 to 35 carry A's entries
+   * - two-half window
+     - a write that landed in the hand-over's two cycles on a half after
+       the first run, or in one cycle with the run's last lane on the
+       other bank, was marked, cleared with A's page and waited for ever
+       after; each sweeper now waits on two halves, and the hand-over's
+       cycles are covered by the walker's signals and the registered
+       hand-over (commit 845abfc)
+     - all 19 cases at four contexts, eight at twelve
+
+At cac8d15 the build's slice came out of placement at -4.9 ps and its tree
+stage's setup repair ran for over 40 minutes before the build was stopped
+for the hole above; release 1.2 without the sweepers reached its tree at
+-104.3 ps on the same paths (from ``u_bank`` offer registers into the
+lane-written flops), which its repair then closed in 7.4 minutes.
+
+The bench author's late-list work (commit 5f4324d) was measured on the RTL
+of eefcfd5: the function checks (``--only design,bench,coverage,mutants``)
+passed at both levels, slice mutants 30 of 30 and 20 of 20 in control (29
+and 17 before the added ``disable`` scenarios), top 29 of 30 and 19 of 20
+(survivors 3 and 108, the known ones). The mutant sets of the later RTL
+are those of the landing checks.
 
 Synthesis of the slice with the sweepers (r14 at 468c569): 51,557 cells,
 7,248 flops and 6,268.8 um2 of cell area, against 48,068, 6,899 and 5,869.5
