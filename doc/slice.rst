@@ -229,17 +229,16 @@ write to the same qwords can pass them. The kept lanes come from the
 sweeper's registered state and the offered write alone, which keeps the
 lane-written bits' path short.
 
-The hand-over is registered before a sweeper takes it, and its two cycles
-are covered on their own: in the cycle of the check, the writes that land
-on the read's missing lanes and on the next half are kept by the walker's
-hand-over signals directly, and in the next cycle by the registered
-hand-over, as a sweeper would keep them.
+The hand-over is registered before a sweeper takes it. The writes that land
+on its window in the cycle of the check are marked as usual, cleared later
+with the aborted context's page, and counted as taken; in the next cycle
+the registered hand-over keeps them unmarked as a sweeper would.
 
 When the first half of the window is taken, the window moves on by a half,
-or at the page's end to the qword that its pointer names. The pointer is
-read from the offered write data, and its checks are those of the walker
-except the overlap check, which has no meaning for a list that no command
-holds. The sweeper keeps the number of entries beyond its page, so that the
+or at the page's end to the qword that its pointer names. Each bank checks
+the last lane of its next offer as a pointer a cycle ahead (qword aligned
+and inside the window), with the same checks as the walker's except the
+overlap check, which has no meaning for a list that no command holds. The sweeper keeps the number of entries beyond its page, so that the
 next page's end and pointer come from one addition, as in the walker's
 claim.
 

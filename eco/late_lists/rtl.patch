@@ -1,24 +1,59 @@
 --- a/rtl/sqe_cmb_bank.sv
 +++ b/rtl/sqe_cmb_bank.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,9 @@
    output logic [1:0]        offer_valid,
    output logic [1:0][7:0]   offer_slot,
    output logic [1:0][3:0]   offer_lanes,
-+  output logic [1:0][63:0]  offer_pointer,
++  output logic [1:0]        offer_pointer_ok,
++  output logic [1:0][10:0]  offer_pointer_low,
++  input  logic [49:0]       list_base,
    input  logic [1:0][3:0]   offer_accept,
    output logic [1:0]        write_enable,
    output logic [1:0]        queue_room,
-@@ -97,6 +98,7 @@
-     assign offer_slot[bank] = offer_slot_q;
-     assign offer_lanes[bank] = offer_lanes_q;
-     assign offer_data = queued ? queue_data[head] : write_data;
-+    assign offer_pointer[bank] = offer_data[255:192];
-     assign write_enable[bank] = offer_valid[bank] & ~bank_read;
+@@ -85,6 +88,9 @@
+     logic [1:0]        entry_valid_q;
+     logic [1:0]        entry_valid_next;
+     logic [255:0]      offer_data;
++    logic [63:0]       pointer_next;
++    logic              offer_pointer_ok_q;
++    logic [10:0]       offer_pointer_low_q;
+     logic [7:0]        macro_addr;
  
-     // Queue a write that meets a read or an earlier queued write
+     assign bank_read = entry_read | (list_read & (list_addr[0] == bank));
+@@ -112,6 +118,12 @@
+     assign head_slot_next = push_to_head ? write_slot : queue_slot[head_next];
+     assign head_lanes_next = push_to_head ? write_lanes : queue_lanes[head_next];
+ 
++    // Check the last lane of the next offer as a list pointer a cycle ahead, for the sweepers
++    assign pointer_next = (count_next != 2'd0) ? (push_to_head ? write_data[255:192] : queue_data[head_next][255:192])
++                                               : in_data[255:192];
++    assign offer_pointer_ok[bank] = offer_pointer_ok_q;
++    assign offer_pointer_low[bank] = offer_pointer_low_q;
++
+     // Load the slot and lanes of the next offer into flops, so that the write
+     // check starts from a register and not from the queue mux. The offered
+     // data is still selected by the mux above. The entry valid bits are
+@@ -123,6 +135,8 @@
+         offer_valid_q <= 1'b0;
+         offer_slot_q <= '0;
+         offer_lanes_q <= '0;
++        offer_pointer_ok_q <= 1'b0;
++        offer_pointer_low_q <= '0;
+         entry_valid_q <= '0;
+       end else begin
+         count <= count_next;
+@@ -130,6 +144,8 @@
+         offer_valid_q <= (count_next != 2'd0) | arriving;
+         offer_slot_q <= (count_next != 2'd0) ? head_slot_next : in_addr[8:1];
+         offer_lanes_q <= (count_next != 2'd0) ? head_lanes_next : in_lanes;
++        offer_pointer_ok_q <= (pointer_next[2:0] == 3'd0) & (pointer_next[63:14] == list_base);
++        offer_pointer_low_q <= pointer_next[13:3];
+         entry_valid_q <= entry_valid_next;
+       end
+     end
 --- a/rtl/sqe_list_sweeper.sv
 +++ b/rtl/sqe_list_sweeper.sv
-@@ -0,0 +1,304 @@
+@@ -0,0 +1,340 @@
 +// List sweepers
 +
 +module sqe_list_sweeper #(
@@ -30,7 +65,6 @@
 +  input  logic                 hand_valid,
 +  input  logic [10:0]          hand_next,
 +  input  logic [3:0]           hand_missing,
-+  input  logic                 hand_end,
 +  input  logic [10:0]          hand_high,
 +  input  logic                 hand_pointer,
 +  input  logic [10:0]          hand_start,
@@ -40,8 +74,8 @@
 +  input  logic [1:0][7:0]      offer_slot,
 +  input  logic [1:0][3:0]      offer_lanes,
 +  input  logic [1:0][3:0]      offer_guarded,
-+  input  logic [1:0][63:0]     offer_pointer,
-+  input  logic [49:0]          list_base,
++  input  logic [1:0]           offer_pointer_ok,
++  input  logic [1:0][10:0]     offer_pointer_low,
 +  input  logic                 queue_clear,
 +  input  logic [7:0]           queue_clear_slot,
 +  output logic [1:0][3:0]      consume
@@ -62,14 +96,12 @@
 +    logic [10:0] saved_low;
 +  } sweep_t;
 +
-+  // Check a pointer as it lands
++  // Take the offered pointer as the banks checked it a cycle ahead
 +  logic [1:0]       pointer_ok;
 +  logic [1:0][10:0] pointer_low;
 +
-+  for (genvar bank = 0; bank < 2; bank++) begin : g_pointer
-+    assign pointer_low[bank] = offer_pointer[bank][13:3];
-+    assign pointer_ok[bank] = (offer_pointer[bank][2:0] == 3'd0) & (offer_pointer[bank][63:14] == list_base);
-+  end
++  assign pointer_ok = offer_pointer_ok;
++  assign pointer_low = offer_pointer_low;
 +
 +  // Give the lanes of a half that a range needs, from a first lane to its end
 +  function automatic logic [3:0] run_lanes(logic [8:0] half, logic [1:0] first, logic [10:0] high);
@@ -182,72 +214,111 @@
 +    return after;
 +  endfunction
 +
-+  // Take the writes of the walker's check cycle for the list it hands over
-+  step_t  probe;
-+  logic   probe_has_after;
-+
-+  assign probe_has_after = ~hand_end;
-+  assign probe = take(hand_valid, hand_next[10:2], hand_missing,
-+                      run_lanes(hand_next[10:2] + 9'd1, 2'd0, hand_high), probe_has_after, 4'd0, 4'd0,
-+                      offer_valid, write_enable, offer_slot, offer_lanes, offer_guarded);
-+
-+  // Register the hand-over with the lanes taken in its cycle
++  // Register the hand-over with the writes of its cycle
 +  // The hand-over comes from the walker's check stage, so it is registered to keep the
-+  // sweepers off that path, and its state takes the next cycle's writes before a sweeper
-+  // takes it.
-+  logic        hand_q;
-+  logic        hand_blocked_q;
-+  sweep_t      hand_state_q;
-+  logic [10:0] hand_start_q;
-+  logic [13:0] hand_entries_q;
++  // sweepers off that path. The writes of its cycle are marked as usual and cleared later
++  // with the aborted context's page, so the registered hand-over only counts them as taken;
++  // from the next cycle on it keeps them unmarked as a sweeper does.
++  logic             hand_q;
++  logic [10:0]      hand_next_q;
++  logic [3:0]       hand_missing_q;
++  logic [10:0]      hand_high_q;
++  logic             hand_pointer_q;
++  logic [10:0]      hand_start_q;
++  logic [13:0]      hand_entries_q;
++  logic [1:0]       early_enable_q;
++  logic [1:0][7:0]  early_slot_q;
++  logic [1:0][3:0]  early_lanes_q;
++  logic [1:0][3:0]  early_guarded_q;
++  logic [1:0]       early_ok_q;
++  logic [1:0][10:0] early_low_q;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (!rst_n) begin
 +      hand_q <= 1'b0;
-+      hand_blocked_q <= 1'b0;
-+      hand_state_q <= '0;
++      hand_next_q <= '0;
++      hand_missing_q <= '0;
++      hand_high_q <= '0;
++      hand_pointer_q <= 1'b0;
 +      hand_start_q <= '0;
 +      hand_entries_q <= '0;
++      early_enable_q <= '0;
++      early_slot_q <= '0;
++      early_lanes_q <= '0;
++      early_guarded_q <= '0;
++      early_ok_q <= '0;
++      early_low_q <= '0;
 +    end else begin
 +      hand_q <= hand_valid;
-+      hand_blocked_q <= probe.blocked;
-+      hand_state_q.active <= 1'b1;
-+      hand_state_q.next <= hand_next;
-+      hand_state_q.high <= hand_high;
-+      hand_state_q.pointer <= hand_pointer;
-+      hand_state_q.rest <= '0;
-+      hand_state_q.done <= probe.taken | (run_lanes(hand_next[10:2], hand_next[1:0], hand_high) & ~hand_missing);
-+      hand_state_q.done_after <= probe.taken_after;
-+      hand_state_q.saved_ok <= 1'b0;
-+      hand_state_q.saved_low <= '0;
-+      if (hand_pointer && hand_end && probe.taken[3]) begin
-+        hand_state_q.saved_ok <= pointer_ok[hand_next[2]];
-+        hand_state_q.saved_low <= pointer_low[hand_next[2]];
-+      end
-+      if (hand_pointer && !hand_end && (hand_next[10:2] + 9'd1 == hand_high[10:2]) && probe.taken_after[3]) begin
-+        hand_state_q.saved_ok <= pointer_ok[~hand_next[2]];
-+        hand_state_q.saved_low <= pointer_low[~hand_next[2]];
-+      end
++      hand_next_q <= hand_next;
++      hand_missing_q <= hand_missing;
++      hand_high_q <= hand_high;
++      hand_pointer_q <= hand_pointer;
 +      hand_start_q <= hand_start;
 +      hand_entries_q <= hand_entries;
++      early_enable_q <= write_enable;
++      early_slot_q <= offer_slot;
++      early_lanes_q <= offer_lanes;
++      early_guarded_q <= offer_guarded;
++      early_ok_q <= pointer_ok;
++      early_low_q <= pointer_low;
 +    end
 +  end
 +
-+  // Count the entries beyond the page, where the page ends in a pointer
-+  // The walker gives the entries left from the start of its rejected read.
-+  sweep_t hand_state;
++  // Count the lanes that landed up to the hand-over's cycle
++  logic [8:0]  hand_half;
++  logic [8:0]  hand_half_after;
++  logic        hand_has_after;
++  logic [3:0]  hand_run;
++  logic [3:0]  hand_run_after;
++  logic [3:0]  early_hit;
++  logic [3:0]  early_hit_after;
++  logic        early_blocked;
++  sweep_t      hand_state;
++
++  assign hand_half = hand_next_q[10:2];
++  assign hand_half_after = hand_half + 9'd1;
++  assign hand_has_after = hand_half != hand_high_q[10:2];
++  assign hand_run = run_lanes(hand_half, hand_next_q[1:0], hand_high_q);
++  assign hand_run_after = run_lanes(hand_half_after, 2'd0, hand_high_q);
++  assign early_hit = {4{early_enable_q[hand_half[0]] & (early_slot_q[hand_half[0]] == hand_half[8:1])}}
++                   & early_lanes_q[hand_half[0]] & hand_run;
++  assign early_hit_after = {4{hand_has_after & early_enable_q[hand_half_after[0]]
++                              & (early_slot_q[hand_half_after[0]] == hand_half_after[8:1])}}
++                         & early_lanes_q[hand_half_after[0]] & hand_run_after;
++  assign early_blocked = |(early_hit & early_guarded_q[hand_half[0]])
++                       | |(early_hit_after & early_guarded_q[hand_half_after[0]]);
++
++  always_comb begin
++    hand_state.active = 1'b1;
++    hand_state.next = hand_next_q;
++    hand_state.high = hand_high_q;
++    hand_state.pointer = hand_pointer_q;
++    hand_state.rest = hand_entries_q - {3'd0, hand_high_q - hand_start_q};
++    hand_state.done = early_hit | (hand_run & ~hand_missing_q);
++    hand_state.done_after = early_hit_after;
++    hand_state.saved_ok = 1'b0;
++    hand_state.saved_low = '0;
++    if (hand_pointer_q && !hand_has_after && early_hit[3]) begin
++      hand_state.saved_ok = early_ok_q[hand_half[0]];
++      hand_state.saved_low = early_low_q[hand_half[0]];
++    end
++    if (hand_pointer_q && hand_has_after && hand_half_after == hand_high_q[10:2] && early_hit_after[3]) begin
++      hand_state.saved_ok = early_ok_q[hand_half_after[0]];
++      hand_state.saved_low = early_low_q[hand_half_after[0]];
++    end
++  end
++
++  // Take the next cycle's writes as a sweeper would
++  // The rest counts the entries beyond the page, where the page ends in a pointer; the walker
++  // gives the entries left from the start of its rejected read.
 +  step_t  hand_step;
 +  sweep_t hand_after;
 +
-+  always_comb begin
-+    hand_state = hand_state_q;
-+    hand_state.rest = hand_entries_q - {3'd0, hand_state_q.high - hand_start_q};
-+    hand_step = take(hand_q, hand_state.next[10:2], run_lanes(hand_state.next[10:2], hand_state.next[1:0], hand_state.high),
-+                     run_lanes(hand_state.next[10:2] + 9'd1, 2'd0, hand_state.high),
-+                     hand_state.next[10:2] != hand_state.high[10:2], hand_state.done, hand_state.done_after,
-+                     offer_valid, write_enable, offer_slot, offer_lanes, offer_guarded);
-+    hand_after = advance(hand_state, hand_step, pointer_ok, pointer_low);
-+  end
++  assign hand_step = take(hand_q, hand_half, hand_run, hand_run_after, hand_has_after, hand_state.done,
++                          hand_state.done_after, offer_valid, write_enable, offer_slot, offer_lanes,
++                          offer_guarded);
++  assign hand_after = advance(hand_state, hand_step, pointer_ok, pointer_low);
 +
 +  // Take a free sweeper, or else replace the next one in turn
 +  logic [SWEEPERS-1:0]     active;
@@ -269,7 +340,7 @@
 +  end
 +
 +  assign hand_sweeper = free_found ? free_sweeper : turn_sweeper;
-+  assign hand_take = hand_q & ~hand_blocked_q & ~hand_step.blocked & hand_after.active;
++  assign hand_take = hand_q & ~early_blocked & ~hand_step.blocked & hand_after.active;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (!rst_n) begin
@@ -316,7 +387,7 @@
 +  end
 +
 +  always_comb begin
-+    consume = probe.kept | hand_step.kept;
++    consume = hand_step.kept;
 +    for (int s = 0; s < SWEEPERS; s++) begin
 +      consume = consume | sweeper_consume[s];
 +    end
@@ -325,14 +396,13 @@
 +endmodule
 --- a/rtl/sqe_prp_walker.sv
 +++ b/rtl/sqe_prp_walker.sv
-@@ -31,6 +31,14 @@
+@@ -31,6 +31,13 @@
    output logic [CONTEXTS-1:0][10:0] held_low,
    output logic [CONTEXTS-1:0][10:0] held_high,
    output logic [CONTEXTS-1:0]       release_request,
 +  output logic                      sweep_valid,
 +  output logic [10:0]               sweep_next,
 +  output logic [3:0]                sweep_missing,
-+  output logic                      sweep_end,
 +  output logic [10:0]               sweep_high,
 +  output logic                      sweep_pointer,
 +  output logic [10:0]               sweep_start,
@@ -340,7 +410,7 @@
    input  logic [CONTEXTS-1:0]       release_done,
    input  logic [255:0][7:0]         lane_written,
    input  logic [255:0]              in_flight,
-@@ -151,6 +159,32 @@
+@@ -151,6 +158,31 @@
    assign check_ok = &((check_addr[0] ? check_slot_written[7:4] : check_slot_written[3:0]) | ~check_lanes);
    assign check_reject = check_valid & ~check_ok;
  
@@ -364,7 +434,6 @@
 +  assign sweep_valid = check_reject & context_abort[check_context];
 +  assign sweep_next = {check_addr, missing_lane};
 +  assign sweep_missing = check_missing;
-+  assign sweep_end = check_end;
 +  assign sweep_high = held_high[check_context];
 +  assign sweep_pointer = pointer[check_context];
 +  assign sweep_start = next_qword[check_context];
@@ -375,27 +444,30 @@
    assign list_lanes = issue_lanes;
 --- a/rtl/sqe_slice.sv
 +++ b/rtl/sqe_slice.sv
-@@ -135,6 +135,9 @@
+@@ -135,6 +135,10 @@
    logic [1:0][7:0]   offer_slot;
    logic [1:0][3:0]   offer_lanes;
    logic [1:0][3:0]   offer_accept;
 +  logic [1:0][3:0]   offer_guarded;
 +  logic [1:0][3:0]   offer_consume;
-+  logic [1:0][63:0]  offer_pointer;
++  logic [1:0]        offer_pointer_ok;
++  logic [1:0][10:0]  offer_pointer_low;
    logic [1:0]        write_enable;
    logic [1:0]        queue_room;
    logic [3:0]        queued_valid;
-@@ -158,7 +161,8 @@
+@@ -158,7 +162,10 @@
      .offer_valid  (offer_valid),
      .offer_slot   (offer_slot),
      .offer_lanes  (offer_lanes),
 -    .offer_accept (offer_accept),
 +    .offer_accept  (offer_accept),
-+    .offer_pointer (offer_pointer),
++    .offer_pointer_ok  (offer_pointer_ok),
++    .offer_pointer_low (offer_pointer_low),
++    .list_base     (list_base),
      .write_enable (write_enable),
      .queue_room   (queue_room),
      .queued_valid (queued_valid),
-@@ -167,6 +171,7 @@
+@@ -167,6 +174,7 @@
    );
  
    // Slot tracker
@@ -403,7 +475,7 @@
    logic [CONTEXTS-1:0]       context_free;
    logic                      pick_valid;
    logic [1:0]                pick_queue;
-@@ -179,6 +184,8 @@
+@@ -179,6 +187,8 @@
    logic [CONTEXTS-1:0]       release_done;
    logic                      entry_release;
    logic [7:0]                entry_release_slot;
@@ -412,7 +484,7 @@
    logic [255:0][7:0]         lane_written;
    logic [255:0]              in_flight;
  
-@@ -207,6 +214,8 @@
+@@ -207,6 +217,8 @@
      .offer_slot         (offer_slot),
      .offer_lanes        (offer_lanes),
      .offer_accept       (offer_accept),
@@ -421,7 +493,7 @@
      .write_enable       (write_enable),
      .queue_room         (queue_room),
      .queued_valid       (queued_valid),
-@@ -220,10 +229,13 @@
+@@ -220,10 +232,13 @@
      .pick_slot          (pick_slot),
      .pick_context       (pick_context),
      .held_valid         (held_valid),
@@ -435,7 +507,7 @@
      .entry_release      (entry_release),
      .entry_release_slot (entry_release_slot),
      .lane_written       (lane_written),
-@@ -295,13 +307,20 @@
+@@ -295,13 +310,19 @@
  
    // PRP walker
    logic [CONTEXTS-1:0]       context_live;
@@ -449,7 +521,6 @@
 +  logic                      sweep_valid;
 +  logic [10:0]               sweep_next;
 +  logic [3:0]                sweep_missing;
-+  logic                      sweep_end;
 +  logic [10:0]               sweep_high;
 +  logic                      sweep_pointer;
 +  logic [10:0]               sweep_start;
@@ -457,14 +528,13 @@
  
    sqe_prp_walker #(
      .CONTEXTS (CONTEXTS)
-@@ -333,6 +352,14 @@
+@@ -333,6 +354,13 @@
      .held_low        (held_low),
      .held_high       (held_high),
      .release_request (release_request),
 +    .sweep_valid     (sweep_valid),
 +    .sweep_next      (sweep_next),
 +    .sweep_missing   (sweep_missing),
-+    .sweep_end       (sweep_end),
 +    .sweep_high      (sweep_high),
 +    .sweep_pointer   (sweep_pointer),
 +    .sweep_start     (sweep_start),
@@ -472,7 +542,7 @@
      .release_done    (release_done),
      .lane_written    (lane_written),
      .in_flight       (in_flight),
-@@ -345,6 +372,32 @@
+@@ -345,6 +373,31 @@
      .parse_busy      (alloc_valid)
    );
  
@@ -485,7 +555,6 @@
 +    .hand_valid       (sweep_valid),
 +    .hand_next        (sweep_next),
 +    .hand_missing     (sweep_missing),
-+    .hand_end         (sweep_end),
 +    .hand_high        (sweep_high),
 +    .hand_pointer     (sweep_pointer),
 +    .hand_start       (sweep_start),
@@ -495,8 +564,8 @@
 +    .offer_slot       (offer_slot),
 +    .offer_lanes      (offer_lanes),
 +    .offer_guarded    (offer_guarded),
-+    .offer_pointer    (offer_pointer),
-+    .list_base        (list_base),
++    .offer_pointer_ok  (offer_pointer_ok),
++    .offer_pointer_low (offer_pointer_low),
 +    .queue_clear      (queue_clear),
 +    .queue_clear_slot (queue_clear_slot),
 +    .consume          (offer_consume)
