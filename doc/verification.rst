@@ -387,8 +387,12 @@ are folded into existing runs, so that they count at a release:
        failing pointer, with the walk stopped inside a half, four at once
        (one in each sweeper), and landing 72 cycles (400 entries) and 56
        cycles (100 entries) after a disable that is not waited for, while
-       the aborted command's page is still being released. Then four at
-       once in each of slices 1 to 7, side by side.
+       the aborted command's page is still being released. Four at once
+       again, landing by halves with each odd half written after the even
+       half that follows it. Then four at once in each of slices 1 to 7,
+       side by side, and two lists of 400 entries in slice 1 that land 54
+       and 55 cycles after the disable, as the aborted walk stops, so that
+       the first writes meet the hand-over itself.
    * - ``backend_reset``
      - one-cycle back-end resets while a descriptor leaves every cycle
        (``link_blip``), beside two- and three-cycle ones
@@ -407,9 +411,10 @@ repairs-before`` runs them and the three runs that carry them on the
 release 1.2 RTL without the repairs, where each must fail.
 
 The case ``late_list`` (and ``late_list_12``, modelled at twelve contexts)
-holds every late-list try. Its last tries sweep the delay from the disable
-to the first list write from 32 to 116 cycles, for lists of 400 and 100
-entries. If a sweeper ended at its own aborted context's page, which stays
+holds every late-list try, and lands each set of four lists both in order
+and with its halves swapped in pairs. Its last tries sweep the delay from
+the disable to the first list write from 32 to 116 cycles, for lists of 400
+and 100 entries. If a sweeper ended at its own aborted context's page, which stays
 held until the release engine has cleared it, B would read A's entries for
 delays of 44 to 104 cycles at 400 entries and 46 to 66 at 100. ``make
 late-lists-before`` runs ``late_list`` and ``disable`` on the RTL without
