@@ -235,7 +235,8 @@ with the aborted context's page, and counted as taken; in the next cycle
 the registered hand-over keeps them unmarked as a sweeper would.
 
 When the first half of the window is taken, the window moves on by a half,
-or at the page's end to the qword that its pointer names. Each bank checks
+by both halves when the second is taken too, or at the page's end to the
+qword that its pointer names. Each bank checks
 the last lane of its next offer as a pointer a cycle ahead (qword aligned
 and inside the window), with the same checks as the walker's except the
 overlap check, which has no meaning for a list that no command holds. The sweeper keeps the number of entries beyond its page, so that the

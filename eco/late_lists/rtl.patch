@@ -53,7 +53,7 @@
      end
 --- a/rtl/sqe_list_sweeper.sv
 +++ b/rtl/sqe_list_sweeper.sv
-@@ -0,0 +1,340 @@
+@@ -0,0 +1,348 @@
 +// List sweepers
 +
 +module sqe_list_sweeper #(
@@ -159,6 +159,8 @@
 +    logic        page_end;
 +    logic        after_end;
 +    logic [3:0]  run;
++    logic [3:0]  run_after;
++    logic        has_after;
 +    logic [3:0]  done;
 +    logic [3:0]  done_after;
 +    logic        landed_ok;
@@ -171,6 +173,8 @@
 +    page_end = half == state.high[10:2];
 +    after_end = half_after == state.high[10:2];
 +    run = run_lanes(half, state.next[1:0], state.high);
++    run_after = run_lanes(half_after, 2'd0, state.high);
++    has_after = ~page_end;
 +    done = state.done | step.taken;
 +    done_after = state.done_after | step.taken_after;
 +
@@ -194,19 +198,23 @@
 +    after.done = done;
 +    after.done_after = done_after;
 +
-+    // Go on to the next half, or at the page's end to the page that its pointer names
++    // Go on by a half, by both halves when the second is taken too, or at the page's end to
++    // the page that its pointer names
 +    if ((done & run) == run) begin
 +      after.done = done_after;
 +      after.done_after = '0;
-+      if (page_end && state.pointer) begin
++      if ((page_end || (after_end && (done_after & run_after) == run_after)) && state.pointer) begin
 +        after.active = landed_ok;
 +        after.next = landed_low;
 +        after.high = {landed_low[10:9], more ? 9'h1FF : landed_low[8:0] + state.rest[8:0] - 9'd1};
 +        after.pointer = more;
 +        after.rest = reach[13:0] - 14'd511;
 +        after.done = '0;
-+      end else if (page_end) begin
++      end else if (page_end || (after_end && (done_after & run_after) == run_after)) begin
 +        after.active = 1'b0;
++      end else if (has_after && (done_after & run_after) == run_after) begin
++        after.next = {half_after + 9'd1, 2'd0};
++        after.done = '0;
 +      end else begin
 +        after.next = {half_after, 2'd0};
 +      end
