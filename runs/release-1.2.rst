@@ -182,7 +182,23 @@ The mend of late list writes went through three RTL versions on the bench
        after; each sweeper now waits on two halves, and the hand-over's
        cycles are covered by the walker's signals and the registered
        hand-over (commit 845abfc)
-     - all 19 cases at four contexts, eight at twelve
+     - all 19 cases at four contexts, eight at twelve; the build reached
+       placement repair at -40.8 ps, from the check stage into the
+       hand-over's kept lanes and from the banks' write queues through the
+       pointer compare into the sweepers
+   * - nothing from the check stage to the marks
+     - the writes of the check's cycle are only counted as taken (marked
+       and cleared with A's page); each bank checks the pointer lane of
+       its next offer a cycle ahead (commit b27dbc6)
+     - all cases pass; placement repair closed (0 ps), the tree stage
+       started at -152.5 ps, as release 1.2 without the sweepers started
+       at -104.3 ps on the same kind of paths
+   * - step over both halves
+     - a window taken whole stepped by one half, so a write one half ahead
+       of the first qword not yet landed met a window that did not cover
+       it (found by the bench's author with halves landing out of order
+       between the banks); the window now steps by both (commit 174991c)
+     - all cases of the bench of 032d519 pass
 
 At cac8d15 the build's slice came out of placement at -4.9 ps and its tree
 stage's setup repair ran for over 40 minutes before the build was stopped
@@ -197,12 +213,12 @@ and 17 before the added ``disable`` scenarios), top 29 of 30 and 19 of 20
 (survivors 3 and 108, the known ones). The mutant sets of the later RTL
 are those of the landing checks.
 
-Synthesis of the slice with the sweepers (r14 at 468c569): 51,557 cells,
-7,248 flops and 6,268.8 um2 of cell area, against 48,068, 6,899 and 5,869.5
-for release 1.2 without them; the 349 added flops are the sweepers' state
-and the registered hand-over. The outline stays at the specification's
-144.72 um (the floorplan now caps the side at the die area goal), so the
-floorplan starts at 56.8% utilization against 54.9%.
+Synthesis of the slice with the sweepers at b27dbc6: 54,565 cells against
+48,068 for release 1.2 without them (468c569 gave 51,557 cells and 7,248
+flops, 349 of them the sweepers' state and the registered hand-over). The
+outline stays at the specification's 144.72 um (the floorplan now caps the
+side at the die area goal), so the floorplan starts at 58.1% utilization
+against 54.9%, and placement ends at 65%.
 
 Bench credit check
 ------------------

@@ -16,17 +16,16 @@ and the supply mesh and fill left out: eight slices in two rows, the spine betwe
 
 **Status: release 1.2 is not signed off. Release 1.1, commit da02d3e, is signed off at
 both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
-descriptors and repairs four faults of release 1.1. Its specification, RTL patches and
-bench are complete and pass the landing checks (`make test`), and it is laid out again from
-its RTL by `make signoff`. That build, at commit 852a4c8, ran to the end: the slice's
-sign-off run fails on one output transition (106.2 ps against 100 ps at SS), the top's on
-setup (-22.6 ps at SS on 45 ingress endpoints) and on the slice's result, and the own
-checks fail on the top's trunk slews, flat timing and the clock-trunk layers. No hand-off
-was made (section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
+descriptors, repairs four faults of release 1.1, and adds list sweepers, which take the
+list of an aborted command that lands after the abort. Its specification, RTL patches and
+bench pass the landing checks (`make test`; CI on commit 174991c, 21.2 minutes). It is laid out again from its RTL by
+`make signoff`; the build with the list sweepers is under way and has no routed result yet,
+so no figure of release 1.2's layout below is of the current RTL (section "Release 1.2, in
+progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
-Release 1.2 is release 1.1's frozen RTL (`rtl/`, `tb/`, unchanged) with two patch sets that
+Release 1.2 is release 1.1's frozen RTL (`rtl/`, `tb/`, unchanged) with three patch sets that
 `make sources` applies to a copy in `build/src` (`doc/eco.rst`). Synthesis, the design files
 and both sign-off configurations (`signoff/sqe_slice.toml`, `signoff/sqe_top.toml`) read
 that copy, so `make signoff` builds and judges release 1.2. Record: `runs/release-1.2.rst`.
@@ -36,88 +35,73 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - `eco/repairs/`: four repairs, each with a case that fails without it (`make
   repairs-before`, in `make test`):
   - a command that ends early (rejected or aborted) walks the rest of its list and clears
-    every page of it before its last descriptor; release 1.1 cleared only the page held at
-    the end, so a later command could walk the old list (case `list_end`, in `disable`);
+    every page of it before its last descriptor (case `list_end`, in `disable`);
   - a queue disable no longer races a next-page claim (case `claim_race`; `make
     release-1.1-race` fails on release 1.1, listed in `tb/pending`);
   - a descriptor loaded as `dl_peer_up` falls is held and sent on a credit granted after
-    link-up, so a one-cycle back-end reset neither overflows the back end nor loses it (case
-    `link_blip`, in `backend_reset`); the bench's credit check now follows the rule and
-    fails release 1.1's RTL there, where the old check passed;
+    link-up (case `link_blip`, in `backend_reset`);
   - a doorbell beat with a partial lane is dropped and counted (case `doorbell_lanes`, in
     `errors`).
-- Landing checks on the release 1.2 RTL (runs with `--only`): `sqe_top` lock, design and
-  bench 16 of 16, coverage 99.5% of lines and 98.8% of branches (commit 4031ea0), mutants
-  29 of 30 and 19 of 20 in control (commit df2e98a).
-- Mutant survivors: 106 (release 1.1's `bank_read` survivor, see below) and 3 (the reset of
-  `next_page_aligned_q` in one context stuck off: the pointer qword's load always writes the
-  bit before a claim reads it, so no test can show the missing reset). Survivor 90
-  (`next_page_ok` stuck at 1 in slice 7's walker) is killed by next-page pointer faults in
-  slice 7, added to `errors`.
-- Mutant 114 of the slice's own run (`signoff/sqe_slice.toml`, control set) survived until
-  commit a91e290: `claim_ok` stuck at 1 in the fail term of walker context 2's next-page
-  claim, so that a failed next-page claim did not mark that context's command as failed.
-  The bench's pointer faults all fell in context 1, since a slice gives a command its lowest
-  free context. The run `errors` now also makes next-page pointer faults in slice 7 while
-  each of its four contexts walks the faulting command (walks with unwritten lists hold the
-  lower contexts), and kills 114: the slice's mutants run caught 30 of 30 and 20 of 20 in
-  control, and its bench, the top's bench and `make repairs-before` pass (runs with `--only`
-  in a scratch folder on this bench patch).
-- The clock-trunk layer report now follows the hand-over rule: below the trunk layers only
-  the vias of a stack at a pin and their landings pass, and hops and jogs between pins count
-  as outside (`make trunk-report-fixtures` shows it, in `make test`). Release 1.1's "0
-  shapes outside" was measured with hops of up to 2 um allowed. On the release 1.2 routes'
-  databases after their trunk rounds (slice-route-7, top-route-9) the report finds 6,325
-  shapes outside M5-M6 in the slice and 6,130 outside M6-M7 at the top, pin-access jogs
-  inside the 0.8 um windows that the trunk rounds leave open at each pin. This is a miss,
-  listed in `tb/pending` (`clock_trunk_layers`); the flow of `make signoff` still routes
-  trunks this way. Mending it: narrower windows (0.1 and 0.05 um) did not converge, and
-  windows shaped by layer left more shapes outside than a plain 0.1 um window (472 and 568
-  against 254 on 32 trunks). The third attempt, in `flow/trunk_stacks/` (a patch and two
-  scripts, not yet part of `make signoff`), draws a straight stack at each trunk pin and
-  routes the trunks to the stacks' tops; on the slice it moves 114 trunk cells off the
-  strap columns and plans stacks at 1,167 of 1,172 trunk pins. Its trial of the whole
-  routing stage was stopped by a memory watch in its first trunk round (to keep memory for
-  the release build beside it), so whether it converges, and what it costs in timing, is
-  open (`runs/release-1.2.rst`, section
-  "Clock-trunk layer report"). On the release 1.2 slice final the report finds 6,438
-  shapes outside M5-M6 (76.8 um of wire on M2, 143.0 on M3, 158.6 on M4).
+- `eco/late_lists/`: list sweepers (`sqe_list_sweeper`, as many as contexts). An aborted
+  walk stops at the first qword of its list that has not landed, so that a disable never
+  waits for a list; a doorbell can overtake its list by any time, so the rest can land
+  later. Such writes were marked, and a later command whose list lay there walked the old
+  entries. A sweeper now takes the rest of the list as it lands: the data is stored but not
+  marked, it follows pointers, and it ends after the last entry (interface chapter, sections
+  "PRP lists", "Where requests meet", "Host rules" and "Slice registers"; slice chapter,
+  section "List sweepers"). Case `late_list` (and `late_list_12`), and scenarios in
+  `disable`; `make late-lists-before` (in `make test`) runs `late_list` and `disable` on the
+  RTL without the sweepers, where both fail. What the sweepers do not take (a write more than
+  a half ahead of its list, more aborted lists in flight than contexts, a list that never
+  lands) is listed in `tb/pending` (`list_sweeper_limits`).
+- The sweepers went through seven RTL versions before the bench and the layout's early
+  timing both held (runs record, section "List sweepers"): the bench's author found two
+  windows in which a late write was marked, and the early layout runs found three paths
+  from the walker's check stage and the banks' write queues into the lane-written bits.
+  At commit b27dbc6 the slice synthesizes to 54,565 cells (release 1.2 without sweepers:
+  48,068); the outline stays at the specification's 144.72 um (the floorplan caps the side
+  at the die area goal), so the slice starts at 58.1% utilization instead of 54.9% and
+  placement ends at 65%.
+- Landing checks on commit 174991c (CI, clean clone, empty HOME, 21.2 minutes): model tests,
+  both levels' lock, design, bench (16 of 16), coverage (slice 98.5% of lines and 96.9% of
+  branches, top 98.7% and 97.4%; the uncovered lines are the sweepers' replacement in turn
+  and a few of their branches) and mutants pass; `repairs-before`, `late-lists-before`, the
+  flow check and the top's early check pass. The next commit (fd7d1c5) only takes the gap
+  out of the bench's out-of-order landings, which the bench then needs the step over both
+  halves for (`late_list` and `disable` fail on b27dbc6's RTL without the gap).
+- Mutant survivors at 174991c, each still open for a better test: slice run 29 of 30 (all,
+  survivor 3: one address bit of the second half in sweeper 2, visible only while bank 1
+  holds a queued write and bank 0 offers the next even half) and 17 of 20 in control
+  (97: the hand-over's pointer flag stuck at 1, which differs only where a list's last
+  entry happens to lie in the window; 101: the second half's guard dropped in the hand-over
+  cycle, which needs a live command's page inside an aborted list, against the host rules;
+  111: the step over both halves inverted in the hand-over); top run 28 of 30 and 18 of 20
+  (5: one bit of the registered early write slot in slice 4; 97: the step over both halves in
+  slice 4's sweeper 2, for which the bench had kept the gap that fd7d1c5 removes; and the
+  two known, 3, the reset of `next_page_aligned_q`, which no test can show, and 109,
+  `bank_read`, see "What is closed and what is open").
+- Flow changes for the misses of the previous release 1.2 layout (commit f5f176f, not yet
+  judged on a finished layout): port buffers are moved to their pins after global placement
+  (the slice's `desc_data[47]` at 106.2 ps at SS had its buffer 95 um from the pin); the
+  ECO's trim pass now runs after the shift pass (the shift pass's hold buffer `hold33012`
+  cost the top's `hw_data[57]` capture 22.6 ps of setup where sign-off read 68 ps of hold
+  margin); the top's clock trunk starts each side's run from its own buffer and repeats every
+  64 um (62.1 and 61.8 ps at SS before, limit 60).
+- The previous release 1.2 layout (commit 852a4c8, without the sweepers) ran to the end: the
+  slice's sign-off run failed on one output transition, the top's on setup (-22.6 ps at SS on
+  45 ingress endpoints), and the own checks on the top's trunk slews, flat timing (-47.7 ps,
+  the same ingress paths) and the clock-trunk layers (runs record, sections "The layout of
+  release 1.2"). It is superseded by the RTL with the sweepers.
+- The clock-trunk layer report (hand-over rule: below the trunk layers only the vias of a
+  stack at a pin) still fails on the flow's trunks, 6,438 shapes outside M5-M6 in the
+  previous slice final and 6,208 outside M6-M7 at the top; three attempts at a mend missed
+  or did not finish (`tb/pending`, `clock_trunk_layers`; `flow/trunk_stacks/` holds the
+  third, outside the build).
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
-  aside: its route did not converge, and the repairs change the top too. Its make file,
-  configurations and scripts stay in the tree outside the build and CI, and run as they
-  stand at commit c27414d (`doc/eco.rst`, section "Functional ECO").
-- The release 1.2 layout, built by `make signoff` at commit 852a4c8 (`runs/release-1.2.rst`,
-  section "The layout of release 1.2"; runs in `runs/runs.rst`). A first complete slice
-  route was set aside: the floorplan had rounded the slice's side to the nearest 2.16 um
-  step, and release 1.2's 54 um2 more of cells made it 146.88 um, over the outline's limit
-  at both levels. The floorplan now rounds down, as the specification's outline was sized,
-  and the slice is 144.72 um again. From the floorplan: placements and trees in 43 minutes
-  (setup met, hold +11.9 ps in the slice and +12.0 ps at the top), slice-route-11 to no
-  violation in 92.5 minutes (400,885 um, 27.1 GB), top-route-10 to no violation in 105.1
-  minutes beside it (593,279 um, 16.2 GB), and the slice's repair passes, finish, GDS and
-  views in 58 minutes (flow timing: setup +2.6 ps, hold +5.9 ps; 13,057 um2).
-- The slice's sign-off run on that final (`signoff run signoff/sqe_slice.toml` in `make
-  signoff`, 35 minutes): **FAIL**, on `electrical` alone. The output port `desc_data[47]`
-  has a transition of 106.2 ps at SS in both modes, against 100 ps; TT (94.7 ps) and FF
-  pass. Every other check passes or does not apply: setup +2.6 ps at SS, hold +11.0 ps
-  (FF), die 20,943.9 um2 (`goals` pass), DRC, LVS by tracing, IR drop, clocks, mutants
-  (survivor 114, below). The port's driver needs an ECO on the routed slice; it is not
-  done yet. The slice's final is pictured in `runs/sqe_slice-floorplan-1.2.png` (the
-  flow's picture stage).
-- The top's repair passes and finish (top-eco-7, 55 minutes) ended with setup at -0.73 ps
-  and hold at +10.7 ps in the flow's own timing, and the own clock report fails there: two
-  nets of the top's own core_clk trunk (76.5 and 155.8 um spans, BUFx24 drivers) reach
-  62.1 and 61.8 ps at SS against 60 ps (the slice's worst is 55.7 ps).
-- The top's sign-off run on its final: **FAIL** on `slack` (setup -22.6 ps at SS from
-  `hw_data[57]` into `u_ingress.capture_data[57]`, 45 of 17,799 endpoints), `levels` (the
-  slice's run failed) and `record`; clocks, electrical, DRC, IR drop, goals (217,035 um2)
-  and hold (+12.3 ps) pass. Own checks: clock report fails at the top (above), the trunk
-  report fails at both levels (6,438 and 6,208 shapes outside), flat timing fails (setup
-  -47.7 ps), scan shift (2 and 8 chains), four-state reset (0 of 4,068) and SLVT share
-  (6.9% and 5.9%) pass. The top's final is pictured in `runs/sqe_top-floorplan-1.2.png`.
-  Repairs of the slice's port transition, the top's ingress setup and its trunk slews are
-  the next work; none was attempted yet. Not run on release 1.2: the release runs with the
-  lock and the hand-off.
+  aside; its files stay in the tree outside the build and CI, and run as they stand at commit
+  c27414d (`doc/eco.rst`, section "Functional ECO").
+- Not run on release 1.2 with the sweepers: the layout to its finals, the sign-off runs, the
+  own checks, the release runs with the lock and the hand-off.
 
 ## Release 1.1
 
@@ -278,6 +262,7 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make handoff` | the hand-off views of both finished levels under `build/handoff/`, with a manifest |
 | `make sources` | the release 1.2 copy of the RTL, bench, model and cases in `build/src` (the patches of `eco/` applied) |
 | `make repairs-before` | the cases of the release 1.2 repairs on its RTL without the repairs, where each must fail |
+| `make late-lists-before` | `late_list` and `disable` on the RTL without the list sweepers, where both must fail |
 | `make release-1.1-race` | the disable and next-page claim race on release 1.1 (fails, see `tb/pending`) |
 
 The test command is `make test`.
