@@ -703,6 +703,46 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (router)
      - 173,481 (80%)
+   * - slice-place-9
+     - sqe_slice
+     - eefcfd5, 51,870 cells (sweepers)
+     - placement repair
+     - -256.5
+     - -464,029
+     - n/a
+     - n/a
+     - n/a
+     - 13,230 (63%)
+   * - slice-place-10
+     - sqe_slice
+     - 468c569, 51,557 cells
+     - slice tree (before the tree's repair)
+     - -132.2
+     - -168,467
+     - n/a
+     - n/a
+     - n/a
+     - 13,177 (63%)
+   * - slice-place-11
+     - sqe_slice
+     - 845abfc, 53,641 cells
+     - placement repair
+     - -40.8
+     - -2,241
+     - n/a
+     - n/a
+     - n/a
+     - 13,412 (64%)
+   * - slice-place-12
+     - sqe_slice
+     - b27dbc6, 54,565 cells
+     - slice tree (before the tree's repair)
+     - -152.5
+     - -183,278
+     - n/a
+     - n/a
+     - n/a
+     - 13,513 (65%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
