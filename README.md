@@ -18,7 +18,7 @@ and the supply mesh and fill left out: eight slices in two rows, the spine betwe
 both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
 descriptors, repairs four faults of release 1.1, and adds list sweepers, which take the
 list of an aborted command that lands after the abort. Its specification, RTL patches and
-bench pass the landing checks (`make test`; CI on commit 174991c, 21.2 minutes). It is laid out again from its RTL by
+bench pass the landing checks (`make test`; CI on commit 1a1cce1, 20.0 minutes). It is laid out again from its RTL by
 `make signoff`; the build with the list sweepers is under way and has no routed result yet,
 so no figure of release 1.2's layout below is of the current RTL (section "Release 1.2, in
 progress"). The figures under Targets are release 1.1's.
@@ -62,14 +62,15 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   48,068); the outline stays at the specification's 144.72 um (the floorplan caps the side
   at the die area goal), so the slice starts at 58.1% utilization instead of 54.9% and
   placement ends at 65%.
-- Landing checks on commit 174991c (CI, clean clone, empty HOME, 21.2 minutes): model tests,
+- Landing checks on commits 174991c and 1a1cce1 (CI, clean clone, empty HOME, 21.2 and 20.0
+  minutes), with the same results: model tests,
   both levels' lock, design, bench (16 of 16), coverage (slice 98.5% of lines and 96.9% of
   branches, top 98.7% and 97.4%; the uncovered lines are the sweepers' replacement in turn
   and a few of their branches) and mutants pass; `repairs-before`, `late-lists-before`, the
-  flow check and the top's early check pass. The next commit (fd7d1c5) only takes the gap
-  out of the bench's out-of-order landings, which the bench then needs the step over both
-  halves for (`late_list` and `disable` fail on b27dbc6's RTL without the gap).
-- Mutant survivors at 174991c, each still open for a better test: slice run 29 of 30 (all,
+  flow check and the top's early check pass. Between the two, fd7d1c5 took the gap out of
+  the bench's out-of-order landings, which then need the step over both halves
+  (`late_list` and `disable` fail on b27dbc6's RTL without the gap).
+- Mutant survivors at 174991c and 1a1cce1, each still open for a better test: slice run 29 of 30 (all,
   survivor 3: one address bit of the second half in sweeper 2, visible only while bank 1
   holds a queued write and bank 0 offers the next even half) and 17 of 20 in control
   (97: the hand-over's pointer flag stuck at 1, which differs only where a list's last
@@ -77,7 +78,7 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   cycle, which needs a live command's page inside an aborted list, against the host rules;
   111: the step over both halves inverted in the hand-over); top run 28 of 30 and 18 of 20
   (5: one bit of the registered early write slot in slice 4; 97: the step over both halves in
-  slice 4's sweeper 2, for which the bench had kept the gap that fd7d1c5 removes; and the
+  slice 4's sweeper 2, which the out-of-order landings, run in slice 0 only, do not reach; and the
   two known, 3, the reset of `next_page_aligned_q`, which no test can show, and 109,
   `bank_read`, see "What is closed and what is open").
 - Flow changes for the misses of the previous release 1.2 layout (commit f5f176f, not yet
