@@ -19,9 +19,9 @@ both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abo
 descriptors, repairs four faults of release 1.1, and adds list sweepers, which take the
 list of an aborted command that lands after the abort. Its specification, RTL patches and
 bench pass the landing checks (`make test`; CI on commit 1a1cce1, 20.0 minutes). It is laid out again from its RTL by
-`make signoff`; the build with the list sweepers is under way and has no routed result yet,
-so no figure of release 1.2's layout below is of the current RTL (section "Release 1.2, in
-progress"). The figures under Targets are release 1.1's.
+`make signoff`; the build on the final RTL (commit 174991c) reached the slice's clock tree
+and has no routed result, so no figure of release 1.2's layout below is of the current RTL
+(section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
