@@ -90,6 +90,21 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
 puts [format "check_floorplan: utilization %.3f (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 if {$level eq "sqe_slice"} {
+  # The outline's starting utilization, from the synthesized cell area that the floorplan kept:
+  # at least the plan's, and below it with the side one row and track step larger
+  set synthesized [odb::dbDoubleProperty_find $block synthesized_cell_area]
+  if {$synthesized eq "NULL"} {
+    check 0 "starting utilization: the database holds no synthesized cell area"
+  } else {
+    set start_area [expr {[$synthesized getValue] + $macro_area}]
+    set start [expr {$start_area / ($die_width * $die_height)}]
+    set larger [expr {$start_area / (($die_width + $outline_grid) * ($die_height + $outline_grid))}]
+    check [expr {$start >= $target_utilization && $larger < $target_utilization}] \
+      [format "starting utilization %.4f of the outline (%.0f um2 of cells and macros), plan %.2f; one step larger gives %.4f" \
+        $start $start_area $target_utilization $larger]
+  }
+}
+if {$level eq "sqe_slice"} {
   check [expr {$utilization >= 0.45 && $utilization <= 0.75}] \
     "placed utilization [format %.3f $utilization] within 0.45 to 0.75"
 }

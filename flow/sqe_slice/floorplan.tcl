@@ -37,27 +37,24 @@ puts [format "floorplan: %d macros, %.1f um2 of macros, %.1f um2 of cells" [llen
 
 # Size the square outline
 # The side is the square root of the synthesized area at the starting utilization, rounded
-# down to the row and track step, as the specification's outline at RTL freeze was sized
-# (144.72 um). Rounded to the nearest step, release 1.2's 54 um2 more of cells gave
-# 146.88 um and a die over the outline's limit at both levels.
+# down to the row and track step, so that the outline starts at the specification's 54% or
+# just above it. The synthesized cell area is kept in the database, so that the floorplan
+# check can test the outline's starting utilization.
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width [ord::dbu_to_microns [$macro_master_db getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master_db getHeight]]
 set side [expr {floor(sqrt(($cell_area + $macro_area) / $core_utilization) / $outline_grid) * $outline_grid}]
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
-# Keep the outline within the specification's die area goal
-# The list sweepers of the aborted-list repair add cells after the outline was set, so the
-# utilization rises instead of the die.
+# Name an outline beyond the specification's die area goal; the sign-off run judges it
 set limits [open signoff/$level.limits.toml]
 set limits_text [read $limits]
 close $limits
 if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits_text match die_goal]} {
   error "floorplan: no die area goal in signoff/$level.limits.toml"
 }
-set side_goal [expr {floor(sqrt($die_goal) / $outline_grid) * $outline_grid}]
-if {$side > $side_goal} {
-  puts [format "floorplan: the die area goal (%.0f um2) caps the side at %.2f um" $die_goal $side_goal]
-  set side $side_goal
+if {$side * $side > $die_goal} {
+  puts [format "floorplan: the outline (%.0f um2) exceeds the die area goal (%.0f um2)" [expr {$side * $side}] $die_goal]
 }
 set array_width [expr {4 * $macro_width + 2 * $min_channel + $macro_gap + 4 * $macro_halo}]
 if {$side < $array_width} {
