@@ -7,7 +7,6 @@
     "build/src/rtl/sqe_head_merge.sv",
     "build/src/rtl/sqe_ingress.sv",
     "build/src/rtl/sqe_list_claim.sv",
-    "build/src/rtl/sqe_list_sweeper.sv",
     "build/src/rtl/sqe_merge_stage.sv",
     "build/src/rtl/sqe_parser.sv",
     "build/src/rtl/sqe_prp_walker.sv",

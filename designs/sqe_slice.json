@@ -4,7 +4,6 @@
     "build/src/rtl/sqe_clock_gate.sv",
     "build/src/rtl/sqe_cmb_bank.sv",
     "build/src/rtl/sqe_list_claim.sv",
-    "build/src/rtl/sqe_list_sweeper.sv",
     "build/src/rtl/sqe_parser.sv",
     "build/src/rtl/sqe_prp_walker.sv",
     "build/src/rtl/sqe_range_match.sv",

@@ -64,7 +64,7 @@ repairs-before: sources
 	done
 	@echo "repairs-before: pass"
 
-# The aborted-list case on release 1.2's RTL with its repairs but without the list sweepers
+# The aborted-list case on release 1.2's RTL with its repairs but without the late-list mend
 # It must fail there, since it shows the fault that eco/late_lists/rtl.patch mends.
 # disable carries the same scenarios in the design's bench.
 LATE_DIR := build/before_late_lists
@@ -76,7 +76,7 @@ late-lists-before: sources
 	@rm -rf $(LATE_DIR) && mkdir -p $(LATE_DIR) && cp -r rtl $(LATE_DIR)/
 	@patch -p1 --no-backup-if-mismatch -s -d $(LATE_DIR) < eco/status_codes/rtl.patch
 	@patch -p1 --no-backup-if-mismatch -s -d $(LATE_DIR) < eco/repairs/rtl.patch
-	@echo "late-lists-before: building the bench on the RTL without the list sweepers"
+	@echo "late-lists-before: building the bench on the RTL without the late-list mend"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--x-initial unique --x-assign unique --Mdir $(LATE_DIR)/obj --top-module sqe_tb -o bench \
 		$(wildcard tb/models/*.v) $(LATE_DIR)/rtl/*.sv $(SRC)/tb/sqe_tb.sv > $(LATE_DIR)/build.log 2>&1 \
@@ -84,11 +84,45 @@ late-lists-before: sources
 	@for name in $(LATE_CASES); do \
 		$(LATE_DIR)/obj/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(LATE_DIR)/$$name.log 2>&1; \
 		if grep -q "^BENCH PASS" $(LATE_DIR)/$$name.log; then \
-			echo "late-lists-before: FAIL, $$name passes without the list sweepers"; exit 1; \
+			echo "late-lists-before: FAIL, $$name passes without the late-list mend"; exit 1; \
 		fi; \
 		if ! grep -q "^BENCH FAIL" $(LATE_DIR)/$$name.log; then \
 			echo "late-lists-before: FAIL, $$name did not finish"; tail -5 $(LATE_DIR)/$$name.log; exit 1; \
 		fi; \
-		echo "late-lists-before: $$name fails without the list sweepers: $$(grep -m1 '^ERROR' $(LATE_DIR)/$$name.log)"; \
+		echo "late-lists-before: $$name fails without the late-list mend: $$(grep -m1 '^ERROR' $(LATE_DIR)/$$name.log)"; \
 	done
 	@echo "late-lists-before: pass"
+
+# The late-list cases on the RTL with the list sweepers, which the owed qwords replaced
+# Each must fail there, since each shows a late write of an aborted list that the sweepers let
+# through. eco/sweepers/rtl.patch is the sweeper RTL; make sources does not apply it.
+SWEEPER_DIR := build/before_owed
+OWED_CASES := late_list_order late_list_page_end late_list_many late_list_ahead
+OWED_CASES_12 := late_list_order_12 late_list_many_12
+
+.PHONY: sweepers-before
+
+sweepers-before: sources
+	@rm -rf $(SWEEPER_DIR) && mkdir -p $(SWEEPER_DIR) && cp -r rtl $(SWEEPER_DIR)/
+	@for patch in eco/status_codes/rtl.patch eco/repairs/rtl.patch eco/sweepers/rtl.patch; do \
+		patch -p1 --no-backup-if-mismatch -s -d $(SWEEPER_DIR) < $$patch || exit 1; \
+	done
+	@for contexts in 4 12; do \
+		echo "sweepers-before: building the bench on the RTL with the list sweepers, $$contexts contexts"; \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+			-DSQE_CONTEXTS=$$contexts --x-initial unique --x-assign unique --Mdir $(SWEEPER_DIR)/obj_$$contexts \
+			--top-module sqe_tb -o bench $(wildcard tb/models/*.v) $(SWEEPER_DIR)/rtl/*.sv $(SRC)/tb/sqe_tb.sv \
+			> $(SWEEPER_DIR)/build_$$contexts.log 2>&1 || { tail -20 $(SWEEPER_DIR)/build_$$contexts.log; exit 1; }; \
+	done
+	@for name in $(OWED_CASES) $(OWED_CASES_12); do \
+		contexts=4; case $$name in *_12) contexts=12;; esac; \
+		$(SWEEPER_DIR)/obj_$$contexts/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(SWEEPER_DIR)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(SWEEPER_DIR)/$$name.log; then \
+			echo "sweepers-before: FAIL, $$name passes with the list sweepers"; exit 1; \
+		fi; \
+		if ! grep -q "^BENCH FAIL" $(SWEEPER_DIR)/$$name.log; then \
+			echo "sweepers-before: FAIL, $$name did not finish"; tail -5 $(SWEEPER_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "sweepers-before: $$name fails with the list sweepers: $$(grep -m1 '^ERROR' $(SWEEPER_DIR)/$$name.log)"; \
+	done
+	@echo "sweepers-before: pass"

@@ -133,7 +133,7 @@ reason = "tester inputs, cut in func where scan_en holds every scan flop on its 
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
 defines = { SQE_CONTEXTS = 12 }
-plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/", "+test=late_list_12 +cases=build/src/tests/cases/"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/", "+test=late_list_12 +cases=build/src/tests/cases/", "+test=late_list_order_12 +cases=build/src/tests/cases/", "+test=late_list_many_12 +cases=build/src/tests/cases/"]
 
 # List reuse in slice 3 at the default count. The design's bench already has the twelve runs that
 # signoff allows, so this run counts for coverage and mutants but not at a release.
@@ -154,3 +154,10 @@ plusargs = ["+test=late_list +cases=build/src/tests/cases/"]
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
 plusargs = ["+test=claim_race +cases=build/src/tests/cases/"]
+
+# Late writes of aborted lists: out of list order, at a page end, more lists than contexts, and
+# ahead of the next doorbell (release 1.2 with the list sweepers fails each)
+[[extra_bench]]
+top = "sqe_tb"
+files = ["build/src/tb/sqe_tb.sv"]
+plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/"]
