@@ -6,9 +6,9 @@ Release 1.2 adds the NVMe status code to error and abort descriptors
 release 1.1: the race between a queue disable and a next-page claim, list
 qwords left marked as written by a command that ended early, a descriptor
 sent on a credit from before a one-cycle back-end reset, and a doorbell beat
-with a partial lane taken as a doorbell. List sweepers take the lists of
-aborted commands that land after the abort (interface chapter, section PRP
-lists). The RTL and bench of release 1.1
+with a partial lane taken as a doorbell. Owed qwords and late pointers
+keep the list of an aborted command that lands after the abort from being
+read by a later command (interface chapter, section PRP lists). The RTL and bench of release 1.1
 stay frozen in ``rtl/`` and ``tb/``. Every change is a patch, and release
 1.2 is laid out again from its RTL by the release flow.
 
@@ -43,25 +43,32 @@ configurations read the copy, so ``make signoff`` builds release 1.2.
        descriptor of the final merge stage (``sqe_dispatch_merge``) and the
        partial-lane test of doorbell beats (``sqe_ingress``)
    * - ``eco/repairs/bench.patch``
-     - the repaired model with the list sweepers, the cases of the repairs
-       (``late_list`` and ``late_list_12`` among them) and the bench's
-       credit check
+     - the repaired model with owed qwords and late pointers, the cases of
+       the repairs (``late_list``, ``late_list_order``,
+       ``late_list_page_end``, ``late_list_many``, ``late_list_ahead`` and
+       their twelve-context runs among them) and the bench's credit check
    * - ``eco/late_lists/rtl.patch``
-     - the list sweepers (``sqe_list_sweeper``), the hand-over from the
-       walker, the sweepers' guard in the write check, the unmarked lanes
-       in the slot tracker and the pointer lane of each bank's offer
+     - owed bits, late-pointer records and the job register in the slot
+       tracker, the aborted walk that reads over unlanded qwords and hands
+       over a missing pointer, and the pointer lane of each bank's offer
 
 The bench reads its cases from the folder that ``+cases=`` names, with
 its trailing slash, or from ``tests/cases/`` without it.
+
+``eco/sweepers/rtl.patch`` is an earlier form of the late-list patch, with
+list sweepers in place of owed qwords. ``make sources`` does not apply it.
+Only ``make sweepers-before`` reads it, to show that the late-list cases
+fail on it.
 
 New registers
 -------------
 
 At ``CONTEXTS`` = 4 the status codes add 15 flops to the slice, all on
-``core_clk``. The repairs add one flop to the top. The list sweepers add
-the flops of ``u_sweeper`` to the slice (section List sweepers of the slice
-chapter): the registered hand-over with the writes of its cycle, and each
-sweeper's state.
+``core_clk``. The repairs add one flop to the top. The late-list patch
+adds 2,048 owed bits (``u_tracker.g_group[g].g_slot[i].owed_q``), four
+late-pointer records with the last pointer written to each page end, and
+the job register to the slice (section Owed qwords and late pointers of
+the slice chapter).
 
 .. list-table::
    :header-rows: 1

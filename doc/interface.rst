@@ -17,8 +17,9 @@ release 1.1 carries 0. It also repairs four faults of release 1.1. A
 command that ends early clears its whole list (`PRP lists`_), a queue
 disable no longer races a next-page claim (`Where requests meet`_), a
 descriptor is no longer sent on a credit from before a one-cycle back-end
-reset (`Credit link`_), and a doorbell beat with a partial lane is dropped
-(`Host-write ingress`_). The ports are unchanged. Release 1.2 is laid out
+reset (`Credit link`_), a doorbell beat with a partial lane is dropped
+(`Host-write ingress`_), and the list of an aborted command that lands
+after the abort is no longer read by a later command (`PRP lists`_). The ports are unchanged. Release 1.2 is laid out
 again from its RTL. The sign-off runs of each release, and what is still
 open at it, are recorded in the runs folder, records "Release 1.1" and
 "Release 1.2".
@@ -358,40 +359,46 @@ command holds.
 A command that ends early still walks the rest of its list, page by page
 through the pointers, and sends no segment for it. Its last descriptor (the
 error or abort descriptor) is sent once the walk is over, so every page of
-its list has been cleared by then.
+its list that the walk reached has been cleared by then.
 
 - A command rejected at allocation whose list pointer is qword aligned and
   lies in the window walks its list like a live command and waits for each
   qword that it reads to land. A command rejected because its first list
   page overlaps a live command walks nothing, and only the qwords of that
   page that no other live command holds are cleared.
-- An aborted command reads only what has landed. Its walk stops at the
-  first qword that has not been written and clears its page, so a disable
-  never waits for a list. A list sweeper takes the rest of the list.
+- An aborted command never waits for a qword, so a disable never waits for
+  a list. Its walk reads over the qwords that have not landed and follows
+  a next-page pointer that has landed, with the checks above. It ends at a
+  pointer that has not landed.
 - A walk stops at a next-page pointer that fails its checks. The page that
   such a pointer names is not cleared.
 
 The rest of an aborted list can still be on its way, because a doorbell can
-overtake its list by any time. Each slice has as many list sweepers as
-contexts, and each sweeper takes the rest of one aborted list, from the
-qword at which its walk stopped. A list write that lands on the qwords
-that a sweeper waits for is part of the old list. Its data is written, but
-the qword is not marked as written, so no later command reads it, and
-``LANE_DROP_COUNT`` does not change. The sweeper follows the list in order,
-taking the half that it waits on and the next half of the page, and at a
-next-page pointer it goes on at the qword that the pointer names, when the
-pointer is qword aligned and inside the window.
-It ends after the list's last entry, at a pointer that fails these checks,
-when a write to the qwords that it waits for meets a qword that a live
-command holds or an in-flight slot (the write is then handled as usual),
-and when a queue disable clears the slot that it waits for. With every
-sweeper busy, an aborted list replaces one of them in turn.
+overtake its list by any time. Each qword of the window therefore has an
+owed bit beside its lane-written bit. When an aborted command releases a
+list page, the qwords of the page that it held are cleared and those that
+have not landed become owed. A write to an owed qword is the old list's:
+its data is written, the qword is not marked as written, its owed bit
+clears, and ``LANE_DROP_COUNT`` does not change. This holds whichever
+command holds the qword, so a later command's list on the same qwords
+waits for its own writes.
 
-A sweeper relies on the writes of one list landing in the order in which
-the host issued them, and ahead of any later write to the same qwords. A
-list write that lands more than a half ahead of the first qword of its list
-that has not landed, or on the next page before the pointer, is not taken
-by the sweeper and is marked as written.
+Where an aborted walk ends at a pointer that has not landed, the slice
+keeps the number of entries still needed for that page end (one record
+for each of the four page ends). The next write to land on that qword is
+the pointer, and it is taken as an owed write. When it is qword aligned
+and inside the window, the qwords of the list on the page that it names,
+from the named qword to the last one that the list needs there, belong to
+the old list from the next cycle on: those that have landed are cleared
+and the rest become owed. Where that page ends in a pointer, the slice
+follows it the same way, at once when it has already landed. A pointer
+that fails these checks ends the list.
+
+A write to a later list page of an aborted list that lands before the
+pointer that names the page is marked as written, since the page is not
+known yet, and it is cleared when the pointer lands. A command whose list
+lies on that page and that reads the qword in between reads the old
+entry.
 
 You must write every list entry again for each command, a retried command,
 an unchanged list and a command that the engine will reject included. A
@@ -442,13 +449,13 @@ Where requests meet
        non-shared qwords are cleared
    * - queue disabled with walks stalled
      - every live context of the queue ends with one abort descriptor
-       (status 2, SC 08h), its slots and its list up to the first qword
-       that has not landed are cleared, a list sweeper takes the rest of
-       each list, and the queue reads idle; a later enable starts from
-       empty pointers
+       (status 2, SC 08h), its slots and the qwords of its list that have
+       landed are cleared, the rest of each list becomes owed, and the
+       queue reads idle; a later enable starts from empty
+       pointers
    * - list write of an aborted command that lands after the abort
-     - taken by the command's list sweeper, neither marked as written nor
-       counted
+     - taken as owed, neither marked as written nor counted, whichever
+       command holds the qword
    * - queue disabled while a command has failed a check and its error
        descriptor is not yet sent
      - one abort descriptor (SC 08h) and no error descriptor
@@ -468,8 +475,10 @@ Host rules
 ----------
 
 The engine relies on these rules. Where the host breaks one, the outcome
-for the queues concerned is undefined until they are disabled and idle.
-Other queues are affected only through the contexts that these queues hold.
+for the queues concerned is undefined until they are disabled and idle,
+except that a list that you rang and never wrote stays owed for every
+queue until you write it or clear its slots (see below). Other queues are
+affected only through the contexts that these queues hold.
 A stalled walk holds its context, so with every context of the slice
 stalled, the slice's other queues wait too.
 
@@ -490,9 +499,9 @@ stalled, the slice's other queues wait too.
   list. The rule above prevents this, since every rung command is fetched
   before the disable and then aborted, which clears its list.
 - Write every list that you ring, also for a command that you then
-  disable. The list of an aborted command that never lands keeps its
-  sweeper waiting, and the next writes to the qwords that the sweeper waits
-  for are taken as that list. Before you use those qwords for another list,
+  disable. The qwords of an aborted command's list that never lands stay
+  owed, and the next writes to them are taken as that list, whichever
+  queue's list they are. Before you use those qwords for another list,
   write the rest of the old list, or enable and disable a queue over their
   slots.
 - Enabling a queue does not clear the lane-written bits of its slots. Clear
@@ -769,11 +778,11 @@ the queue is not idle, ``SQ_SIZE`` is below 2 or above 256,
 another queue of the slice that is enabled or not yet idle. Enabling sets
 the queue's pointers to 0. Writing it from 1 to 0 disables the queue: every
 live context of the queue ends with one abort descriptor, the lane-written
-bits of all the queue's slots and of its contexts' lists up to the first
-qword that has not landed are cleared, the rest of each list goes to a list
-sweeper, the head advances with one head update for each aborted entry, and
-the queue then reads idle. The disable also ends every sweeper that waits
-for a qword in the queue's slots. Doorbells to
+bits of all the queue's slots and of the landed qwords of its contexts'
+lists are cleared, the rest of each list becomes owed, the head advances
+with one head update for each aborted entry, and the queue then reads
+idle. The clear of the queue's slots also clears their owed bits and the
+late pointers at page ends in them. Doorbells to
 a disabled queue are invalid. Data descriptors of an aborted command that
 have already left its slice (up to six, in the top's merge stages) are
 still sent, ahead of its abort descriptor.

@@ -28,16 +28,14 @@ Units
      - input register for writes, two banks of four macros, a two-entry
        write queue for each bank
    * - ``sqe_slot_tracker``
-     - lane-written and in-flight bits, queue pointers, doorbell check,
-       fetch pick, head updates, release engine
+     - lane-written, owed and in-flight bits, queue pointers, doorbell
+       check, fetch pick, head updates, release engine, late pointers
    * - ``sqe_write_check``
      - drop decision for the write offered to each bank
    * - ``sqe_parser``
      - entry capture, command checks, first list page
    * - ``sqe_prp_walker``
      - list state of each context, list reads, entry buffers, page moves
-   * - ``sqe_list_sweeper``
-     - the rest of each aborted list, taken as it lands
    * - ``sqe_segmenter``
      - command state of each context, descriptor dispatch, slot release
    * - ``sqe_list_claim``
@@ -199,64 +197,57 @@ only the next pointer when more than one entry remains.
 A command that has failed or is aborted keeps walking, so that every page
 of its list is cleared before its last descriptor. Its loads leave the
 buffer empty, and its reads do not wait for the buffer. A failed command
-waits for unwritten qwords as a live one does. An aborted command ends its
-walk at the first read that finds an unwritten qword, since the list may
-never be written, and hands the rest of its list to a list sweeper (see
-List sweepers). A claim that fails ends the walk. ``list_busy`` stays high
+waits for unwritten qwords as a live one does. An aborted command's reads
+pass their check whether or not their qwords have landed, since the list
+may never be written, except a read that holds a next-page pointer that
+has not landed. That read ends the walk and leaves a late pointer (see
+Owed qwords and late pointers). A claim that fails ends the walk. ``list_busy`` stays high
 from allocation to the end of the walk, pending next-page claims included,
 and the error and abort descriptors wait for it.
 
-List sweepers
--------------
+Owed qwords and late pointers
+-----------------------------
 
-A slice has as many list sweepers as contexts. When an aborted context's
-read fails its check, the walker hands the rest of the list to a free
-sweeper, or else to the next one in turn. The rest starts at the first lane
-of that read that has not landed, since the lanes before it are cleared with
-the context's page. The hand-over carries that qword, the lanes of the read
-that have not landed, whether the read ends the held range, the end of the
-range, whether it ends in a pointer, the first qword of the read and the
-entries left from it.
+Each lane of the slot tracker has an owed bit beside its lane-written bit,
+in the same clock-gated groups. A write that the bank stores on an owed
+lane is not marked and clears the owed bit. The write check does not see
+owed bits, so such a write is never dropped or counted.
 
-A sweeper waits on a window of two halves: the half of its next qword, from
-that qword on, and the half after it on the same page, since the two banks
-can store consecutive halves of a list in one cycle. Every write that a bank
-offers is compared with the window, and the lanes that it covers are kept
-from being marked: the macros store the data, but the lane-written bits stay
-clear and ``LANE_DROP_COUNT`` does not count them. Those lanes count as
-taken once the bank stores the write (its ``write_enable``), so no later
-write to the same qwords can pass them. The kept lanes come from the
-sweeper's registered state and the offered write alone, which keeps the
-lane-written bits' path short.
+The page of an aborted context is not cleared by the release engine. The
+tracker's job register takes it in one cycle instead: every lane of the
+held range that is written is cleared, and every other lane becomes owed.
+A write that lands on the range in that cycle, on a lane that was not
+written, is taken as owed. The job answers the context's release request
+in the same cycle. A release that the release engine had already started
+before the abort finishes there, since that page was read in full.
 
-The hand-over is registered before a sweeper takes it. The writes that land
-on its window in the cycle of the check are marked as usual, cleared later
-with the aborted context's page, and counted as taken; in the next cycle
-the registered hand-over keeps them unmarked as a sweeper would.
+When the aborted walk ends at a missing pointer, the walker passes the page
+and the entries still needed beyond the pointer (the entries left less
+those of the read) to the record of that page end. There are four records,
+one for each page end (qwords 511, 1023, 1535 and 2047 of the window). A
+record waits for the next write that the bank stores on its qword while
+the lane is not written. That write, checked a cycle ahead by bank 1 as
+qword aligned and inside the window, makes the record ready, and a ready
+record loads the job register in the next cycle, ahead of an aborted
+page. The job covers the named qword to the page end when the list goes on
+(entries left beyond the room on the page), or else to the list's last
+entry, with the same arithmetic as the walker's claim. Each job touches
+one page, so it enables four clock groups.
 
-When the first half of the window is taken, the window moves on by a half,
-by both halves when the second is taken too, or at the page's end to the
-qword that its pointer names. Each bank checks
-the last lane of its next offer as a pointer a cycle ahead (qword aligned
-and inside the window), with the same checks as the walker's except the
-overlap check, which has no meaning for a list that no command holds. The sweeper keeps the number of entries beyond its page, so that the
-next page's end and pointer come from one addition, as in the walker's
-claim.
-
-A sweeper ends after its last entry or at a failing pointer. It also ends
-when a write to its window meets a lane that a live context holds or that
-lies in an in-flight slot, and that write is then handled as usual. The
-page of an aborted context, which stays held until the release engine has
-cleared it, does not stop a sweeper, because the rest of that context's
-list is what the sweeper waits for. It ends as well when the release
-engine's job for a disabled queue passes the slot of its next qword.
+Where a job's page ends in a pointer, the record of that page end takes
+the entries beyond it. The record is ready at once when the pointer lands
+in the job's cycle (its value from the bank) or had landed before (its
+value from the last write stored on that page end, which the tracker keeps
+for each page end), and waits otherwise. The clear of a disabled queue's
+slots clears their owed bits with the lane-written bits and idles the
+record of a page end that it passes.
 
 Release engine
 --------------
 
-The release engine clears lane-written bits of one slot a cycle. Its jobs
-are, in order of priority, the held page of a context and all slots of a
-disabled queue. In every job it skips qwords held by another live context
+The release engine clears lane-written bits of one slot a cycle, and the
+owed bits of the same lanes. Its jobs are, in order of priority, the held
+page of a context that is not aborted and all slots of a disabled queue. In every job it skips qwords held by another live context
 and whole slots that are in flight. An entry release (the last descriptor
 of a command taken) clears the slot's in-flight bit and all its lanes. It
 uses the same clear port, so the engine waits for that cycle.
@@ -312,9 +303,9 @@ round-robin, one update a cycle.
 Writing ``SQ_CTRL.enable`` to 0 stops fetching at once. Every live context
 of the queue whose last descriptor has not been sent is aborted, including
 an entry that is between pick and parse, and a pending error or buffered
-segment is discarded. Each aborted context walks its list up to the first
-qword that has not landed and releases each page before its abort
-descriptor. The rest of each list goes to a sweeper. When the abort
+segment is discarded. Each aborted context walks its list up to a pointer
+that has not landed, or to its end, and releases each page before its abort
+descriptor, so the rest of each list becomes owed. When the abort
 descriptor is taken, the
 entry's slot is released and the head advances over it with a head update,
 as for a completed command.

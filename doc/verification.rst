@@ -384,15 +384,15 @@ are folded into existing runs, so that they count at a release:
    * - ``disable``
      - lists of aborted commands that land after the abort (``late_list``),
        in slice 0: over one and three pages, one qword a beat, with a
-       failing pointer, with the walk stopped inside a half, four at once
-       (one in each sweeper), and landing 72 cycles (400 entries) and 56
+       failing pointer, with the walk stopped inside a half, four at once,
+       and landing 72 cycles (400 entries) and 56
        cycles (100 entries) after a disable that is not waited for, while
        the aborted command's page is still being released. Four at once
        again, landing by halves with each odd half written after the even
        half that follows it. Then four at once in each of slices 1 to 7,
        side by side, and two lists of 400 entries in slice 1 that land 54
-       and 55 cycles after the disable, as the aborted walk stops, so that
-       the first writes meet the hand-over itself.
+       and 55 cycles after the disable, as the aborted walk ends, so that
+       the first writes meet the release of its page.
    * - ``backend_reset``
      - one-cycle back-end resets while a descriptor leaves every cycle
        (``link_blip``), beside two- and three-cycle ones
@@ -414,11 +414,38 @@ The case ``late_list`` (and ``late_list_12``, modelled at twelve contexts)
 holds every late-list try, and lands each set of four lists both in order
 and with its halves swapped in pairs. Its last tries sweep the delay from
 the disable to the first list write from 32 to 116 cycles, for lists of 400
-and 100 entries. If a sweeper ended at its own aborted context's page, which stays
-held until the release engine has cleared it, B would read A's entries for
-delays of 44 to 104 cycles at 400 entries and 46 to 66 at 100. ``make
+and 100 entries, so that the first writes land on every stage of the
+aborted walk and of its page's release. ``make
 late-lists-before`` runs ``late_list`` and ``disable`` on the RTL without
-the list sweepers, where both must fail.
+the late-list patch, where both must fail.
+
+Four more cases each hold one way in which a late list write used to be
+marked, and each is a run of its own in both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - scenario
+   * - ``late_list_order`` (``late_list_order_12``)
+     - the rest of a two-page list lands as writes of lane subsets in
+       random order, with none or only the first page landed before the
+       disable; B's list starts on the first qword of A's that landed late
+   * - ``late_list_page_end``
+     - a list with its pointer at qword 1023 lands as whole quads in order,
+       and command C's entry is read at each of nine places around the
+       quad of the pointer, so that bank 1 stores the pointer in the cycle
+       in which bank 0 stores qwords 1024 to 1027
+   * - ``late_list_many`` (``late_list_many_12``)
+     - one more aborted list than contexts, all landing after the aborts,
+       each followed by a command on its qwords
+   * - ``late_list_ahead``
+     - B's entry and doorbell are taken 0 to 10 cycles before A's one-page
+       list lands on B's held page
+
+``make sweepers-before`` runs them on the RTL of ``eco/sweepers/rtl.patch``
+(list sweepers in place of owed qwords), at four and at twelve contexts,
+where each must fail.
 
 Written without the scenarios that release 1.2 adds (``gen_cases.py
 --base``), every case has the same data descriptors, bit for bit, as in

@@ -126,3 +126,27 @@ sweepers-before: sources
 		echo "sweepers-before: $$name fails with the list sweepers: $$(grep -m1 '^ERROR' $(SWEEPER_DIR)/$$name.log)"; \
 	done
 	@echo "sweepers-before: pass"
+
+# The runs modelled at twelve contexts whose results depend on the count
+# The sign-off configurations run only count-free cases at twelve contexts, since their mutants
+# read the RTL at its default count.
+TWELVE_DIR := build/bench_12
+TWELVE_CASES := contexts_12 late_list_12 late_list_order_12 late_list_many_12
+
+.PHONY: bench-12
+
+bench-12: sources
+	@rm -rf $(TWELVE_DIR) && mkdir -p $(TWELVE_DIR)
+	@echo "bench-12: building the bench at twelve contexts"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+		-DSQE_CONTEXTS=12 --x-initial unique --x-assign unique --Mdir $(TWELVE_DIR)/obj --top-module sqe_tb \
+		-o bench $(wildcard tb/models/*.v) $(SRC)/rtl/*.sv $(SRC)/tb/sqe_tb.sv > $(TWELVE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(TWELVE_DIR)/build.log; exit 1; }
+	@for name in $(TWELVE_CASES); do \
+		$(TWELVE_DIR)/obj/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(TWELVE_DIR)/$$name.log 2>&1; \
+		if ! grep -q "^BENCH PASS" $(TWELVE_DIR)/$$name.log; then \
+			echo "bench-12: FAIL, $$name: $$(grep -m1 -E '^(ERROR|BENCH)' $(TWELVE_DIR)/$$name.log)"; exit 1; \
+		fi; \
+		echo "bench-12: $$name passes"; \
+	done
+	@echo "bench-12: pass"

@@ -220,6 +220,78 @@ outline stays at the specification's 144.72 um (the floorplan now caps the
 side at the die area goal), so the floorplan starts at 58.1% utilization
 against 54.9%, and placement ends at 65%.
 
+Owed qwords
+-----------
+
+The sweepers held their list in a window of two halves. Four cases written
+from the fault report (commit d6b686c of the bench's author) each fail on
+the RTL of 174991c (``make sweepers-before``, first errors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - first error on the sweeper RTL
+   * - ``late_list_order``
+     - cycle 2631, descriptor 6 of command 0101 carries another entry
+   * - ``late_list_order_12``
+     - cycle 2869, descriptor 25 of command 0102 (a try's A walking the
+       page-2 qwords that the try before left marked)
+   * - ``late_list_page_end``
+     - cycle 6273, descriptor 1 of command 010e; of C's nine entry places
+       only the one that makes bank 1 store the pointer beside qwords 1024
+       to 1027 fails, as the report found
+   * - ``late_list_many``, ``late_list_many_12``
+     - cycles 3579 and 3426, descriptor 1 of B
+   * - ``late_list_ahead``
+     - cycle 4202, descriptor 4 of command 0105
+
+The cause is the window: a late write outside it, a list beyond the
+sweepers' count, or a write on a live command's page was marked. The mend
+keeps the fact per qword. Every qword of the window has an owed bit, set
+where an aborted command's page is released with the qword not landed and
+cleared by the first write to it, which is stored but not marked. Only the
+pages beyond a pointer that has not landed are not known at the abort, so
+a record at each of the four page ends waits for that pointer and makes its
+page owed in one cycle. A job over a whole page in one cycle, rather than
+the release engine's one slot a cycle, leaves no cycles in which a write of
+the old list could be marked on a page that a later command holds.
+
+Synthesis of the slice (``flow/synth/synthesize``, the flow's settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - cell area, um2
+   * - release 1.2 without a late-list mend
+     - 48,068
+     - 6,899
+     - 5,869.5
+   * - list sweepers (174991c)
+     - 54,751
+     - 7,259
+     - 6,586.2
+   * - owed bits, aborted pages through the release engine (first form)
+     - 70,706
+     - 9,155
+     - 8,459.4
+   * - owed bits, aborted pages in one job (a497832)
+     - 71,281
+     - 9,160
+     - 8,361.1
+
+Each owed bit takes a flop and about eight cells of update logic, since
+its next state depends on the stored write, the clear port, the job and
+the lane-written bit. At the specification's 54% the slice's outline is
+159.84 um (25,549 um2) against the die-area goal of 22,862 um2, which holds
+about 7,080 um2 of cells.
+
+With the owed bits every run of the bench passes in Verilator: the 22 runs
+at four contexts and the ten at twelve.
+
 Bench credit check
 ------------------
 

@@ -87,9 +87,3 @@ reason = "the read result is held until the request falls, and the ring side tak
 top = "sqe_tb"
 files = ["build/src/rtl/sqe_dispatch_merge.sv", "build/src/rtl/sqe_head_merge.sv", "build/src/rtl/sqe_ingress.sv", "build/src/rtl/sqe_merge_stage.sv", "build/src/rtl/sqe_reset_sync.sv", "build/src/rtl/sqe_top.sv", "build/src/rtl/sqe_top_regs.sv", "build/src/tb/sqe_tb.sv"]
 plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/"]
-
-[[extra_bench]]
-top = "sqe_tb"
-files = ["build/src/rtl/sqe_dispatch_merge.sv", "build/src/rtl/sqe_head_merge.sv", "build/src/rtl/sqe_ingress.sv", "build/src/rtl/sqe_merge_stage.sv", "build/src/rtl/sqe_reset_sync.sv", "build/src/rtl/sqe_top.sv", "build/src/rtl/sqe_top_regs.sv", "build/src/tb/sqe_tb.sv"]
-defines = { SQE_CONTEXTS = 12 }
-plusargs = ["+test=late_list_order_12 +cases=build/src/tests/cases/", "+test=late_list_many_12 +cases=build/src/tests/cases/"]

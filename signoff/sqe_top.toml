@@ -133,7 +133,7 @@ reason = "tester inputs, cut in func where scan_en holds every scan flop on its 
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
 defines = { SQE_CONTEXTS = 12 }
-plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/", "+test=late_list_12 +cases=build/src/tests/cases/", "+test=late_list_order_12 +cases=build/src/tests/cases/", "+test=late_list_many_12 +cases=build/src/tests/cases/"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/", "+test=disable +cases=build/src/tests/cases/", "+test=lists +cases=build/src/tests/cases/", "+test=late_list_12 +cases=build/src/tests/cases/"]
 
 # List reuse in slice 3 at the default count. The design's bench already has the twelve runs that
 # signoff allows, so this run counts for coverage and mutants but not at a release.

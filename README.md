@@ -16,12 +16,12 @@ and the supply mesh and fill left out: eight slices in two rows, the spine betwe
 
 **Status: release 1.2 is not signed off. Release 1.1, commit da02d3e, is signed off at
 both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
-descriptors, repairs four faults of release 1.1, and adds list sweepers, which take the
-list of an aborted command that lands after the abort. Its specification, RTL patches and
-bench pass the landing checks (`make test`; CI on commit 1a1cce1, 20.0 minutes). It is laid out again from its RTL by
-`make signoff`; the build on the final RTL (commit 174991c) reached the slice's clock tree
-and has no routed result, so no figure of release 1.2's layout below is of the current RTL
-(section "Release 1.2, in progress"). The figures under Targets are release 1.1's.
+descriptors, repairs four faults of release 1.1, and keeps the list of an aborted command
+that lands after the abort from being read by a later command (owed qwords). Its
+specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
+laid out again from its RTL by `make signoff`; the build on the current RTL (commit a497832)
+has started and has no routed result yet, so no layout figure of release 1.2 below is of the
+current RTL. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -35,64 +35,57 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - `eco/repairs/`: four repairs, each with a case that fails without it (`make
   repairs-before`, in `make test`):
   - a command that ends early (rejected or aborted) walks the rest of its list and clears
-    every page of it before its last descriptor (case `list_end`, in `disable`);
+    every page of it that the walk reaches before its last descriptor (case `list_end`, in
+    `disable`);
   - a queue disable no longer races a next-page claim (case `claim_race`; `make
     release-1.1-race` fails on release 1.1, listed in `tb/pending`);
   - a descriptor loaded as `dl_peer_up` falls is held and sent on a credit granted after
     link-up (case `link_blip`, in `backend_reset`);
   - a doorbell beat with a partial lane is dropped and counted (case `doorbell_lanes`, in
     `errors`).
-- `eco/late_lists/`: list sweepers (`sqe_list_sweeper`, as many as contexts). An aborted
-  walk stops at the first qword of its list that has not landed, so that a disable never
-  waits for a list; a doorbell can overtake its list by any time, so the rest can land
-  later. Such writes were marked, and a later command whose list lay there walked the old
-  entries. A sweeper now takes the rest of the list as it lands: the data is stored but not
-  marked, it follows pointers, and it ends after the last entry (interface chapter, sections
-  "PRP lists", "Where requests meet", "Host rules" and "Slice registers"; slice chapter,
-  section "List sweepers"). Case `late_list` (and `late_list_12`), and scenarios in
-  `disable`; `make late-lists-before` (in `make test`) runs `late_list` and `disable` on the
-  RTL without the sweepers, where both fail. What the sweepers do not take (a write more than
-  a half ahead of its list, more aborted lists in flight than contexts, a list that never
-  lands) is listed in `tb/pending` (`list_sweeper_limits`).
-- The sweepers went through seven RTL versions before the bench and the layout's early
-  timing both held (runs record, section "List sweepers"): the bench's author found two
-  windows in which a late write was marked, and the early layout runs found three paths
-  from the walker's check stage and the banks' write queues into the lane-written bits.
-  At commit b27dbc6 the slice synthesizes to 54,565 cells (release 1.2 without sweepers:
-  48,068); the outline stays at the specification's 144.72 um (the floorplan caps the side
-  at the die area goal), so the slice starts at 58.1% utilization instead of 54.9% and
-  placement ends at 65%.
-- Landing checks on commits 174991c and 1a1cce1 (CI, clean clone, empty HOME, 21.2 and 20.0
-  minutes), with the same results: model tests,
-  both levels' lock, design, bench (16 of 16), coverage (slice 98.5% of lines and 96.9% of
-  branches, top 98.7% and 97.4%; the uncovered lines are the sweepers' replacement in turn
-  and a few of their branches) and mutants pass; `repairs-before`, `late-lists-before`, the
-  flow check and the top's early check pass. Between the two, fd7d1c5 took the gap out of
-  the bench's out-of-order landings, which then need the step over both halves
-  (`late_list` and `disable` fail on b27dbc6's RTL without the gap).
-- Mutant survivors at 174991c and 1a1cce1, each still open for a better test: slice run 29 of 30 (all,
-  survivor 3: one address bit of the second half in sweeper 2, visible only while bank 1
-  holds a queued write and bank 0 offers the next even half) and 17 of 20 in control
-  (97: the hand-over's pointer flag stuck at 1, which differs only where a list's last
-  entry happens to lie in the window; 101: the second half's guard dropped in the hand-over
-  cycle, which needs a live command's page inside an aborted list, against the host rules;
-  111: the step over both halves inverted in the hand-over); top run 28 of 30 and 18 of 20
-  (5: one bit of the registered early write slot in slice 4; 97: the step over both halves in
-  slice 4's sweeper 2, which the out-of-order landings, run in slice 0 only, do not reach; and the
-  two known, 3, the reset of `next_page_aligned_q`, which no test can show, and 109,
-  `bank_read`, see "What is closed and what is open").
-- Flow changes for the misses of the previous release 1.2 layout (commit f5f176f, not yet
-  judged on a finished layout): port buffers are moved to their pins after global placement
-  (the slice's `desc_data[47]` at 106.2 ps at SS had its buffer 95 um from the pin); the
-  ECO's trim pass now runs after the shift pass (the shift pass's hold buffer `hold33012`
-  cost the top's `hw_data[57]` capture 22.6 ps of setup where sign-off read 68 ps of hold
-  margin); the top's clock trunk starts each side's run from its own buffer and repeats every
-  64 um (62.1 and 61.8 ps at SS before, limit 60).
-- The previous release 1.2 layout (commit 852a4c8, without the sweepers) ran to the end: the
-  slice's sign-off run failed on one output transition, the top's on setup (-22.6 ps at SS on
-  45 ingress endpoints), and the own checks on the top's trunk slews, flat timing (-47.7 ps,
-  the same ingress paths) and the clock-trunk layers (runs record, sections "The layout of
-  release 1.2"). It is superseded by the RTL with the sweepers.
+- `eco/late_lists/`: owed qwords and late pointers. An aborted walk never waits for a qword,
+  since a disable must not wait for a list, and a doorbell can overtake its list by any time,
+  so the rest of an aborted list can land later. Each qword of the window now has an owed
+  bit: an aborted command's page release makes its unlanded qwords owed, and a write to an
+  owed qword is stored but neither marked nor counted, whichever command holds it. Where the
+  walk ends at a next-page pointer that has not landed, a record for that page end (four in
+  a slice) takes the pointer when it lands and makes the page that it names owed in one
+  cycle, following further pointers (interface chapter, sections "PRP lists", "Where
+  requests meet", "Host rules" and "Slice registers"; slice chapter, section "Owed qwords and
+  late pointers"). Cases `late_list`, `late_list_order`, `late_list_page_end`,
+  `late_list_many`, `late_list_ahead` (the first three also at twelve contexts) and
+  scenarios in `disable`. `make late-lists-before` runs `late_list` and `disable` on the RTL
+  without this patch, and `make sweepers-before` runs the four newer cases on the earlier
+  form of the patch with list sweepers (`eco/sweepers/rtl.patch`, outside the build); each
+  must fail there, and does (both in `make test`). Weaknesses found by reasoning (a later
+  list page written before its pointer lands, and the rest) are listed in `tb/pending`
+  (`late_list_limits`).
+- The list sweepers, the first form of this patch, took late writes only inside a window of
+  two halves that moved in list order, only while a sweeper was free and never on a live
+  command's page; the newer cases show four ways in which the rest was marked and read by
+  the next command (runs record, section "Owed qwords").
+- Size: the slice synthesizes to 71,281 cells and 8,361.1 um2 (with the sweepers 54,751
+  and 6,586.2 um2; without a late-list mend 48,068 and 5,869.5 um2). The 2,048 owed bits
+  and their update logic cost about 2,490 um2, about ten cells a qword. A first form, with
+  the aborted page released through the release engine, synthesized to 8,459.4 um2.
+- Floorplan: the slice is sized at the specification's 54% of its synthesized area, rounded
+  down to the 2.16 um step, and the floorplan check tests that starting utilization (bad
+  case `floorplan_start_utilization`). With the owed bits that is 159.84 um square, 25,549
+  um2 at 54.7%, **over the die-area goal of 22,862 um2** (which holds about 7,080 um2 of
+  cells at 54%); the top's outline follows from the slice (two rows of four with the 40 um
+  spine) and will be over its goal of 234,500 um2 as well. Both are open, with this figure,
+  until the sign-off runs of the new layout measure them.
+- Flow changes for the misses of the layout of release 1.2 without the late-list patch
+  (commit f5f176f, not yet judged on a finished layout): port buffers are moved to their
+  pins after global placement (the slice's `desc_data[47]` at 106.2 ps at SS had its buffer
+  95 um from the pin); the ECO's trim pass now runs after the shift pass (the shift pass's
+  hold buffer `hold33012` cost the top's `hw_data[57]` capture 22.6 ps of setup where
+  sign-off read 68 ps of hold margin); the top's clock trunk starts each side's run from its
+  own buffer and repeats every 64 um (62.1 and 61.8 ps at SS before, limit 60).
+- That layout (commit 852a4c8) ran to the end: the slice's sign-off run failed on one output
+  transition, the top's on setup (-22.6 ps at SS on 45 ingress endpoints), and the own
+  checks on the top's trunk slews, flat timing (-47.7 ps, the same ingress paths) and the
+  clock-trunk layers (runs record, sections "The layout of release 1.2"). It is superseded.
 - The clock-trunk layer report (hand-over rule: below the trunk layers only the vias of a
   stack at a pin) still fails on the flow's trunks, 6,438 shapes outside M5-M6 in the
   previous slice final and 6,208 outside M6-M7 at the top; three attempts at a mend missed
@@ -101,8 +94,8 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside; its files stay in the tree outside the build and CI, and run as they stand at commit
   c27414d (`doc/eco.rst`, section "Functional ECO").
-- Not run on release 1.2 with the sweepers: the layout to its finals, the sign-off runs, the
-  own checks, the release runs with the lock and the hand-off.
+- Not run on the current RTL: the layout to its finals, the sign-off runs, the own checks,
+  the release runs with the lock and the hand-off.
 
 ## Release 1.1
 
@@ -263,7 +256,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make handoff` | the hand-off views of both finished levels under `build/handoff/`, with a manifest |
 | `make sources` | the release 1.2 copy of the RTL, bench, model and cases in `build/src` (the patches of `eco/` applied) |
 | `make repairs-before` | the cases of the release 1.2 repairs on its RTL without the repairs, where each must fail |
-| `make late-lists-before` | `late_list` and `disable` on the RTL without the list sweepers, where both must fail |
+| `make late-lists-before` | `late_list` and `disable` on the RTL without the late-list patch, where both must fail |
+| `make sweepers-before` | the four newer late-list cases on the RTL with list sweepers, where each must fail |
 | `make release-1.1-race` | the disable and next-page claim race on release 1.1 (fails, see `tb/pending`) |
 
 The test command is `make test`.
