@@ -743,6 +743,36 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - n/a
      - 13,513 (65%)
+   * - slice-place-13
+     - sqe_slice
+     - a497832, 71,281 cells (owed qwords), 159.84 um outline
+     - detailed placement
+     - -4.3
+     - -67
+     - n/a
+     - n/a
+     - n/a
+     - 15,731 (62%)
+   * - slice-cts-13
+     - sqe_slice
+     - a497832
+     - slice tree, after its repair
+     - 0 (met)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 16,122 (63%)
+   * - top-place-10
+     - sqe_top
+     - a497832, 719.28 x 359.68 um outline
+     - detailed placement
+     - 0 (met)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 210,181 (81%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

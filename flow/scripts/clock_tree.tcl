@@ -233,11 +233,16 @@ proc guide_trunk {net horizontal vertical} {
   }
 
   # Run an L from the driver to each load
+  # Each leg reaches half a gcell past both of its ends, so that it overlaps the stacks and
+  # the other leg whichever side of the driver the load lies on. Legs that only abut stop
+  # the detailed router (DRT-0218).
   lassign $driver x0 y0
   foreach point $points {
     lassign $point x1 y1
-    add_guide $net $horizontal $vertical [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y0 + $half}]
-    add_guide $net $vertical $horizontal [expr {$x1 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]
+    add_guide $net $horizontal $vertical [expr {min($x0, $x1) - $half}] [expr {$y0 - $half}] \
+      [expr {max($x0, $x1) + $half}] [expr {$y0 + $half}]
+    add_guide $net $vertical $horizontal [expr {$x1 - $half}] [expr {min($y0, $y1) - $half}] \
+      [expr {$x1 + $half}] [expr {max($y0, $y1) + $half}]
   }
 }
 
