@@ -393,6 +393,16 @@ are folded into existing runs, so that they count at a release:
        side by side, and two lists of 400 entries in slice 1 that land 54
        and 55 cycles after the disable, as the aborted walk ends, so that
        the first writes meet the release of its page.
+   * - ``disable``
+     - late lists whose later pages land before the pointers that name
+       them: in slice 0 a list over pages 1, 3 and 2, and one over pages
+       1, 2 and 3, whose middle page lands ahead of page 1, so that the
+       late pointer at qword 1023 leads to a page whose own pointer has
+       already landed. Then four at once in slice 1 with 8 to 15, 24 to
+       31 or 40 entries beyond each pointer, and a list over slots 1 to 15
+       of slice 1 that lands in order after its abort, so that its owed
+       qwords meet writes to their own clock group. Command B's list lies
+       on the qwords that landed last.
    * - ``backend_reset``
      - one-cycle back-end resets while a descriptor leaves every cycle
        (``link_blip``), beside two- and three-cycle ones
