@@ -842,3 +842,67 @@ a fault of the session's load, not of the stage, which needs about 14 GB.
 The top's route went on. The build folder is kept, so the next ``make
 signoff`` there resumes at the first stage without a stamp, the slice's
 route, and it should run with nothing else that large beside it.
+
+The layout of the owed-qword RTL
+--------------------------------
+
+``make signoff`` in a clean clone of a497832 (build folder empty but for
+the sources and synthesis). The slice is 159.84 um square at 54.7%, the
+top 719.28 by 359.68 um. Figures from the flow's own reports, setup at SS
+with the aging derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stages and minutes
+     - setup WNS (ps)
+     - area
+   * - slice-place-13
+     - global placement 15.2 (-98.7 before repair), repair 1.3, detailed
+       placement 2.3
+     - -4.3
+     - 15,731 um2 (62%)
+   * - slice-cts-13
+     - tree 11.5, shift-mode hold 1.4, tree views 1.4
+     - 0 (met)
+     - 16,122 um2 (63%)
+   * - top-place-10
+     - global placement 8.2 (-22.1 before repair), repair 1.1, detailed
+       placement 4.1
+     - 0 (met)
+     - 210,181 um2 (81%)
+   * - slice-route-12
+     - stopped by DRT-0218 in its first trunk round, after about 33
+     - -10.5 on the global routes
+     - n/a
+   * - top-route-11
+     - stopped by hand in its first trunk round, when the fix below
+       changed the stage's inputs
+     - 0 (met), hold -9.0 on the global routes
+     - n/a
+
+The slice's tree has 918 clock nets and 375 trunks. Its global route needed 22 extra
+iterations to clear overflow and used 42.1% of the resources (803,003 um).
+On the global routes, before the stage's repairs, setup read -243.5 ps and
+hold -183.1 ps; after them -10.7 and +8.8; after the sizing of 60 clock
+buffers toward 45 ps, -10.5 and -86.3. The ECO's passes on extracted
+parasitics are to repair that hold.
+
+The first trunk round stopped the slice's route:
+
+.. code-block:: text
+
+   clock_tree: clksplit_27_1_net guided on M6 and M5
+   [ERROR DRT-0218] Guide is not connected to design for net clksplit_27_1_net
+
+The net is a mixed trunk (it drives four leaf buffers and one register),
+and its five loads lie left of and below its driver at (115.0, 12.8) um.
+``guide_trunk`` ran each leg of an L from the driver's side to the far side
+of the load, so for such loads the legs only abutted the pins' stacks and
+each other (for example the M5 leg at 2.85 to 12.54 um against the stack
+at 2.28 to 2.85 um). Each leg now reaches half a gcell past both ends
+(commit b132a30). The change is in ``clock_tree.tcl``, an input of every
+stage from the tree on, so both trees and both routes were run again. The
+slice's tree views came out the same (the top's placement stages, which
+read them, were up to date).

@@ -60,19 +60,19 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   must fail there, and does (both in `make test`). Weaknesses found by reasoning (a later
   list page written before its pointer lands, and the rest) are listed in `tb/pending`
   (`late_list_limits`).
-- Landing checks on commit e0d235b (CI, clean clone, empty HOME, 25.4 minutes): model tests,
-  both levels' lock, design, bench, coverage (slice 97.7% of lines and 97.8% of branches, top
-  98.6% and 98.4%) and mutants pass; `repairs-before`, `late-lists-before`,
-  `sweepers-before` (each of the six cases fails on the sweeper RTL), `bench-12` (the
-  twelve-context runs whose results depend on the count), the flow check with the new
-  starting-utilization test, and the top's early check pass.
-- Mutant survivors at e0d235b, each open for a better test: slice run 30 of 30 and 19 of 20
-  in control (114: the last value written to page end 3, qword 2047, never kept, which
-  matters only where a late pointer's page there ends in a pointer that landed early); top
-  run 27 of 30 (24: one bit of a late-pointer record's entry count in slice 1, and 29: the
-  clear of one owed bit in slice 1, where the bench has no late pointer and no clear over an
-  owed qword; and the known 3, the reset of `next_page_aligned_q`, which no test can show) and
-  19 of 20 in control (the known 106, `bank_read`, see "What is closed and what is open").
+- Landing checks on commit caf4193 (CI, clean clone, empty HOME, 43.5 minutes beside the two
+  routes of the release build; 25.4 minutes alone on e0d235b): model tests, both levels' lock,
+  design, bench, coverage (slice 98.3% of lines and 98.1% of branches, top 99.0% and 98.7%)
+  and mutants pass; `repairs-before`, `late-lists-before`, `sweepers-before` (each of the six
+  cases fails on the sweeper RTL), `bench-12` (the twelve-context runs whose results depend on
+  the count), the flow check with the new starting-utilization test, and the top's early
+  check pass.
+- Mutants at caf4193: slice 30 of 30 and 20 of 20 in control; top 29 of 30 and 19 of 20, the
+  survivors being the two known ones (3, the reset of `next_page_aligned_q`, which no test can
+  show, and 106, `bank_read`, see "What is closed and what is open"). The three survivors that
+  the owed-qword RTL first left (slice 114, top 24 and 29) are caught by scenarios added to
+  `disable`: late pointers landing out of page order, four late pointers in slice 1 with large
+  entry counts, and owed qwords in slice 1's first clock group.
 - The list sweepers, the first form of this patch, took late writes only inside a window of
   two halves that moved in list order, only while a sweeper was free and never on a live
   command's page; the newer cases show four ways in which the rest was marked and read by
