@@ -19,8 +19,8 @@ both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abo
 descriptors, repairs four faults of release 1.1, and keeps the list of an aborted command
 that lands after the abort from being read by a later command (owed qwords). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
-laid out again from its RTL by `make signoff`; the build on the current RTL (commit a497832)
-is routing and has no routed result yet, so no layout figure of release 1.2 below is of the
+laid out again from its RTL by `make signoff`; the build on the current RTL and flow (commit
+b132a30) is routing and has no routed result yet, so no layout figure of release 1.2 below is of the
 current RTL. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
@@ -107,6 +107,12 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside; its files stay in the tree outside the build and CI, and run as they stand at commit
   c27414d (`doc/eco.rst`, section "Functional ECO").
+- The layout of the owed-qword RTL (runs record, section "The layout of the owed-qword RTL"):
+  the slice meets setup after its tree's repair (16,122 um2, 63%) and the top after placement
+  (210,181 um2, 81%). Its first slice route stopped in the trunk rounds on a guide that only
+  abutted its pins' stacks (DRT-0218), which `guide_trunk` now overlaps (commit b132a30); both
+  routes were started again. On the slice's global routes hold read -86.3 ps after the sizing
+  of its clock buffers, which the ECO's passes are to repair.
 - Not run on the current RTL: the layout to its finals, the sign-off runs, the own checks,
   the release runs with the lock and the hand-off.
 
