@@ -354,7 +354,8 @@ into a held qword that has not been written since its release are accepted
 (the doorbell overtook the list), and the walker waits until every qword
 that it reads has been written. When the context leaves a list page, the
 lane-written bits of the page are cleared, except qwords that another live
-command holds.
+command holds. An aborted command's page is cleared whole, since the host
+rules keep other lists and enabled queues' slots off it.
 
 A command that ends early still walks the rest of its list, page by page
 through the pointers, and sends no segment for it. Its last descriptor (the
