@@ -25,17 +25,19 @@ with the north edge.
    * - quantity
      - value
    * - synthesized cell area
-     - 5,817 um2
+     - 8,362 um2
    * - macros, 8 x 16.72 x 42.0 um
      - 5,618 um2
-   * - side, sqrt(11,435 / 0.54) = 145.5 um, rounded down to 2.16 um
-     - 144.72 um
+   * - side, sqrt(13,980 / 0.54) = 160.9 um, rounded down to 2.16 um
+     - 159.84 um
    * - starting utilization
-     - 54.6%
+     - 54.7%
 
-Release 1.2 synthesizes to 5,871 um2 of cells (slice-synth of the release
-1.2 build), which gives sqrt(11,489 / 0.54) = 145.9 um and the same
-144.72 um side, at 54.9% starting utilization.
+The floorplan keeps the synthesized cell area in the database, and the
+floorplan check tests the outline's starting utilization from it. The
+outline is over the specification's die-area goal of 22,862 um2, which
+holds about 7,080 um2 of cells at 54%. Release 1.1's 5,817 um2 of cells
+gave 144.72 um.
 
 The core stops one row short of the north and south edges. The outer rails
 then keep their vias inside the die, and the macros, which are placed by
@@ -62,22 +64,22 @@ in the middle with a gap of 2.16 um. The same gap separates the two banks.
      - ``MY``
      - west channel
    * - 1
-     - 54.56
+     - 62.12
      - ``R0``
      - west channel
    * - 2
-     - 73.44
+     - 81.00
      - ``MY``
      - east channel
    * - 3
-     - 128.00
+     - 143.12
      - ``R0``
      - east channel
 
-Bank 0 lies at y = 102.72 um and bank 1 at y = 58.56 um. Each channel is
-(144.72 - 4 x 16.72 - 2.16) / 2 = 37.84 um wide, and the check holds it to
+Bank 0 lies at y = 117.84 um and bank 1 at y = 73.68 um. Each channel is
+(159.84 - 4 x 16.72 - 2.16) / 2 = 45.40 um wide, and the check holds it to
 at least 30 um. The rows are cut 2 um around every macro, which is the
-halo, and the area south of the array (58.6 um deep) takes the rest of the
+halo, and the area south of the array (73.7 um deep) takes the rest of the
 logic.
 
 Slice pins
@@ -140,19 +142,22 @@ every slice starts on both grids.
    * - quantity
      - value
    * - slice side
-     - 144.72 um
+     - 159.84 um
    * - spine
      - 40.0 um
-   * - height, 2 x 144.72 + 40.0
-     - 329.44 um
+   * - height, 2 x 159.84 + 40.0
+     - 359.68 um
    * - width, 2 x height
-     - 658.88 um
+     - 719.36 um
    * - channels between slices
      - 10.8 um
-   * - west and east zones, (658.88 - 4 x 144.72 - 3 x 10.8) / 2
+   * - west and east zones, (719.36 - 4 x 159.84 - 3 x 10.8) / 2
      - 23.76 um
-   * - width as built, 2 x 23.76 + 4 x 144.72 + 3 x 10.8
-     - 658.80 um
+   * - width as built, 2 x 23.76 + 4 x 159.84 + 3 x 10.8
+     - 719.28 um
+
+The outline, 258,711 um2, is over the specification's die-area goal of
+234,500 um2, since it follows from the slice's.
 
 The north row is ``u_slice0``, ``u_slice2``, ``u_slice4`` and ``u_slice6``
 in ``R0``, and the south row ``u_slice1``, ``u_slice3``, ``u_slice5`` and
@@ -265,13 +270,13 @@ The top is fed by a bump array on M9. Its bumps sit on every other M9 strap
 of their rail, so each rail's bumps are 50 um apart in both directions, and
 the VSS rows are offset by 25 um from the VDD rows. The pitch follows from
 the die. With 25 um between a rail's M9 straps, a 50 um pitch puts a bump
-on each strap pair and gives 84 bumps a rail on the 658.8 x 329.4 um die,
-while a 150 um pitch would leave eight a rail. A bump's 16 um pad lands on its strap over 14 um, which the analysis
+on each strap pair and gives 105 bumps a rail on the 719.3 x 359.7 um die,
+while a 150 um pitch would leave about a ninth as many. A bump's 16 um pad lands on its strap over 14 um, which the analysis
 counts as three feed points on the strap, 7 um apart.
 
 A slice is fed only where the top's M7 straps cross its M6 straps, which is
 where the top's via stacks land. These positions are the same in the
-``R0`` and ``MX`` copies (378 on VDD and 351 on VSS), so the drop along the
+``R0`` and ``MX`` copies (450 on VDD and 420 on VSS), so the drop along the
 M6 straps between stacks counts in the slice's share.
 
 Both tables are generated from the top's grid by

@@ -35,7 +35,7 @@ Outline and pin edges
 ---------------------
 
 The outline is 658.80 x 329.44 um (217,035 um2, ``die_area_um2`` of the
-top's release run). The slices sit in two rows of four with a
+top's release run of release 1.1). Release 1.2's is 719.28 x 359.68 um. The slices sit in two rows of four with a
 40 um spine between them, and the block routes its signals on M2 to M7
 and its supply on M8 and M9.
 
