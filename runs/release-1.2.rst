@@ -906,3 +906,11 @@ at 2.28 to 2.85 um). Each leg now reaches half a gcell past both ends
 stage from the tree on, so both trees and both routes were run again. The
 slice's tree views came out the same (the top's placement stages, which
 read them, were up to date).
+
+The top's route after the fix (top-route-12) took 79.0 minutes at eight
+threads: global route without overflow (14.20% of the resources, 712,012
+um), setup met and hold -9.0 ps on the global routes after the repairs and
+the sizing of 43 clock buffers and 438 signal drivers, three trunk rounds
+(240 trunks; 15 and then 2 routed again), and a full route to 0 violations,
+with 638,393 um of wire and 414,095 vias (top-route-9 on the smaller
+outline: 602,235 um and 403,835). Its peak memory was 14.4 GB.

@@ -773,6 +773,16 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - n/a
      - 210,181 (81%)
+   * - top-route-12
+     - sqe_top
+     - a497832, flow of b132a30
+     - detailed route
+     - 0 (met, global routes)
+     - 0
+     - -9.0 (global routes)
+     - 0
+     - 0 (router)
+     - 210,484 (81%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
