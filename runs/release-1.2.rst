@@ -914,3 +914,14 @@ the sizing of 43 clock buffers and 438 signal drivers, three trunk rounds
 (240 trunks; 15 and then 2 routed again), and a full route to 0 violations,
 with 638,393 um of wire and 414,095 vias (top-route-9 on the smaller
 outline: 602,235 um and 403,835). Its peak memory was 14.4 GB.
+
+The slice's route after the fix (slice-route-13) took 154.8 minutes at
+eight threads, beside the top's for its first 79: six trunk rounds (375
+trunks, 2 left to the full route), and a full route to 0 violations in
+five passes, with 644,003 um of wire and 987,274 vias. Its peak memory was
+35.5 GB, so nothing else of size can run beside it on this machine (a CI
+run started beside it was stopped at 3 GB free). On the extracted
+parasitics the ECO stage started at setup -40.7 ps (1,780 endpoints) and
+hold -56.7 ps, with 29 slew violations. Its func pass, before its reroute,
+estimated setup +1.7 ps and hold +12.1 ps at the fast corner and +12.0 ps
+at the slow one, with 284 cells added and 503 new, resized or moved.

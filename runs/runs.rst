@@ -783,6 +783,16 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 0 (router)
      - 210,484 (81%)
+   * - slice-route-13
+     - sqe_slice
+     - a497832, flow of b132a30
+     - detailed route, then extraction
+     - -40.7 (extracted)
+     - -4,576
+     - -56.7 (extracted)
+     - 0
+     - 0 (router)
+     - 16,336 (64%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

@@ -20,7 +20,7 @@ descriptors, repairs four faults of release 1.1, and keeps the list of an aborte
 that lands after the abort from being read by a later command (owed qwords). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
 laid out again from its RTL by `make signoff`; the build on the current RTL and flow (commit
-b132a30) is routing and has no routed result yet, so no layout figure of release 1.2 below is of the
+b132a30) has routed both levels and is in the slice's ECO, with no finals yet, so no layout figure of release 1.2 below is of the
 current RTL. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
@@ -111,8 +111,10 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   the slice meets setup after its tree's repair (16,122 um2, 63%) and the top after placement
   (210,181 um2, 81%). Its first slice route stopped in the trunk rounds on a guide that only
   abutted its pins' stacks (DRT-0218), which `guide_trunk` now overlaps (commit b132a30); both
-  routes were started again. On the slice's global routes hold read -86.3 ps after the sizing
-  of its clock buffers, which the ECO's passes are to repair.
+  routes were started again and both finished without violations (top-route-12, 79.0 minutes;
+  slice-route-13, 154.8 minutes, 35.5 GB peak). On the slice's extracted routes setup read
+  -40.7 ps and hold -56.7 ps; its ECO's func pass estimated +1.7 and +12.1 ps before its
+  reroute, which was running at the last landing.
 - Not run on the current RTL: the layout to its finals, the sign-off runs, the own checks,
   the release runs with the lock and the hand-off.
 
