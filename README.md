@@ -20,8 +20,8 @@ descriptors, repairs four faults of release 1.1, and keeps the list of an aborte
 that lands after the abort from being read by a later command (owed qwords). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
 laid out again from its RTL by `make signoff`; the build on the current RTL and flow (commit
-b132a30) has routed both levels and is in the slice's ECO, with no finals yet, so no layout figure of release 1.2 below is of the
-current RTL. The figures under Targets are release 1.1's.
+b132a30) has routed both levels and is in the slice's ECO, with no finals yet, so release 1.2
+has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
