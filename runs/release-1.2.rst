@@ -925,3 +925,22 @@ parasitics the ECO stage started at setup -40.7 ps (1,780 endpoints) and
 hold -56.7 ps, with 29 slew violations. Its func pass, before its reroute,
 estimated setup +1.7 ps and hold +12.1 ps at the fast corner and +12.0 ps
 at the slow one, with 284 cells added and 503 new, resized or moved.
+
+The slice's ECO chain then stopped. The func pass (30.6 minutes) rerouted
+its 1,215 nets to 0 violations in four passes; the trunk pass took 12.2
+minutes and the shift pass 15.1, which found no hold miss and added no
+buffer. On the extraction after the shift pass, the trim stage read func
+setup at -56.4 ps (566 endpoints, TNS -2,263.8 ps, worst
+``u_tracker.g_group[15].g_slot[0].lane_q[0]``, a lane-written bit) and
+hold +1.1 ps, against the func pass's estimate of +1.7 ps before its
+reroute, so the reroute and extraction cost the setup. The trim rounds
+stepped 7 delay cells and then none (1,445 and 1,418 endpoints under the
+margin), and the stage's setup repair stopped on the global routes:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_088922_/Y'
+   and net '_031805_' at grid (102315, 124545): found route to 1 pins, expected 2
+
+Not run from there: the trim's fix, the slice's finish and final views, the
+top's ECO and finish, and the sign-off runs.

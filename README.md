@@ -20,8 +20,8 @@ descriptors, repairs four faults of release 1.1, and keeps the list of an aborte
 that lands after the abort from being read by a later command (owed qwords). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
 laid out again from its RTL by `make signoff`; the build on the current RTL and flow (commit
-b132a30) has routed both levels and is in the slice's ECO, with no finals yet, so release 1.2
-has no sign-off figure. The figures under Targets are release 1.1's.
+b132a30) has routed both levels and stopped in the slice's ECO (trim stage), with no finals,
+so release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -114,7 +114,10 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   routes were started again and both finished without violations (top-route-12, 79.0 minutes;
   slice-route-13, 154.8 minutes, 35.5 GB peak). On the slice's extracted routes setup read
   -40.7 ps and hold -56.7 ps; its ECO's func pass estimated +1.7 and +12.1 ps before its
-  reroute, which was running at the last landing.
+  reroute. After the reroute, the trunk pass and the shift pass (no hold buffer added), the
+  trim stage read func setup -56.4 ps on 566 endpoints (lane-written bits among the worst)
+  and stopped in its setup repair on RSZ-0074 (global route of net `_031805_` reaches one of
+  its two pins). That stage, the slice's finish and the whole top ECO are open.
 - Not run on the current RTL: the layout to its finals, the sign-off runs, the own checks,
   the release runs with the lock and the hand-off.
 
