@@ -232,6 +232,298 @@ proc trim_hold_buffers {block hold_margin setup_margin delay_cells} {
   return [expr {$stepped + $removed}]
 }
 
+# Give the fastest flavor of a cell's master with the same footprint, or nothing
+proc faster_flavor {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base flavor]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${base}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern [$faster getName]]} {
+      return ""
+    }
+  }
+  return $faster
+}
+
+# Give a cell's data inputs as pins of the timer, clocks left out
+proc data_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![get_property [get_pins [$iterm getName]] is_clock]} {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  return $pins
+}
+
+# Give the worst hold slack at a cell's outputs over both corners, derates as loaded
+proc output_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName]] slack_min]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Give the worst hold slack over a set of endpoints at both corners, derates as loaded
+proc worst_hold_loaded {endpoints} {
+  set worst 1e9
+  foreach corner {FF SS} {
+    foreach endpoint $endpoints {
+      set worst [expr {min($worst, [endpoint_slack $endpoint min $corner])}]
+    }
+  }
+  return $worst
+}
+
+# Tell whether a cell's new master keeps hold at the margin
+# A register's own data inputs count, since its hold time changes with the master.
+proc swap_keeps_hold {inst hold_margin before} {
+  if {$before >= $hold_margin + $::swap_unchecked_hold && ![is_register $inst]} {
+    return 1
+  }
+  set endpoints [fanout_endpoints $inst]
+  if {[is_register $inst]} {
+    lappend endpoints {*}[data_inputs $inst]
+  }
+  return [expr {[worst_hold_loaded $endpoints] >= $hold_margin}]
+}
+
+# List the cells on the worst path to an endpoint with their stage delays, slowest first
+proc path_stages {endpoint} {
+  set path [find_timing_paths -to $endpoint -path_delay max -corner SS]
+  if {![llength $path]} {
+    return {}
+  }
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "" && $iterm ne "NULL"} {
+        lappend stages [list [[$iterm getInst] getName] [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $stages]
+}
+
+# Repair setup on the extracted route without new cells or nets
+# The trim pass cannot run the resizer's setup repair: on the routed slice it stopped on
+# RSZ-0074 (slice-eco-trim on the owed-qword RTL: the global route of net _031805_ reaches
+# one of its two pins), and the buffers and clones that it adds get routes that it cannot
+# see: the func pass's repair there estimated +1.7 ps, and its routed result read -56.4 ps,
+# with its clone34332 alone taking 86 ps on the worst path. Each cell on a path under the margin takes the fastest
+# threshold voltage of its footprint, which changes no wire; then, on the paths still
+# under it, the slowest stage's cell that gains at the endpoint takes the next stronger
+# size. A change that takes hold under the margin at any endpoint that the cell reaches
+# (and, for a register, at its own data inputs) is taken back. A cell whose outputs have
+# hold to spare by this many ps is swapped without the endpoint check: one cell's new
+# threshold voltage took no more than a few ps off a path at the fast corner.
+set swap_unchecked_hold 15
+proc swap_setup {block hold_margin setup_margin} {
+  set swapped 0
+  set sized 0
+  set kept 0
+  set tried {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    set endpoints_short [lmap path [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
+    foreach endpoint $endpoints_short {
+      # The path's cells are listed before any edit, since an edit frees the path's points
+      foreach stage [path_stages $endpoint] {
+        set name [lindex $stage 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $tried $name] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        dict set tried $name 1
+        set master [$inst getMaster]
+        set faster [faster_flavor $master]
+        if {$faster eq ""} {
+          continue
+        }
+        set before [output_hold_slack $inst]
+        $inst swapMaster $faster
+        if {[swap_keeps_hold $inst $hold_margin $before]} {
+          incr swapped
+          incr changed
+        } else {
+          $inst swapMaster $master
+          incr kept
+        }
+      }
+    }
+    puts "eco: setup swap round $round, [llength $endpoints_short] endpoints under the margin, $changed cells swapped"
+    if {!$changed} {
+      break
+    }
+  }
+  set sized_names {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    set endpoints_short [lmap path [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
+    foreach endpoint $endpoints_short {
+      set slack [endpoint_slack $endpoint max SS]
+      if {$slack >= $setup_margin} {
+        continue
+      }
+      foreach stage [path_stages $endpoint] {
+        set name [lindex $stage 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $sized_names $name] || [[$inst getMaster] isBlock] || [is_register $inst]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set stronger [stronger_cell [$master getName]]
+        if {$stronger eq ""} {
+          continue
+        }
+        dict set sized_names $name 1
+        set before [output_hold_slack $inst]
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        if {[endpoint_slack $endpoint max SS] > $slack + 0.5 && [swap_keeps_hold $inst $hold_margin $before]} {
+          incr sized
+          incr changed
+          break
+        }
+        $inst swapMaster $master
+        incr kept
+      }
+    }
+    puts "eco: setup sizing round $round, [llength $endpoints_short] endpoints under the margin, $changed cells sized up"
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: setup repair swapped $swapped cells to the fastest threshold voltage, sized up $sized, kept $kept"
+  return [expr {$swapped + $sized}]
+}
+
+# Give the worst slack at a cell's data inputs (setup) or outputs, as loaded
+proc pins_slack {inst which kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    if {$which eq "outputs" ? ![$iterm isOutputSignal] : (![$iterm isInputSignal] || [get_property $pin is_clock])} {
+      continue
+    }
+    set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Clock the launch registers of the paths still under the margin one repeater earlier
+# Where the in-place repair leaves paths under the margin, their launch register takes its
+# clock from the input of its leaf repeater, as long as the setup at its own data inputs
+# and the hold of the paths that it launches, read before the move, allow the gain; the
+# gain is read from the launched setup after the move, before the two clock nets are
+# routed again. A move that gains nothing or more than that allows is taken back. On the
+# slice's trim pass of the owed-qword RTL, two bank offer registers launched 41 of the 44
+# paths left under zero, with 235 ps of setup at their own inputs and 45 ps of launched
+# hold; their leaf repeater's 33 ps took the worst path from -16.3 to -7.0 ps.
+proc advance_launch_clocks {block hold_margin setup_margin} {
+  set moved 0
+  set tried {}
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$iterm ne "" && $iterm ne "NULL"} {
+      dict set starts [[$iterm getInst] getName] 1
+    }
+  }
+  foreach name [dict keys $starts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_register $inst]} {
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
+        set clock_pin $iterm
+      }
+    }
+    set leaf [$clock_pin getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    if {$upstream eq "NULL"} {
+      continue
+    }
+    set launched [pins_slack $inst outputs max]
+    set captured [pins_slack $inst inputs max]
+    set launched_hold [pins_slack $inst outputs min]
+    if {$launched >= $setup_margin} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    set gain [expr {[pins_slack $inst outputs max] - $launched}]
+    if {$gain > 0 && $captured - $gain >= $setup_margin && $launched_hold - $gain >= $hold_margin} {
+      incr moved
+      puts [format "eco: %s clocked from %s, %.1f ps earlier (launched setup %.1f, captured setup %.1f, launched hold %.1f before)" \
+        $name [$upstream getName] $gain $launched $captured $launched_hold]
+    } else {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    }
+  }
+  puts "eco: $moved launch registers clocked one repeater earlier"
+  return $moved
+}
+
+# Tell whether a cell is new, moved or of another master than before the repair
+# In the trim pass, a cell that only took another threshold voltage keeps its place and its
+# wires, since the flavors of one cell share their outline and pin shapes. The func and
+# shift passes route the nets of such cells again, as they did when their results were
+# judged (the resizer's own swaps among them).
+# With where 0, a cell that has only moved counts as unchanged.
+proc cell_moved {before inst {where 1}} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 1
+  }
+  lassign [dict get $before $name] master location
+  if {$where && $location ne [$inst getLocation]} {
+    return 1
+  }
+  set now [[$inst getMaster] getName]
+  if {$master eq $now} {
+    return 0
+  }
+  if {$::mode ne "trim"} {
+    return 1
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base_before
+  regsub {_ASAP7_75t_(L|R|SL)$} $now {} base_now
+  set old [[ord::get_db] findMaster $master]
+  return [expr {$base_before ne $base_now || $old eq "NULL"
+    || [$old getWidth] != [[$inst getMaster] getWidth] || [$old getHeight] != [[$inst getMaster] getHeight]}]
+}
+
 # Give the slowest transition at a signal net's loads, output ports included
 # repair_design passes over output ports (top-eco-4: dl_data[160] at 113.0 ps). A port's
 # slew_max gives its falling slew only (97.2 ps where the check reads 113.0 ps rising), so
@@ -427,15 +719,22 @@ if {$mode eq "trim"} {
   set trim_setup_margin [expr {$setup_margin + 10}]
   set trimmed [trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]
 
-  # Repair the setup that the trunk and shift passes took
-  # A trunk routed again on its layers moves the clock of its registers: on slice-eco-8
-  # the group-15 tracker lanes lost 10 ps and missed by 3.4 ps, on paths with no delay
-  # cell to take back. The repair runs only on a miss, since after it no pass repairs func
-  # hold again.
-  set repaired 0
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-    set repaired 1
+  # Repair the setup that the routes of the earlier passes took
+  # A trunk routed again on its layers moves the clock of its registers (slice-eco-8: the
+  # group-15 tracker lanes lost 10 ps), and the func pass's repair is routed only after it
+  # has judged it. The repair swaps and sizes cells in place (swap_setup). The timer's
+  # worst slack is not read after the swaps: in that session it read -516.8 ps where the
+  # paths, and the same database read again, gave -16.3 ps.
+  # Registers that launch the paths still under the margin are then clocked earlier, and
+  # the cells of the paths that this moves under the margin are swapped in their turn.
+  set repaired [swap_setup $block $hold_margin $trim_setup_margin]
+  for {set round 1} {$round <= 2} {incr round} {
+    set advanced [advance_launch_clocks $block $hold_margin $trim_setup_margin]
+    if {!$advanced} {
+      break
+    }
+    incr repaired $advanced
+    incr repaired [swap_setup $block $hold_margin $trim_setup_margin]
   }
 
   # Repair the transitions of nets that the trim joined
@@ -499,9 +798,7 @@ if {$level ne "sqe_top" && $mode eq "func"} {
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![cell_moved $before $inst 0] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -511,22 +808,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set changed 0
+set swapped_in_place 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[cell_moved $before $inst]} {
     incr changed
+  } elseif {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    incr swapped_in_place
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, resized or moved"
+puts "eco: $swapped_in_place cells took another threshold voltage in place"
 
 # Route the changed nets again
-# Only the nets on a new, resized or moved cell lose their wires. The trunks that left their
+# Only the nets on a new, resized or moved cell lose their wires, not those on a cell that
+# only took another threshold voltage. The trunks that left their
 # layers keep theirs: guides of their own, given after the incremental global route, stop
 # the detailed router (DRT-0218), so they stay listed by the trunk report instead.
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![cell_moved $before $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
