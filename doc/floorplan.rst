@@ -455,37 +455,15 @@ With the signal wires left in place, the trunk route kept 41 spacing and
 short violations on M5 and M6 that it could not clear, since it may move
 nothing but the trunks. If either route leaves a violation, or the report
 still lists a trunk, the pass keeps the func pass's database as it was and
-``eco/eco_trunks_status.txt`` says why. The trim and shift passes read the
-extraction of this result, so their timing includes the moved trunks and
-nets, and they hold every trunk as a special net.
+``eco/eco_trunks_status.txt`` says why. The shift pass reads the
+extraction of this result and the trim pass that of the shift pass's, so
+their timing includes the moved trunks and nets, and they hold every trunk
+as a special net.
 
-The trim pass reads a new extraction of the trunk pass's database under
-the func constraints (``eco/eco_trim.odb``). The
-hold repair judges setup before its buffers have wires, and its second
-round reads FF under the slow corner's derates (see below), so on inputs
-whose window between hold and setup is narrow it spends setup that hold
-did not need: on the top the func pass left the host-write capture
-registers 17 to 21 ps short. On the extracted route, each delay cell on a
-path under 20 ps of setup steps down to the next smaller delay cell, or
-out, as long as hold at every endpoint it reaches stays at the 12 ps
-margin at FF under the fast derates and at SS under the slow ones; a step
-that breaks hold is taken back. The 10 ps above the repair's setup margin
-cover sign-off's choice of the budgets' reference register, which it
-takes nearest the mean at SS alone, where a session with both corners
-loaded takes the register nearest the mean at both: on the top that read
-the host-write inputs 7.5 ps worse at sign-off. If setup still misses
-after the trim, the pass runs ``repair_timing -setup`` to the 10 ps
-margin, since a trunk that the trunk pass moved shifts the clock of its
-registers on paths that may hold no delay cell (slice-eco-8: the group-15
-tracker lanes from +6.49 to -3.42 ps, back to +7.89 ps after two cells
-were resized). The repair runs only on a miss, because no later pass
-repairs func hold. Where nothing is under the margin, the database is
-kept.
-
-The shift pass reads an extraction of the trimmed database and the shift
-constraints (``eco/eco_shift.odb``). It repairs hold, since on the routed
-top the reset pin's shift-mode hold came out 36 ps below what the tree
-stage had read, and the transitions that the earlier routes left, by
+The shift pass reads an extraction of the trunk pass's database and the
+shift constraints (``eco/eco_shift.odb``). It repairs hold, since on the
+routed top the reset pin's shift-mode hold came out 36 ps below what the
+tree stage had read, and the transitions that the earlier routes left, by
 sizing and repeaters first as above. At the top it repairs hold to 8 ps
 instead of 12: it reads setup under the shift clock's 10 ns, so a delay
 cell that it adds to a path that the func pass left just under 12 ps
@@ -493,6 +471,53 @@ spends func setup that it does not see (a third HB4xp67 on ``hw_data[98]``
 took func setup to -40.1 ps at sign-off). The slice keeps 12 ps in every
 pass, since flat timing reads hold inside it a few ps worse than the slice
 alone.
+
+The trim pass comes last. It reads a new extraction of the shift pass's
+database under the func constraints (``eco/eco_trim.odb``), since each
+delay cell that the shift pass adds spends func setup that the shift
+constraints do not show (``hold33012`` on ``hw_data[57]``: -22.6 ps at SS
+at sign-off, where hold passed by 68 ps at FF). The hold repair judges
+setup before its buffers have wires, and its second round reads FF under
+the slow corner's derates (see below), so on inputs whose window between
+hold and setup is narrow it spends setup that hold did not need: on the
+top the func pass left the host-write capture registers 17 to 21 ps
+short. On the extracted route, each delay cell on a path under 20 ps of
+setup steps down to the next smaller delay cell, or out, as long as hold
+at every endpoint it reaches stays at the 12 ps margin at FF under the
+fast derates and at SS under the slow ones; a step that breaks hold is
+taken back. The 10 ps above the repair's setup margin cover sign-off's
+choice of the budgets' reference register, which it takes nearest the
+mean at SS alone, where a session with both corners loaded takes the
+register nearest the mean at both: on the top that read the host-write
+inputs 7.5 ps worse at sign-off.
+
+The trim pass then repairs the setup that the routes of the earlier
+passes took, without the resizer: on the slice of the owed-qword RTL the
+func pass's repair estimated +1.7 ps, and its buffers and clones, once
+routed, read -56.4 ps on 566 endpoints (``clone34332`` alone took 86 ps),
+and ``repair_timing`` in the trim pass stopped on RSZ-0074 (the global
+route of one net reached one of its two pins). The repair works in three
+steps, each change kept only if hold at every endpoint that the cell
+reaches (for a register, also at its own data inputs) stays at the
+12 ps margin:
+
+1. Every cell on a path under 20 ps of setup takes the fastest threshold
+   voltage of its footprint (SLVT). The flavors of a cell share their
+   outline and pin shapes, so the cell keeps its place and its nets keep
+   their wires.
+2. On each path still under 20 ps, the cell of the slowest stage that
+   gains at the endpoint takes the next stronger size.
+3. A register that launches a path still under 20 ps takes its clock
+   from the input of its leaf repeater, where the setup at its own data
+   inputs and the hold of the paths that it launches, read before the
+   move, allow the gain. Steps 3 and 1 run once more after a move.
+
+On the shift pass's extracted slice these took the worst setup from -56.4
+to -16.3 ps (3,012 swaps, 153 size-ups) and to -7.0 ps (two bank offer
+registers, 33 ps earlier), in sessions that read that database apart
+from the stage. The resized cells and the nets of a moved clock pin are
+placed and routed again as in the func pass. Where nothing is under the
+margin, the database is kept.
 
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a
