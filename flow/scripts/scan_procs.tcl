@@ -197,9 +197,34 @@ proc scan_successors {net} {
   return $found
 }
 
+# Give the pin through which a chain's end is reached on its own wire
+# From the end pin (a scan output port or a block's scan input), the walk goes back through
+# plain buffers as long as each net feeds nothing else, and gives the first pin on that
+# path: the whole path then serves the chain alone, and relinking that pin moves no other
+# load. The placement's repair can put a buffer on a flop's output net that drives both the
+# scan path and functional loads (slice-cts-13: wire30656 after held_register[0] fed the
+# register interface's address capture too), and relinking that buffer's input would move
+# those loads with it.
+proc exclusive_path_pin {pin} {
+  while 1 {
+    set net [$pin getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $pin
+    }
+    set pin [[$driver getInst] findITerm A]
+  }
+}
+
 # Walk one chain from its scan input to the first load that is not one of its own flops
 # Gives the chain's flops, the net at the first flop's SI, and the tail: the kind of load
-# after the last flop and the pin on the last flop's output net that leads to it.
+# after the last flop and the pin that is relinked to reach it (exclusive_path_pin).
 proc walk_chain {block index} {
   set start [port_net [$block findBTerm "scan_in\[$index\]"]]
   set successors [scan_successors $start]
@@ -214,7 +239,7 @@ proc walk_chain {block index} {
       if {![llength $flops]} {
         return [list {} "" {}]
       }
-      return [list $flops $head [list [expr {$kind eq "port" && $entry eq $pin ? "port" : "pin"}] $entry]]
+      return [list $flops $head [list $kind [exclusive_path_pin $pin]]]
     }
     if {$head eq ""} {
       set head $net
@@ -258,6 +283,17 @@ proc remove_dead_buffers {block} {
 # order of their leaf nets, leaves along a serpentine over the die, flops along each
 # leaf by position, with every synchronizer's second stage right after its first.
 proc reorder_chains_by_leaf {block chains stripes} {
+  # Record the net of every input pin, so that a relink that moves anything but the chains'
+  # scan inputs and ends stops the stage
+  set nets_before {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set nets_before [$iterm getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+  set relinked {}
   set die [$block getDieArea]
   set stripe_width [expr {double([$die dx]) / $stripes}]
   set total 0
@@ -311,6 +347,7 @@ proc reorder_chains_by_leaf {block chains stripes} {
     # Relink the chain in the new order
     foreach inst $flops {
       [$inst findITerm SI] disconnect
+      dict set relinked [[$inst findITerm SI] getName] 1
     }
     set net $head
     foreach inst $ordered {
@@ -318,10 +355,25 @@ proc reorder_chains_by_leaf {block chains stripes} {
       set net [output_net $block [$inst findITerm QN]]
     }
     lassign $tail kind pin
+    dict set relinked [$pin getName] 1
     $pin disconnect
     $pin connect $net
     puts "scan_reorder: chain $index on $clock, [llength $ordered] flops in leaf order"
     incr total [llength $ordered]
+  }
+  set moved {}
+  dict for {name net_name} $nets_before {
+    if {[dict exists $relinked $name]} {
+      continue
+    }
+    set slash [string last "/" $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "scan_reorder: [llength $moved] pins other than the chains' scan inputs and ends changed nets: [lrange $moved 0 9]"
   }
   puts "scan_reorder: removed [remove_dead_buffers $block] buffers left without loads"
   return $total
