@@ -197,6 +197,54 @@ proc scan_successors {net} {
   return $found
 }
 
+# Give the source of a net: the first output that is not a plain buffer's, found back
+# through plain buffers, or the input port that drives it
+proc net_source {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return "port [$bterm getName]"
+        }
+      }
+      return "none"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "none"
+}
+
+# Give the source of every functional input: each input of a cell that is not a plain
+# buffer, scan inputs and clocks left out, and each output port but the scan outputs
+proc functional_sources {block} {
+  set sources {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"
+          || ([string match SDFH* [$master getName]] && $pin eq "SI") || ([$master isBlock] && [string match scan_in* $pin])} {
+        continue
+      }
+      dict set sources [$iterm getName] [net_source [$iterm getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      dict set sources [$bterm getName] [net_source [$bterm getNet]]
+    }
+  }
+  return $sources
+}
+
 # Give the pin through which a chain's end is reached on its own wire
 # From the end pin (a scan output port or a block's scan input), the walk goes back through
 # plain buffers as long as each net feeds nothing else, and gives the first pin on that
@@ -204,7 +252,8 @@ proc scan_successors {net} {
 # load. The placement's repair can put a buffer on a flop's output net that drives both the
 # scan path and functional loads (slice-cts-13: wire30656 after held_register[0] fed the
 # register interface's address capture too), and relinking that buffer's input would move
-# those loads with it.
+# those loads with it. The reorder checks afterwards that every functional input still
+# reaches the same source (functional_sources).
 proc exclusive_path_pin {pin} {
   while 1 {
     set net [$pin getNet]
@@ -283,17 +332,9 @@ proc remove_dead_buffers {block} {
 # order of their leaf nets, leaves along a serpentine over the die, flops along each
 # leaf by position, with every synchronizer's second stage right after its first.
 proc reorder_chains_by_leaf {block chains stripes} {
-  # Record the net of every input pin, so that a relink that moves anything but the chains'
-  # scan inputs and ends stops the stage
-  set nets_before {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        dict set nets_before [$iterm getName] [[$iterm getNet] getName]
-      }
-    }
-  }
-  set relinked {}
+  # Record the source of every functional input, so that a relink that changes anything
+  # but the chains' scan inputs and ends stops the stage
+  set sources_before [functional_sources $block]
   set die [$block getDieArea]
   set stripe_width [expr {double([$die dx]) / $stripes}]
   set total 0
@@ -347,7 +388,6 @@ proc reorder_chains_by_leaf {block chains stripes} {
     # Relink the chain in the new order
     foreach inst $flops {
       [$inst findITerm SI] disconnect
-      dict set relinked [[$inst findITerm SI] getName] 1
     }
     set net $head
     foreach inst $ordered {
@@ -355,25 +395,19 @@ proc reorder_chains_by_leaf {block chains stripes} {
       set net [output_net $block [$inst findITerm QN]]
     }
     lassign $tail kind pin
-    dict set relinked [$pin getName] 1
     $pin disconnect
     $pin connect $net
     puts "scan_reorder: chain $index on $clock, [llength $ordered] flops in leaf order"
     incr total [llength $ordered]
   }
   set moved {}
-  dict for {name net_name} $nets_before {
-    if {[dict exists $relinked $name]} {
-      continue
-    }
-    set slash [string last "/" $name]
-    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+  dict for {name source} [functional_sources $block] {
+    if {![dict exists $sources_before $name] || [dict get $sources_before $name] ne $source} {
       lappend moved $name
     }
   }
   if {[llength $moved]} {
-    error "scan_reorder: [llength $moved] pins other than the chains' scan inputs and ends changed nets: [lrange $moved 0 9]"
+    error "scan_reorder: [llength $moved] functional inputs reach another source than before: [lrange $moved 0 9]"
   }
   puts "scan_reorder: removed [remove_dead_buffers $block] buffers left without loads"
   return $total
