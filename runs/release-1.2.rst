@@ -942,5 +942,88 @@ margin), and the stage's setup repair stopped on the global routes:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_088922_/Y'
    and net '_031805_' at grid (102315, 124545): found route to 1 pins, expected 2
 
-Not run from there: the trim's fix, the slice's finish and final views, the
-top's ECO and finish, and the sign-off runs.
+The trim stage was then mended (commit 09eb9a8, see below) and the build
+went on from it; that run is slice-eco-13.
+
+The trim pass's in-place setup repair (slice-eco-13)
+----------------------------------------------------
+
+Probe sessions read the shift pass's database with its extraction apart
+from the stage. On the worst path the launch register ``offer_slot_q[0]``
+of bank 0 reached the group-15 lane bit through 17 buffers, most of them
+the placement's and the func pass's repeaters; the func pass's clone
+``clone34332`` (BUFx4, LVT) alone took 86 ps at SS. Against the route
+stage, the func pass's clock work moved that launch 20.6 ps later and the
+capture 13.1 ps later (``ecosplit_3_0``, split after the repair, and two
+clock drivers sized up). Swapping every cell of the paths under 20 ps to
+SLVT, which keeps each cell's outline, pins and wires, and then sizing the
+slowest stage of each path still short, took the worst setup from -56.4 to
+-16.3 ps (3,012 swaps, 153 size-ups, 347 s); 41 of the 44 endpoints then
+under zero were launched by bank 0's ``offer_slot_q[0]`` and
+``offer_slot_q[1]``, which had more than 230 ps of setup at their own inputs and 45
+and 56 ps of launched hold. Clocking those two from the input of their
+leaf buffer took the worst to -7.0 ps. In that session the timer's worst
+slack read -516.8 ps after the swaps, where its paths, and the same
+database read again, gave -16.3 ps, so the stage reads paths only. The
+trim pass now does those three steps in place of ``repair_timing``
+(commit 09eb9a8, chapter "Floorplan and flow", ECO section).
+
+Changing ``eco.tcl`` reran the whole chain: the func pass (33.8 minutes)
+and the shift pass (15.8) wrote the same databases as before, so the trunk
+pass and both extractions were up to date. The trim stage took 46.2
+minutes: 7 delay cells stepped down; 2,950 cells swapped and 148 sized up
+(584 changes taken back for hold); the two offer registers clocked 33.2 ps
+earlier; a second round of 65 swaps and 7 size-ups; 161 cells resized or
+moved and 2,951 swapped in place, 331 nets routed again in six passes
+(5,924, 2,310, 9, 1, 1 and 0 violations, 31 minutes). The finish stage's
+report read setup -28.95 ps (TNS -48.3 ps) and hold +2.62 ps.
+
+The slice's sign-off run on those finals (``signoff run
+signoff/sqe_slice.toml --out build/signoff/slice-eco-13 -j 4``):
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed
+         fail unlisted/func: 1 crossings with no [[crossing]] entry:
+         u_ring_node.ring_out_data[24] (ring_clk) to u_ring_node.reg_addr[0] (core_clk)
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 1 of 9160 registers' next states differ from the
+         synthesised netlist: u_ring_node.reg_addr[0]
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 8 pins over; worst place26163/A 0.107 ns (at most 0.1)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.028946 ns, u_bank.g_bank[1].count[0] to
+         u_bank.g_bank[1].offer_pointer_low_q[10]; 3 of 18942 endpoints miss, by 0.0483 ns in all
+
+The setup misses are bank 1's ``offer_pointer_low_q[10]`` (-28.9 ps) and
+``offer_pointer_ok_q`` (-15.7 ps), both from ``count[0]``, and the
+group-10 clock gate's enable (-3.7 ps); in the probe before the trim's
+reroute the first two read -5.2 ps, so the reroute of the resized cells
+cost them about 24 ps. The eight slews over 100 ps came with that reroute
+too, and the trim pass repairs no transition that its own route makes.
+
+Scan reorder fault
+------------------
+
+The crossing and the ``equiv`` miss are one fault of the tree stage, not
+of the ECO. Between the placement (``place/placed.odb``) and the tree
+(``cts/tree.odb``) the input of ``wire30656``, a placement-repair buffer
+that ``u_ring_node.held_register[0]`` drove, moved to
+``u_ring_node.ring_out_data[24]``. That buffer fed both the register
+interface's address capture (``reg_addr[0]``) and the path to the end of
+scan chain 1; the reorder of the chains by clock leaf relinked the chain's
+end at the first load on the old last flop's output net that led there,
+and so moved the functional load with it. The database of every stage from
+the tree on carries it (read in ``tree.odb``, ``cts_func.odb``,
+``routed.odb``, ``eco.odb``, ``eco_shift.odb`` and ``eco_trim.odb``).
+
+The mend (commits f38dc8a and 0eb0725): the end is relinked at the first
+pin of the buffer path that feeds the chain alone, and the reorder records,
+for every functional input, the first driver back through plain buffers,
+and stops the stage if any differs afterwards. On a tree database written
+just before the reorder, the previous relink fails that check ("1
+functional inputs reach another source than before: _084835_/A", the gate
+before ``reg_addr[0]``) and the new one passes. ``scan_procs.tcl`` is an
+input of both levels' global placement and trees, so the build runs again
+from global placement; the slice-eco-13 finals are superseded, and the
+top's ECO, begun on them, was stopped.

@@ -793,6 +793,16 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 0 (router)
      - 16,336 (64%)
+   * - slice-eco-13
+     - sqe_slice
+     - a497832, flow of 09eb9a8 (scan reorder fault from its tree on)
+     - sign-off run on the finals (crossings, equiv, slew and setup FAIL)
+     - -28.9
+     - -48
+     - met
+     - n/a
+     - DRCRESULT
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

@@ -19,9 +19,12 @@ both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abo
 descriptors, repairs four faults of release 1.1, and keeps the list of an aborted command
 that lands after the abort from being read by a later command (owed qwords). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
-laid out again from its RTL by `make signoff`; the build on the current RTL and flow (commit
-b132a30) has routed both levels and stopped in the slice's ECO (trim stage), with no finals,
-so release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
+laid out again from its RTL by `make signoff`. The last finished slice (slice-eco-13, flow of
+commit 09eb9a8) failed its sign-off run: a fault of the flow's scan reorder, from the tree stage
+on, made `u_ring_node.reg_addr[0]` capture the wrong register (`equiv` and `crossings`), setup
+missed by 28.9 ps on 3 endpoints and 8 pins were over the 100 ps transition limit. The reorder
+is mended (commit 0eb0725) and the build runs again from global placement, so release 1.2 has
+no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -86,8 +89,7 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   case `floorplan_start_utilization`). With the owed bits that is 159.84 um square, 25,549
   um2 at 54.7%, **over the die-area goal of 22,862 um2** (which holds about 7,080 um2 of
   cells at 54%); the top's outline follows from the slice (two rows of four with the 40 um
-  spine) and will be over its goal of 234,500 um2 as well. Both are open, with this figure,
-  until the sign-off runs of the new layout measure them.
+  spine) and is over its goal of 234,500 um2 as well (see "Die area" below).
 - Flow changes for the misses of the layout of release 1.2 without the late-list patch
   (commit f5f176f, not yet judged on a finished layout): port buffers are moved to their
   pins after global placement (the slice's `desc_data[47]` at 106.2 ps at SS had its buffer
@@ -109,17 +111,33 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   c27414d (`doc/eco.rst`, section "Functional ECO").
 - The layout of the owed-qword RTL (runs record, section "The layout of the owed-qword RTL"):
   the slice meets setup after its tree's repair (16,122 um2, 63%) and the top after placement
-  (210,181 um2, 81%). Its first slice route stopped in the trunk rounds on a guide that only
-  abutted its pins' stacks (DRT-0218), which `guide_trunk` now overlaps (commit b132a30); both
-  routes were started again and both finished without violations (top-route-12, 79.0 minutes;
-  slice-route-13, 154.8 minutes, 35.5 GB peak). On the slice's extracted routes setup read
-  -40.7 ps and hold -56.7 ps; its ECO's func pass estimated +1.7 and +12.1 ps before its
-  reroute. After the reroute, the trunk pass and the shift pass (no hold buffer added), the
-  trim stage read func setup -56.4 ps on 566 endpoints (lane-written bits among the worst)
-  and stopped in its setup repair on RSZ-0074 (global route of net `_031805_` reaches one of
-  its two pins). That stage, the slice's finish and the whole top ECO are open.
-- Not run on the current RTL: the layout to its finals, the sign-off runs, the own checks,
-  the release runs with the lock and the hand-off.
+  (210,181 um2, 81%). Both routes finished without violations (top-route-12, 79.0 minutes;
+  slice-route-13, 154.8 minutes, 35.5 GB peak). On the slice's extracted route setup read
+  -40.7 ps and hold -56.7 ps; after its ECO's func pass and reroute, and the trunk and shift
+  passes, setup read -56.4 ps on 566 endpoints, and the trim pass's `repair_timing` stopped on
+  RSZ-0074.
+- The trim pass now repairs setup in place (commit 09eb9a8; floorplan chapter, ECO section):
+  cells of the paths under its margin take SLVT in their own footprint (no wire changes),
+  the slowest stages are sized up, and launch registers with room are clocked one leaf buffer
+  earlier. On slice-eco-13 it took setup from -56.4 ps to -7.0 ps before its reroute; after
+  it the finish read -28.95 ps on 3 endpoints (bank 1's `offer_pointer_low_q[10]` and
+  `offer_pointer_ok_q`, whose resized cells' new routes cost about 24 ps, and a group clock
+  gate's enable at -3.7 ps), and 8 pins came out over 100 ps (worst 107 ps at SS). Both are
+  open (runs record, section "The trim pass's in-place setup repair").
+- Scan reorder fault, found by the slice's sign-off run on slice-eco-13 (`equiv`: 1 of 9,160
+  registers' next states differ, `u_ring_node.reg_addr[0]`; `crossings`: an unlisted crossing
+  from `ring_out_data[24]`): the tree stage's reorder of the scan chains by clock leaf
+  relinked the chain's end through a placement buffer that also fed the register interface's
+  address capture. The end is now relinked only through a buffer path that serves the chain
+  alone, and the reorder stops its stage if any functional input reaches another source than
+  before; the previous relink fails that check on the slice's tree database (runs record,
+  section "Scan reorder fault"). Both levels are laid out again from global placement with
+  it; the slice-eco-13 finals and the top's ECO on them are superseded.
+- Die area: both levels miss their goals with the owed-qword slice at 54% (slice 25,549
+  um2 against 22,862; top 258,711 um2 against 234,500), listed in `tb/pending`
+  (`sqe_slice:goals:die_area_um2`, `sqe_top:goals:die_area_um2`).
+- Not run on the current RTL and flow: the layout to its finals, the sign-off runs, the own
+  checks, the release runs with the lock and the hand-off.
 
 ## Release 1.1
 
