@@ -332,6 +332,13 @@ position alone, neighbours on different branches needed hold buffers on
 1,179 scan inputs at FF (27.6 ns of padding in all) on the first slice
 tree, and 59 (1.3 ns) once ordered by leaf. A chain keeps its flops, its
 ends and its slices, and the leaves follow the same serpentine as before.
+The chain's end is relinked at the first pin of the buffer path that
+feeds the end alone, since a repair buffer on the last flop's output can
+feed functional loads too, and relinking its input would move them. The
+reorder then checks that every functional input (every input of a cell
+that is not a plain buffer, scan inputs left out, and every output port
+but the scan outputs) reaches the same driver back through plain buffers
+as before, and stops the stage if one does not.
 
 Running the flow
 ----------------
