@@ -526,6 +526,14 @@ from the stage. The resized cells and the nets of a moved clock pin are
 placed and routed again as in the func pass. Where nothing is under the
 margin, the database is kept.
 
+That route moves paths in its turn: on slice-eco-13 the finish read
+-28.9 ps on bank 1's offer-pointer captures, which the trim's session had
+read no worse than -5.2 ps, launched by ``count[0]``, which then had 35 ps
+of launched hold to spare. The touch pass (``eco/eco_touch.odb``) reads an
+extraction of the trim pass's database and runs steps 1 and 3 again,
+without the delay-cell trim and without sizing, so that only the nets of
+moved clock pins are routed again. The finish reads its database.
+
 Hold is repaired at each corner under that corner's own derates, the fast
 corner first. OpenSTA applies one set of derates to every corner of a
 session, and the slow corner's late cell derate (1.1025 against 1.05) on

@@ -83,12 +83,22 @@ slice-eco: slice-route
 		$(BACKEND_SLICE_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_shift.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) slice-extract-trim --output $(BACKEND_SLICE)/eco/eco_trim.spef \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) slice-eco-touch --output $(BACKEND_SLICE)/eco/eco_touch.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE)/eco/eco_trim.spef $(BACKEND_SLICE_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
+		$(BACKEND_SLICE_ENV) FLOW_MODE=touch FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_SLICE)/eco/eco_trim.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 slice-finish: slice-eco
 	@$(BACKEND_STAGE) slice-finish --output $(BACKEND_SLICE)/final/6_final.odb \
 		--output $(BACKEND_SLICE)/final/6_final.def --output $(BACKEND_SLICE)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_trim.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_SLICE)/eco/eco_touch.odb $(BACKEND_SLICE_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_SLICE_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_SLICE)/eco/eco_touch.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) slice-gds --output $(BACKEND_SLICE)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_SLICE)/final/6_final.def flow/scripts/stream_gds.sh \
@@ -196,12 +206,22 @@ top-eco: top-route
 		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=trim FLOW_TREE_BUILT=1 \
 		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_shift.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_shift.spef \
 		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(BACKEND_STAGE) top-extract-trim --output $(BACKEND_TOP)/eco/eco_trim.spef \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/extract.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
+		$(BACKEND_OPENROAD) flow/scripts/extract.tcl
+	@$(BACKEND_STAGE) top-eco-touch --output $(BACKEND_TOP)/eco/eco_touch.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP)/eco/eco_trim.spef $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/eco.tcl \
+		flow/scripts/trunk_procs.tcl flow/scripts/trunk_offenders) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_MODE=touch FLOW_TREE_BUILT=1 \
+		FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb FLOW_SPEF=$(BACKEND_TOP)/eco/eco_trim.spef \
+		$(BACKEND_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 top-finish: top-eco
 	@$(BACKEND_STAGE) top-finish --output $(BACKEND_TOP)/final/6_final.odb \
 		--output $(BACKEND_TOP)/final/6_final.def --output $(BACKEND_TOP)/final/6_final.spef \
-		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_trim.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
-		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_trim.odb \
+		$(addprefix --input ,$(BACKEND_TOP)/eco/eco_touch.odb $(BACKEND_TOP_FINAL_INPUTS) flow/scripts/finish.tcl) -- \
+		$(BACKEND_TOP_FINAL_ENV) FLOW_TREE_BUILT=1 FLOW_INPUT_DB=$(BACKEND_TOP)/eco/eco_touch.odb \
 		$(BACKEND_OPENROAD) flow/scripts/finish.tcl
 	@$(BACKEND_STAGE) top-gds --output $(BACKEND_TOP)/final/6_final.gds \
 		$(addprefix --input ,$(BACKEND_TOP)/final/6_final.def flow/scripts/stream_gds.sh \

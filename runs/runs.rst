@@ -801,7 +801,7 @@ sign-off command's figures are in the sign-off record.
      - -48
      - met
      - n/a
-     - DRCRESULT
+     - 0 (52 windows)
      - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices

@@ -15,9 +15,14 @@ set block [ord::get_db_block]
 # that cost setup where hold allows it, and repairs setup that is still missed. It follows
 # the shift pass because each hold buffer that the shift pass adds spends func setup that
 # the shift constraints do not show (hold33012 on hw_data[57], top-eco-7: -22.6 ps at SS at
-# sign-off, where hold passed by 68 ps at FF).
+# sign-off, where hold passed by 68 ps at FF). The touch pass reads the trim pass's
+# extracted route and repeats the trim's in-place steps without its delay-cell trim and
+# sizing: threshold-voltage swaps and earlier launch clocks, so that only the nets of moved
+# clock pins are routed again. The trim's own route moves paths too: on slice-eco-13 it
+# took bank 1's offer-pointer captures from no worse than -5.2 to -28.9 ps, launched by a register that
+# then had 35 ps of launched hold to spare.
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-if {$mode ni {func trim shift}} {
+if {$mode ni {func trim shift touch}} {
   error "eco: unknown pass $mode"
 }
 set eco [expr {$mode eq "func" ? "eco" : "eco_$mode"}]
@@ -326,14 +331,14 @@ proc path_stages {endpoint} {
 # one of its two pins), and the buffers and clones that it adds get routes that it cannot
 # see: the func pass's repair there estimated +1.7 ps, and its routed result read -56.4 ps,
 # with its clone34332 alone taking 86 ps on the worst path. Each cell on a path under the margin takes the fastest
-# threshold voltage of its footprint, which changes no wire; then, on the paths still
-# under it, the slowest stage's cell that gains at the endpoint takes the next stronger
-# size. A change that takes hold under the margin at any endpoint that the cell reaches
+# threshold voltage of its footprint, which changes no wire; then, with size set, on the
+# paths still under it, the slowest stage's cell that gains at the endpoint takes the next
+# stronger size. A change that takes hold under the margin at any endpoint that the cell reaches
 # (and, for a register, at its own data inputs) is taken back. A cell whose outputs have
 # hold to spare by this many ps is swapped without the endpoint check: one cell's new
 # threshold voltage took no more than a few ps off a path at the fast corner.
 set swap_unchecked_hold 15
-proc swap_setup {block hold_margin setup_margin} {
+proc swap_setup {block hold_margin setup_margin {size 1}} {
   set swapped 0
   set sized 0
   set kept 0
@@ -373,7 +378,7 @@ proc swap_setup {block hold_margin setup_margin} {
     }
   }
   set sized_names {}
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$size && $round <= 4} {incr round} {
     set changed 0
     set endpoints_short [lmap path [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
       -endpoint_path_count 1 -slack_max $setup_margin] {get_property $path endpoint}]
@@ -496,7 +501,7 @@ proc advance_launch_clocks {block hold_margin setup_margin} {
 }
 
 # Tell whether a cell is new, moved or of another master than before the repair
-# In the trim pass, a cell that only took another threshold voltage keeps its place and its
+# In the trim and touch passes, a cell that only took another threshold voltage keeps its place and its
 # wires, since the flavors of one cell share their outline and pin shapes. The func and
 # shift passes route the nets of such cells again, as they did when their results were
 # judged (the resizer's own swaps among them).
@@ -514,7 +519,7 @@ proc cell_moved {before inst {where 1}} {
   if {$master eq $now} {
     return 0
   }
-  if {$::mode ne "trim"} {
+  if {$::mode ni {trim touch}} {
     return 1
   }
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base_before
@@ -618,8 +623,8 @@ puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacita
 if {$mode eq "shift"} {
   set setup_slack 0
 }
-# The trim pass judges setup alone, against the margin
-if {$mode eq "trim"} {
+# The trim and touch passes judge setup alone, against the margin
+if {$mode in {trim touch}} {
   set hold_slack $hold_margin
   set slew_violations 0
   set capacitance_violations 0
@@ -710,14 +715,15 @@ proc size_slow_drivers_passes {block target when} {
   }
 }
 
-if {$mode eq "trim"} {
+if {$mode in {trim touch}} {
   # Trim only, on the extracted route; with nothing to take back, the database is kept
   # The trim keeps 10 ps more setup than the repair: sign-off, timing one corner at a
   # time, takes the port budgets' reference register nearest the mean at SS alone, which
   # on top-eco-4 read the host-write inputs 7.5 ps worse than this session, where the
   # register nearest the mean at both corners is taken.
   set trim_setup_margin [expr {$setup_margin + 10}]
-  set trimmed [trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells]
+  set trimmed [expr {$mode eq "trim" ? [trim_hold_buffers $block $hold_margin $trim_setup_margin $hold_delay_cells] : 0}]
+  set size [expr {$mode eq "trim"}]
 
   # Repair the setup that the routes of the earlier passes took
   # A trunk routed again on its layers moves the clock of its registers (slice-eco-8: the
@@ -727,14 +733,14 @@ if {$mode eq "trim"} {
   # paths, and the same database read again, gave -16.3 ps.
   # Registers that launch the paths still under the margin are then clocked earlier, and
   # the cells of the paths that this moves under the margin are swapped in their turn.
-  set repaired [swap_setup $block $hold_margin $trim_setup_margin]
+  set repaired [swap_setup $block $hold_margin $trim_setup_margin $size]
   for {set round 1} {$round <= 2} {incr round} {
     set advanced [advance_launch_clocks $block $hold_margin $trim_setup_margin]
     if {!$advanced} {
       break
     }
     incr repaired $advanced
-    incr repaired [swap_setup $block $hold_margin $trim_setup_margin]
+    incr repaired [swap_setup $block $hold_margin $trim_setup_margin $size]
   }
 
   # Repair the transitions of nets that the trim joined
