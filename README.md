@@ -122,8 +122,15 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   earlier. On slice-eco-13 it took setup from -56.4 ps to -7.0 ps before its reroute; after
   it the finish read -28.95 ps on 3 endpoints (bank 1's `offer_pointer_low_q[10]` and
   `offer_pointer_ok_q`, whose resized cells' new routes cost about 24 ps, and a group clock
-  gate's enable at -3.7 ps), and 8 pins came out over 100 ps (worst 107 ps at SS). Both are
-  open (runs record, section "The trim pass's in-place setup repair").
+  gate's enable at -3.7 ps), and 8 pins came out over 100 ps (worst 107 ps at SS). A touch
+  pass after the trim (commit d5957de) repeats the in-place steps on the trim's extraction;
+  in a session on those finals its swaps took the two worst to -21.1 and -6.7 ps. The same
+  run failed port skew (41 of 705 `core_clk` port registers more than 55.55 ps from the mean
+  at SS, worst `u_segmenter.desc_data[60]` at 59.0 ps). All three are open (runs record,
+  section "The trim pass's in-place setup repair").
+- The sign-off runs' `record` check compares with the figures recorded on release 1.1's
+  finals (`runs/signoff.csv`), which the owed-qword slice changes (71,281 cells against
+  47,261, die area and wire length); the figures are recorded again once release 1.2 passes.
 - Scan reorder fault, found by the slice's sign-off run on slice-eco-13 (`equiv`: 1 of 9,160
   registers' next states differ, `u_ring_node.reg_addr[0]`; `crossings`: an unlisted crossing
   from `ring_out_data[24]`): the tree stage's reorder of the scan chains by clock leaf
