@@ -793,6 +793,16 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 0 (router)
      - 16,336 (64%)
+   * - slice-route-14
+     - sqe_slice
+     - a497832, flow of 0eb0725 (mended scan reorder)
+     - detailed route
+     - -86.1 (global routes)
+     - -1,476
+     - -41.7 (global routes)
+     - 0
+     - 0 (router)
+     - 16,385 (64%)
    * - slice-eco-13
      - sqe_slice
      - a497832, flow of 09eb9a8 (scan reorder fault from its tree on)

@@ -23,8 +23,10 @@ laid out again from its RTL by `make signoff`. The last finished slice (slice-ec
 commit 09eb9a8) failed its sign-off run: a fault of the flow's scan reorder, from the tree stage
 on, made `u_ring_node.reg_addr[0]` capture the wrong register (`equiv` and `crossings`), setup
 missed by 28.9 ps on 3 endpoints and 8 pins were over the 100 ps transition limit. The reorder
-is mended (commit 0eb0725) and the build runs again from global placement, so release 1.2 has
-no sign-off figure. The figures under Targets are release 1.1's.
+is mended (commit 0eb0725) and the build runs again from global placement: both levels are
+placed and their trees built with the mended reorder, and the slice's route (slice-route-14)
+finished without violations (175.1 minutes); its ECO, the top's route and everything after
+them are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
