@@ -2,7 +2,7 @@
 
 SRC := build/src
 SRC_PATCHES := $(sort $(wildcard eco/status_codes/*.patch)) $(sort $(wildcard eco/repairs/*.patch)) \
-	$(sort $(wildcard eco/late_lists/*.patch))
+	$(sort $(wildcard eco/late_lists/*.patch)) $(sort $(wildcard eco/owed_counts/*.patch))
 
 .PHONY: sources
 
