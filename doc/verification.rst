@@ -457,6 +457,34 @@ marked, and each is a run of its own in both configurations:
 (list sweepers in place of owed qwords), at four and at twelve contexts,
 where each must fail.
 
+Each qword now counts the writes that have landed on it less the writes that
+aborted lists still owe it. Three more cases each hold one way in which a late
+list write was taken as the next command's while a qword kept a single owed
+flag, and each is a run of its own in both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - scenario
+   * - ``late_list_early_page`` (``late_list_early_page_12``)
+     - page 2 of A's list lands, as whole quads or as lane subsets, before
+       page 1 and the pointer that names it. B is rung with its list on page
+       2 just before the pointer lands, and must wait for its own entries.
+   * - ``late_list_behind`` (``late_list_behind_12``)
+     - A's list lands with page 1 last, and B's list lands on page 2 from the
+       cycle after the pointer's beat on, ahead of B's entry and doorbell
+   * - ``late_list_twice`` (``late_list_twice_12``)
+     - two aborted one-page lists on the same qwords, the second in queue A
+       or in a third queue, land in turn before B's list on those qwords
+
+A walk that is not aborted waits while a late pointer of its slice is
+pending, so the tries of ``late_list`` that ring B while four lists are owed
+check B only once those lists have landed. ``make owed-before`` builds the
+bench on the RTL with the late-list patch but without the counts, at four and
+at twelve contexts, and runs the three cases and their twelve-context forms
+there, where each must fail.
+
 Written without the scenarios that release 1.2 adds (``gen_cases.py
 --base``), every case has the same data descriptors, bit for bit, as in
 release 1.1. Its script differs only where the host no longer waits for a

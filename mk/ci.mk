@@ -8,7 +8,7 @@ test:
 	@$(MAKE) --no-print-directory automotive
 	@$(MAKE) --no-print-directory sources
 	@$(MAKE) --no-print-directory trunk-report-fixtures
-	@$(MAKE) --no-print-directory -j4 test-function test-flow test-top-early repairs-before late-lists-before sweepers-before bench-12
+	@$(MAKE) --no-print-directory -j4 test-function test-flow test-top-early repairs-before late-lists-before sweepers-before owed-before bench-12
 	@echo "test: landing checks passed"
 
 test-function: model-test test-top-function test-slice-function

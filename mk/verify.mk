@@ -127,11 +127,46 @@ sweepers-before: sources
 	done
 	@echo "sweepers-before: pass"
 
+# The owed-count cases on the RTL with the late-list mend but without the qword counts
+# Each must fail there, since each shows a late write of an aborted list that a single owed flag per
+# qword lets through. eco/owed_counts/rtl.patch is the mend.
+OWED_COUNT_DIR := build/before_owed_counts
+OWED_COUNT_CASES := late_list_early_page late_list_behind late_list_twice
+OWED_COUNT_CASES_12 := late_list_early_page_12 late_list_behind_12 late_list_twice_12
+
+.PHONY: owed-before
+
+owed-before: sources
+	@rm -rf $(OWED_COUNT_DIR) && mkdir -p $(OWED_COUNT_DIR) && cp -r rtl $(OWED_COUNT_DIR)/
+	@for patch in eco/status_codes/rtl.patch eco/repairs/rtl.patch eco/late_lists/rtl.patch; do \
+		patch -p1 --no-backup-if-mismatch -s -d $(OWED_COUNT_DIR) < $$patch || exit 1; \
+	done
+	@for contexts in 4 12; do \
+		echo "owed-before: building the bench on the RTL without the qword counts, $$contexts contexts"; \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+			-DSQE_CONTEXTS=$$contexts --x-initial unique --x-assign unique --Mdir $(OWED_COUNT_DIR)/obj_$$contexts \
+			--top-module sqe_tb -o bench $(wildcard tb/models/*.v) $(OWED_COUNT_DIR)/rtl/*.sv $(SRC)/tb/sqe_tb.sv \
+			> $(OWED_COUNT_DIR)/build_$$contexts.log 2>&1 || { tail -20 $(OWED_COUNT_DIR)/build_$$contexts.log; exit 1; }; \
+	done
+	@for name in $(OWED_COUNT_CASES) $(OWED_COUNT_CASES_12); do \
+		contexts=4; case $$name in *_12) contexts=12;; esac; \
+		$(OWED_COUNT_DIR)/obj_$$contexts/bench +test=$$name +cases=$(SRC)/tests/cases/ +period_ns=1.111 > $(OWED_COUNT_DIR)/$$name.log 2>&1; \
+		if grep -q "^BENCH PASS" $(OWED_COUNT_DIR)/$$name.log; then \
+			echo "owed-before: FAIL, $$name passes without the qword counts"; exit 1; \
+		fi; \
+		if ! grep -q "^BENCH FAIL" $(OWED_COUNT_DIR)/$$name.log; then \
+			echo "owed-before: FAIL, $$name did not finish"; tail -5 $(OWED_COUNT_DIR)/$$name.log; exit 1; \
+		fi; \
+		echo "owed-before: $$name fails without the qword counts: $$(grep -m1 '^ERROR' $(OWED_COUNT_DIR)/$$name.log)"; \
+	done
+	@echo "owed-before: pass"
+
 # The runs modelled at twelve contexts whose results depend on the count
 # The sign-off configurations run only count-free cases at twelve contexts, since their mutants
 # read the RTL at its default count.
 TWELVE_DIR := build/bench_12
-TWELVE_CASES := contexts_12 late_list_12 late_list_order_12 late_list_many_12
+TWELVE_CASES := contexts_12 late_list_12 late_list_order_12 late_list_many_12 late_list_early_page_12 \
+	late_list_behind_12 late_list_twice_12
 
 .PHONY: bench-12
 

@@ -82,8 +82,9 @@ scheme = "qualified"
 from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
 reason = "the read result is held until the request falls, and the ring side takes it on the synchronized acknowledge"
 
-# Late writes of aborted lists in slice 0 (release 1.2 with the list sweepers fails each)
+# Late writes of aborted lists in slice 0 (release 1.2 with the list sweepers fails each of the
+# first four, and release 1.2 with one owed flag a qword each of the last three)
 [[extra_bench]]
 top = "sqe_tb"
 files = ["build/src/rtl/sqe_dispatch_merge.sv", "build/src/rtl/sqe_head_merge.sv", "build/src/rtl/sqe_ingress.sv", "build/src/rtl/sqe_merge_stage.sv", "build/src/rtl/sqe_reset_sync.sv", "build/src/rtl/sqe_top.sv", "build/src/rtl/sqe_top_regs.sv", "build/src/tb/sqe_tb.sv"]
-plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/"]
+plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/", "+test=late_list_early_page +cases=build/src/tests/cases/", "+test=late_list_behind +cases=build/src/tests/cases/", "+test=late_list_twice +cases=build/src/tests/cases/"]

@@ -156,8 +156,10 @@ files = ["build/src/tb/sqe_tb.sv"]
 plusargs = ["+test=claim_race +cases=build/src/tests/cases/"]
 
 # Late writes of aborted lists: out of list order, at a page end, more lists than contexts, and
-# ahead of the next doorbell (release 1.2 with the list sweepers fails each)
+# ahead of the next doorbell (release 1.2 with the list sweepers fails each), then a page ahead
+# of its pointer, a list right behind a late pointer, and two aborted lists on the same qwords
+# (release 1.2 with one owed flag a qword fails each)
 [[extra_bench]]
 top = "sqe_tb"
 files = ["build/src/tb/sqe_tb.sv"]
-plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/"]
+plusargs = ["+test=late_list_order +cases=build/src/tests/cases/", "+test=late_list_page_end +cases=build/src/tests/cases/", "+test=late_list_many +cases=build/src/tests/cases/", "+test=late_list_ahead +cases=build/src/tests/cases/", "+test=late_list_early_page +cases=build/src/tests/cases/", "+test=late_list_behind +cases=build/src/tests/cases/", "+test=late_list_twice +cases=build/src/tests/cases/"]
