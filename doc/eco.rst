@@ -17,8 +17,8 @@ Sources
 
 ``make sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
 ``build/src/``, applies the patches of ``eco/status_codes/``, then those of
-``eco/repairs/`` and then those of ``eco/late_lists/``, each set in name
-order, and writes every case again
+``eco/repairs/``, ``eco/late_lists/`` and ``eco/owed_counts/``, each set in
+name order, and writes every case again
 from the patched model. The copy is made again whenever a patch or one of
 the copied files changes. Synthesis, the design files and both sign-off
 configurations read the copy, so ``make signoff`` builds release 1.2.
@@ -51,6 +51,15 @@ configurations read the copy, so ``make signoff`` builds release 1.2.
      - owed bits, late-pointer records and the job register in the slot
        tracker, the aborted walk that reads over unlanded qwords and hands
        over a missing pointer, and the pointer lane of each bank's offer
+   * - ``eco/owed_counts/rtl.patch``
+     - a second bit beside each qword's lane-written and owed bits, which
+       makes them a count from -2 to 2, and ``late_busy``, which holds live
+       walks and held-page drops while a late pointer waits (``sqe_slot_tracker``, ``sqe_prp_walker``,
+       ``sqe_write_check``, ``sqe_slice``)
+   * - ``eco/owed_counts/bench.patch``
+     - the model's counts and wait, and the cases ``late_list_early_page``,
+       ``late_list_behind`` and ``late_list_twice`` with their
+       twelve-context runs
 
 The bench reads its cases from the folder that ``+cases=`` names, with
 its trailing slash, or from ``tests/cases/`` without it.
@@ -64,11 +73,12 @@ New registers
 -------------
 
 At ``CONTEXTS`` = 4 the status codes add 15 flops to the slice, all on
-``core_clk``. The repairs add one flop to the top. The late-list patch
-adds 2,048 owed bits (``u_tracker.g_group[g].g_slot[i].owed_q``), four
-late-pointer records with the last pointer written to each page end, and
-the job register to the slice (section Owed qwords and late pointers of
-the slice chapter).
+``core_clk``. The repairs add one flop to the top. The late-list and
+owed-count patches add 2,048 owed bits and 2,048 second bits
+(``u_tracker.g_group[g].g_slot[i].owed_q`` and ``second_q``), and four
+late-pointer records with the last pointer written to each page end and the
+job register to the slice (section Owed qwords and late pointers of the
+slice chapter).
 
 .. list-table::
    :header-rows: 1

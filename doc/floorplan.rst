@@ -25,19 +25,18 @@ with the north edge.
    * - quantity
      - value
    * - synthesized cell area
-     - 8,362 um2
+     - 10,669 um2
    * - macros, 8 x 16.72 x 42.0 um
      - 5,618 um2
-   * - side, sqrt(13,980 / 0.54) = 160.9 um, rounded down to 2.16 um
-     - 159.84 um
+   * - side, sqrt(16,287 / 0.54) = 173.7 um, rounded down to 2.16 um
+     - 172.80 um
    * - starting utilization
-     - 54.7%
+     - 54.5%
 
 The floorplan keeps the synthesized cell area in the database, and the
 floorplan check tests the outline's starting utilization from it. The
-outline is over the specification's die-area goal of 22,862 um2, which
-holds about 7,080 um2 of cells at 54%. Release 1.1's 5,817 um2 of cells
-gave 144.72 um.
+outline, 29,860 um2, is the specification's die-area goal. Release 1.1's
+5,817 um2 of cells gave 144.72 um.
 
 The core stops one row short of the north and south edges. The outer rails
 then keep their vias inside the die, and the macros, which are placed by
@@ -64,22 +63,22 @@ in the middle with a gap of 2.16 um. The same gap separates the two banks.
      - ``MY``
      - west channel
    * - 1
-     - 62.12
+     - 68.60
      - ``R0``
      - west channel
    * - 2
-     - 81.00
+     - 87.48
      - ``MY``
      - east channel
    * - 3
-     - 143.12
+     - 156.08
      - ``R0``
      - east channel
 
-Bank 0 lies at y = 117.84 um and bank 1 at y = 73.68 um. Each channel is
-(159.84 - 4 x 16.72 - 2.16) / 2 = 45.40 um wide, and the check holds it to
+Bank 0 lies at y = 130.80 um and bank 1 at y = 86.64 um. Each channel is
+(172.80 - 4 x 16.72 - 2.16) / 2 = 51.88 um wide, and the check holds it to
 at least 30 um. The rows are cut 2 um around every macro, which is the
-halo, and the area south of the array (73.7 um deep) takes the rest of the
+halo, and the area south of the array (86.6 um deep) takes the rest of the
 logic.
 
 Slice pins

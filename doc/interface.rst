@@ -375,31 +375,36 @@ its list that the walk reached has been cleared by then.
   such a pointer names is not cleared.
 
 The rest of an aborted list can still be on its way, because a doorbell can
-overtake its list by any time. Each qword of the window therefore has an
-owed bit beside its lane-written bit. When an aborted command releases a
-list page, the qwords of the page that it held are cleared and those that
-have not landed become owed. A write to an owed qword is the old list's:
-its data is written, the qword is not marked as written, its owed bit
-clears, and ``LANE_DROP_COUNT`` does not change. This holds whichever
-command holds the qword, so a later command's list on the same qwords
-waits for its own writes.
+overtake its list by any time. Each qword of the window therefore keeps a
+count of the writes that have landed on it less the writes that aborted
+lists still owe it, from -2 to 2. A qword reads as written while its count is
+above 0. Every accepted write adds one, and a clear sets the count to 0.
+When an aborted command releases a list page, each qword of the page that it
+held owes one write, so its count goes down by one: a qword that had landed
+once is cleared and one that had not becomes owed. A write to an owed qword is the
+old list's: its data is written, the qword does not read as written, and
+``LANE_DROP_COUNT`` does not change. This holds whichever command holds the
+qword, so a later command's list on the same qwords waits for its own
+writes, and a second aborted list on qwords that are still owed owes them
+once more.
 
 Where an aborted walk ends at a pointer that has not landed, the slice
 keeps the number of entries still needed for that page end (one record
-for each of the four page ends). The next write to land on that qword is
-the pointer, and it is taken as an owed write. When it is qword aligned
-and inside the window, the qwords of the list on the page that it names,
-from the named qword to the last one that the list needs there, belong to
-the old list from the next cycle on: those that have landed are cleared
-and the rest become owed. Where that page ends in a pointer, the slice
-follows it the same way, at once when it has already landed. A pointer
-that fails these checks ends the list.
+for each of the four page ends). The next write to land on that qword while
+it does not read as written is the pointer. When it is qword aligned and
+inside the window, each qword of the list on the page that it names, from
+the named qword to the last one that the list needs there, owes one write as
+above. Where that page ends in a pointer, the slice follows it the same way,
+at once when it has already landed. A pointer that fails these checks ends
+the list.
 
-A write to a later list page of an aborted list that lands before the
-pointer that names the page is marked as written, since the page is not
-known yet, and it is cleared when the pointer lands. A command whose list
-lies on that page and that reads the qword in between reads the old
-entry.
+Until such a pointer has landed and its page owes its writes, a write of the
+old list on that page cannot be told from a later list's. While a record
+waits, or its page is being made owed, the slice's walks that are not
+aborted wait, and a second write to a qword that a live command holds is
+counted rather than dropped. A write of the old list that landed before its
+page was known is then taken off the count, and a later list's write that
+landed after it stays, so the later walk reads its own list.
 
 You must write every list entry again for each command, a retried command,
 an unchanged list and a command that the engine will reject included. A
@@ -444,7 +449,8 @@ Where requests meet
      - accepted, and the walk goes on once every qword that it reads has
        landed
    * - list write to a held qword already written
-     - dropped and counted
+     - dropped and counted, except while a late pointer of the slice waits
+       (`PRP lists`_), when it is counted on the qword
    * - two commands whose list pages share qwords
      - the later one (by allocation) ends with an error descriptor, and its
        non-shared qwords are cleared
@@ -456,7 +462,12 @@ Where requests meet
        pointers
    * - list write of an aborted command that lands after the abort
      - taken as owed, neither marked as written nor counted, whichever
-       command holds the qword
+       command holds the qword, once for each aborted list that owes the
+       qword
+   * - write of a later page of an aborted list that lands before the
+       pointer that names the page
+     - taken off the qword's count when the pointer lands; the slice's
+       walks wait until then
    * - queue disabled while a command has failed a check and its error
        descriptor is not yet sent
      - one abort descriptor (SC 08h) and no error descriptor
@@ -479,7 +490,8 @@ The engine relies on these rules. Where the host breaks one, the outcome
 for the queues concerned is undefined until they are disabled and idle,
 except that a list that you rang and never wrote stays owed for every
 queue until you write it or clear its slots (see below). Other queues are
-affected only through the contexts that these queues hold.
+affected only through the contexts that these queues hold, and through a
+late pointer of such a list, which holds the slice's walks.
 A stalled walk holds its context, so with every context of the slice
 stalled, the slice's other queues wait too.
 
@@ -490,7 +502,9 @@ stalled, the slice's other queues wait too.
 - A list page must not lie in the slots of a queue that is enabled or not
   yet idle.
 - Write each lane and each list qword once for each use. A second write may
-  or may not reach the engine before the fetch (see above).
+  or may not reach the engine before the fetch (see above). A list qword
+  written twice counts both writes, so after an abort it still reads as
+  written until its slots are cleared.
 - Before you disable a queue, read ``SQ_STATE`` until its tail equals the
   last tail that you rang and its fetch pointer equals its tail. Writes or
   doorbells to a queue that are still on their way when it is disabled can
@@ -502,9 +516,12 @@ stalled, the slice's other queues wait too.
 - Write every list that you ring, also for a command that you then
   disable. The qwords of an aborted command's list that never lands stay
   owed, and the next writes to them are taken as that list, whichever
-  queue's list they are. Before you use those qwords for another list,
-  write the rest of the old list, or enable and disable a queue over their
-  slots.
+  queue's list they are. A late pointer of it that never lands holds every
+  walk of the slice. Before you use those qwords for another list, write
+  the rest of the old list, or enable and disable a queue over their slots.
+- A qword counts up to two owed writes and two landed ones. Put no third
+  list on qwords of two aborted lists whose writes may still be on their
+  way.
 - Enabling a queue does not clear the lane-written bits of its slots. Clear
   slots that held list data, by enabling and disabling a queue over them,
   before a queue uses them.
@@ -782,7 +799,7 @@ live context of the queue ends with one abort descriptor, the lane-written
 bits of all the queue's slots and of the landed qwords of its contexts'
 lists are cleared, the rest of each list becomes owed, the head advances
 with one head update for each aborted entry, and the queue then reads
-idle. The clear of the queue's slots also clears their owed bits and the
+idle. The clear of the queue's slots also clears their owed writes and the
 late pointers at page ends in them. Doorbells to
 a disabled queue are invalid. Data descriptors of an aborted command that
 have already left its slice (up to six, in the top's merge stages) are

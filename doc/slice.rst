@@ -208,18 +208,22 @@ and the error and abort descriptors wait for it.
 Owed qwords and late pointers
 -----------------------------
 
-Each lane of the slot tracker has an owed bit beside its lane-written bit,
-in the same clock-gated groups. A write that the bank stores on an owed
-lane is not marked and clears the owed bit. The write check does not see
-owed bits, so such a write is never dropped or counted.
+Each lane of the slot tracker holds a count from -2 to 2 in three flops, in
+the same clock-gated groups: the lane-written bit (1 and 2), the owed bit
+(-1 and -2) and a second bit (2 and -2). The walker, the fetch and the write
+check read only the lane-written bit. A write that the bank stores adds one,
+a job takes one away, and the two in one cycle leave the count, each
+saturating. A clear sets the count to 0, except
+that a write in its cycle counts as landed unless the lane was owed. The
+write check sees only the lane-written bit, so a write on an owed lane is
+never dropped or counted.
 
 The page of an aborted context is not cleared by the release engine. The
-tracker's job register takes it in one cycle instead: every lane of the
-held range that is written is cleared, and every other lane becomes owed.
-A write that lands on the range in that cycle, on a lane that was not
-written, is taken as owed. The job answers the context's release request
-in the same cycle. A release that the release engine had already started
-before the abort finishes there, since that page was read in full.
+tracker's job register takes it in one cycle instead, and takes one from
+the count of every lane of the held range. The job answers the context's
+release request in the same cycle. A release that the release engine had
+already started before the abort finishes there, since that page was read
+in full.
 
 When the aborted walk ends at a missing pointer, the walker passes the page
 and the entries still needed beyond the pointer (the entries left less
@@ -239,14 +243,18 @@ the entries beyond it. The record is ready at once when the pointer lands
 in the job's cycle (its value from the bank) or had landed before (its
 value from the last write stored on that page end, which the tracker keeps
 for each page end), and waits otherwise. The clear of a disabled queue's
-slots clears their owed bits with the lane-written bits and idles the
-record of a page end that it passes.
+slots clears the counts of its lanes and idles the record of a page end
+that it passes.
+
+The tracker's ``late_busy`` is high while a record is not idle or the job
+register holds a job. The walker then rejects every check of a context that
+is not aborted, and the write check does not drop a written lane of a held
+page, so that a write that lands between a pointer and its job is counted.
 
 Release engine
 --------------
 
-The release engine clears lane-written bits of one slot a cycle, and the
-owed bits of the same lanes. Its jobs are, in order of priority, the held
+The release engine clears the counts of one slot a cycle. Its jobs are, in order of priority, the held
 page of a context that is not aborted and all slots of a disabled queue. In every job it skips qwords held by another live context
 and whole slots that are in flight. An entry release (the last descriptor
 of a command taken) clears the slot's in-flight bit and all its lanes. It
