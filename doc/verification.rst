@@ -485,6 +485,14 @@ bench on the RTL with the late-list patch but without the counts, at four and
 at twelve contexts, and runs the three cases and their twelve-context forms
 there, where each must fail.
 
+The run ``disable`` also aborts lists over every qword of pages 1 to 3 in
+slice 0 (``owed_pages`` in ``gen_cases.py``), two commands on each list in
+each of four rounds, with one part of each list landed twice before the aborts
+and the rest twice after them, as lane subsets in random order. After each
+round command B's lists over the three pages land 40 cycles after B's
+doorbells, so a qword whose count goes wrong shows up as B reading an aborted
+list's entry or waiting for a write that was taken as owed.
+
 Written without the scenarios that release 1.2 adds (``gen_cases.py
 --base``), every case has the same data descriptors, bit for bit, as in
 release 1.1. Its script differs only where the host no longer waits for a

@@ -58,7 +58,7 @@
  
      # Ring B for the last qwords of each list, and write B's lists 40 cycles later
      seconds = []
-@@ -2529,6 +2536,155 @@
+@@ -2529,6 +2536,262 @@
      late_list_check(run, [(second, own, start + offset)], [0])
  
  
@@ -209,6 +209,113 @@
 +    run.write_qwords(0, start, run.list_values(second_count))
 +    run.wait(20)
 +    late_list_second(run, start, run.rng.randrange(2, 40))
++
++
++# owed_pages: the pages that its lists cover, the fewest entries of a list, the placements of A's
++# lists, and the commands of A or B that wait at once, which a slice of the fewest contexts can hold
++OWED_PAGES = range(1, 4)
++OWED_LIST_MIN = 8
++OWED_PLACEMENTS = 2
++OWED_BATCH = CONTEXTS
++
++
++@extends(disable)
++def owed_pages(run):
++    """Aborted lists over every qword of pages 1 to 3 in slice 0, each qword owed twice in each of four
++    rounds, and after each round B's lists over the same qwords.
++
++    Queue A (SQ 0) places two lists a page, split at a random qword, of 8 to 504 entries each, and
++    each list is cut again at a random half. In a round one part of every list lands twice, then two
++    commands of A abort on each list, four at a time and in random order, and then the other part
++    lands twice. Every pass lands as lane subsets in random order. Where the first part has landed,
++    A's walks read it, and the releases owe qwords that have landed. Each of two placements runs a
++    round with the first parts landed first and then one with the last parts. After each round queue
++    B (SQ 1) reads lists over all three pages, split at places of their own, four commands at a time,
++    each list written 40 cycles after the doorbells. B's segments must carry B's entries, and
++    LANE_DROP_COUNT must stay 0.
++    """
++    run.phase("owed qwords of pages 1 to 3")
++    for placement in range(OWED_PLACEMENTS):
++        lists = owed_lists(run)
++        for first_parts in (True, False):
++            run.phase(f"{placement}: {'first' if first_parts else 'last'} parts landed first")
++            owed_round(run, lists, first_parts)
++            owed_check(run)
++    read_counters(run, slices=[0])
++
++
++def owed_lists(run):
++    """Two lists a page over every qword of OWED_PAGES, split at a random qword, as (start, count, cut)
++    with a random half boundary cut inside the list."""
++    lists = []
++    for page in OWED_PAGES:
++        first = page * PAGE_QWORDS
++        split = run.rng.randrange(OWED_LIST_MIN, PAGE_QWORDS - OWED_LIST_MIN + 1)
++        for start, count in ((first, split), (first + split, PAGE_QWORDS - split)):
++            lists.append((start, count, 4 * run.rng.randrange(start // 4 + 1, (start + count - 1) // 4 + 1)))
++    return lists
++
++
++def owed_batches(items):
++    return [items[place:place + OWED_BATCH] for place in range(0, len(items), OWED_BATCH)]
++
++
++def owed_round(run, lists, first_parts):
++    """Land one part of each (start, count, cut) of lists twice, the part before the cut with first_parts
++    and the part from it otherwise, abort two commands of A on each list, and land the other part twice."""
++    early, late = [], []
++    for start, count, cut in lists:
++        parts = [(start, cut - start), (cut, start + count - cut)]
++        if not first_parts:
++            parts.reverse()
++        early.append(parts[0])
++        late.append(parts[1])
++    owed_land(run, early)
++
++    # Two aborts on each list
++    # A batch never holds one list twice, since its second command would find the page live.
++    placed = [(start, count) for start, count, _ in lists]
++    first, second = list(placed), list(placed)
++    run.rng.shuffle(first)
++    run.rng.shuffle(second)
++    while any(len(set(batch)) < len(batch) for batch in owed_batches(first + second)):
++        run.rng.shuffle(second)
++    for batch in owed_batches(first + second):
++        queue = run.queue(0)
++        entries = []
++        for offset, (start, count) in enumerate(batch):
++            entry = data_command(run, 1 + count)
++            entry.prp2 = run.cmb_pointer(0, start)
++            run.write_entry(0, (queue.tail + offset) % queue.size, entry)
++            entries.append(entry)
++        run.doorbell(0, (queue.tail + len(batch)) % queue.size)
++        run.disable_queue(0)
++        for entry in entries:
++            expect_end(run, entry, STATUS_ABORT, SC_ABORTED_SQ_DELETION)
++        run.enable_queue(0)
++
++    owed_land(run, late)
++
++
++def owed_land(run, parts):
++    """Land each (qword, count) of parts twice, each time as lane subsets in random order.
++
++    The random beats vary, from qword to qword and from round to round, how many cycles of a qword's
++    clock group pass between its writes and the jobs that owe it.
++    """
++    for _ in range(2):
++        shuffled_lanes(run, 0, [(qword, run.list_values(count)) for qword, count in parts])
++
++
++def owed_check(run):
++    """Ring B for lists over every qword of OWED_PAGES, a batch at a time, and write each batch's lists
++    40 cycles after its doorbells."""
++    for batch in owed_batches(owed_lists(run)):
++        seconds = [late_list_ring(run, 1, start, count) for start, count, _ in batch]
++        run.wait(40)
++        for _, values, list_qword in seconds:
++            run.write_qwords(0, list_qword, values)
++        late_list_check(run, seconds, [0])
 +
 +
  # Back-end resets of one cycle, then at the points where earlier cycles are spent, and a few longer
