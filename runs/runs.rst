@@ -813,6 +813,36 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - 0 (52 windows)
      - n/a
+   * - slice-place-14
+     - sqe_slice
+     - 93,592 cells, commit 70a3ed0 (owed counts), 172.80 um square
+     - detailed placement
+     - -2.65
+     - -10.8
+     - n/a
+     - n/a
+     - n/a
+     - 18,646 (63%)
+   * - slice-cts-14
+     - sqe_slice
+     - 93,592 cells, commit 70a3ed0
+     - clock tree and its repairs (1,244 hold buffers)
+     - -4.11
+     - -4.9
+     - +11.9
+     - n/a
+     - n/a
+     - 19,071 (64%)
+   * - top-place-11
+     - sqe_top
+     - 25,309 cells, commit 70a3ed0, views of slice-cts-14
+     - detailed placement
+     - 0.00
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 244,804 (82%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
