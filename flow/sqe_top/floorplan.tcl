@@ -44,8 +44,21 @@ source $kit/openRoad/make_tracks.tcl
 source flow/scripts/constraints.tcl
 
 # Place the slices, pin edges facing the spine
-# The south row sits one M6 track above the edge, so that the mirrored clock pin
-# lands on a track.
+# The south row sits an odd number of half M6 tracks above the edge, so that the mirrored clock
+# pin lands on a track. It also rises by whole M6 tracks until its clock pin lies in one global
+# router gcell (15 M2 tracks, 0.57 um from the origin): a pin across a gcell line lies partly in
+# a gcell that the slice fills, without capacity on M6 and M7, and with 172.80 um slices the
+# route ended with overflow at every south clock pin (top-route-13).
+set gcell 0.57
+set clock_pin_height [ord::dbu_to_microns [[[$slice_master findMTerm $clock_pin] getBBox] dy]]
+set south_y 0.048
+while {floor(($south_y + $slice_side - $clock_pin_height) / $gcell + 1e-6)
+       != floor(($south_y + $slice_side) / $gcell - 1e-6)} {
+  set south_y [expr {$south_y + 0.064}]
+  if {$south_y > 1.0} {
+    error "floorplan: no south row position puts the clock pins inside one gcell"
+  }
+}
 set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $block_master ? $inst : [continue]}}]
 if {[llength $slices] != 8} {
   error "floorplan: expected 8 $block_master instances, found [llength $slices]"
@@ -59,7 +72,7 @@ foreach inst $slices {
     set y [expr {floor(($height - $slice_side) / 0.064) * 0.064}]
   } else {
     set orientation MX
-    set y 0.048
+    set y $south_y
   }
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
