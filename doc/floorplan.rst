@@ -163,9 +163,14 @@ in ``R0``, and the south row ``u_slice1``, ``u_slice3``, ``u_slice5`` and
 ``u_slice7`` in ``MX``, so
 column ``c`` holds slices ``2c`` and ``2c+1``, whose column merge stage
 sits in the spine between them. Both rows face the spine with their pin
-edges. The south row lies 0.048 um above the die edge and the north row
-0.016 um below it, so that the slices' M6 clock pins fall on M6 tracks, and
-the spine between the rows is 39.94 um.
+edges. The north row lies 0.016 um below the die edge, so that the
+slices' M6 clock pins fall on M6 tracks. The south row lies 0.048 um above
+the die edge for the same reason, raised by whole M6 tracks until each
+mirrored clock pin lies inside one global-route gcell (0.57 um, from the
+die origin). A pin that crosses a gcell line lies partly in a gcell that the
+slice fills, which has no capacity on M6 and M7 at the top. With 172.80 um
+slices the south row lies 0.24 um above the edge, and the spine between the
+rows is 39.76 um.
 
 Spine
 -----

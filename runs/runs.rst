@@ -843,6 +843,16 @@ sign-off command's figures are in the sign-off record.
      - n/a
      - n/a
      - 244,804 (82%)
+   * - top-route-13
+     - sqe_top
+     - commit 70a3ed0, views of slice-cts-14, south row at 0.048 um
+     - global route, stopped (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - M6 213, M7 144 (at the south slices' clock pins)
+     - n/a
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the

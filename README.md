@@ -14,23 +14,22 @@ The routed top of release 1.1 (top-eco-6) from its GDS, with the slices and thei
 and the supply mesh and fill left out: eight slices in two rows, the spine between them. The slice
 (slice-eco-9) is in `runs/sqe_slice-floorplan-1.1.png`.
 
-**Status: release 1.2 is not signed off. Release 1.1, commit da02d3e, is signed off at
-both levels.** Release 1.2 (this branch) adds NVMe status codes to error and abort
-descriptors, repairs four faults of release 1.1, and keeps the list of an aborted command
-that lands after the abort from being read by a later command (owed qwords). Its
-specification, RTL patches and bench pass the landing checks (`make test`, see below). It is
-laid out again from its RTL by `make signoff`. The last finished slice (slice-eco-13, flow of
-commit 09eb9a8) failed its sign-off run: a fault of the flow's scan reorder, from the tree stage
-on, made `u_ring_node.reg_addr[0]` capture the wrong register (`equiv` and `crossings`), setup
-missed by 28.9 ps on 3 endpoints and 8 pins were over the 100 ps transition limit. The reorder
-is mended (commit 0eb0725) and the build runs again from global placement: both levels are
-placed and their trees built with the mended reorder, and the slice's route (slice-route-14)
-finished without violations (175.1 minutes); its ECO, the top's route and everything after
-them are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
+**Status: release 1.2 is not signed off. Release 1.1, commit da02d3e, is the last finished
+and signed-off layout, at both levels.** Release 1.2 (this branch) adds NVMe status codes to
+error and abort descriptors, repairs four faults of release 1.1, and keeps the rest of an
+aborted command's list that lands after the abort from being read by a later command (owed
+qwords, and since commit 70a3ed0 a count of owed and landed writes for each qword). Its
+specification, RTL patches and bench pass the landing checks (`make test`, see below). Its
+layout, with every mend, runs from synthesis in `make signoff` and has not finished:
+in a release checkout, synthesis, both placements and both trees are done; the slice's
+route (slice-route-15) runs; the top's first route on the new slices (top-route-13) stopped on
+global-route overflow at the four south slices' clock pins, which the top's floorplan now
+avoids (commit 15ea1ed), and the top is placed again. The ECO chains, finishes, sign-off runs,
+own checks, release runs and hand-off are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
-Release 1.2 is release 1.1's frozen RTL (`rtl/`, `tb/`, unchanged) with three patch sets that
+Release 1.2 is release 1.1's frozen RTL (`rtl/`, `tb/`, unchanged) with four patch sets that
 `make sources` applies to a copy in `build/src` (`doc/eco.rst`). Synthesis, the design files
 and both sign-off configurations (`signoff/sqe_slice.toml`, `signoff/sqe_top.toml`) read
 that copy, so `make signoff` builds and judges release 1.2. Record: `runs/release-1.2.rst`.
@@ -50,101 +49,71 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
     `errors`).
 - `eco/late_lists/`: owed qwords and late pointers. An aborted walk never waits for a qword,
   since a disable must not wait for a list, and a doorbell can overtake its list by any time,
-  so the rest of an aborted list can land later. Each qword of the window now has an owed
-  bit: an aborted command's page release makes its unlanded qwords owed, and a write to an
-  owed qword is stored but neither marked nor counted, whichever command holds it. Where the
-  walk ends at a next-page pointer that has not landed, a record for that page end (four in
-  a slice) takes the pointer when it lands and makes the page that it names owed in one
-  cycle, following further pointers (interface chapter, sections "PRP lists", "Where
-  requests meet", "Host rules" and "Slice registers"; slice chapter, section "Owed qwords and
-  late pointers"). Cases `late_list`, `late_list_order`, `late_list_page_end`,
-  `late_list_many`, `late_list_ahead` (the first three also at twelve contexts) and
-  scenarios in `disable`. `make late-lists-before` runs `late_list` and `disable` on the RTL
-  without this patch, and `make sweepers-before` runs the four newer cases on the earlier
-  form of the patch with list sweepers (`eco/sweepers/rtl.patch`, outside the build); each
-  must fail there, and does (both in `make test`). Weaknesses found by reasoning (a later
-  list page written before its pointer lands, and the rest) are listed in `tb/pending`
-  (`late_list_limits`).
-- Landing checks on commit caf4193 (CI, clean clone, empty HOME, 43.5 minutes beside the two
-  routes of the release build; 25.4 minutes alone on e0d235b): model tests, both levels' lock,
-  design, bench, coverage (slice 98.3% of lines and 98.1% of branches, top 99.0% and 98.7%)
-  and mutants pass; `repairs-before`, `late-lists-before`, `sweepers-before` (each of the six
-  cases fails on the sweeper RTL), `bench-12` (the twelve-context runs whose results depend on
-  the count), the flow check with the new starting-utilization test, and the top's early
-  check pass.
-- Mutants at caf4193: slice 30 of 30 and 20 of 20 in control; top 29 of 30 and 19 of 20, the
-  survivors being the two known ones (3, the reset of `next_page_aligned_q`, which no test can
-  show, and 106, `bank_read`, see "What is closed and what is open"). The three survivors that
-  the owed-qword RTL first left (slice 114, top 24 and 29) are caught by scenarios added to
-  `disable`: late pointers landing out of page order, four late pointers in slice 1 with large
-  entry counts, and owed qwords in slice 1's first clock group.
-- The list sweepers, the first form of this patch, took late writes only inside a window of
-  two halves that moved in list order, only while a sweeper was free and never on a live
-  command's page; the newer cases show four ways in which the rest was marked and read by
-  the next command (runs record, section "Owed qwords").
-- Size: the slice synthesizes to 71,281 cells and 8,361.1 um2 (with the sweepers 54,751
-  and 6,586.2 um2; without a late-list mend 48,068 and 5,869.5 um2). The 2,048 owed bits
-  and their update logic cost about 2,490 um2, about ten cells a qword. A first form, with
-  the aborted page released through the release engine, synthesized to 8,459.4 um2.
-- Floorplan: the slice is sized at the specification's 54% of its synthesized area, rounded
-  down to the 2.16 um step, and the floorplan check tests that starting utilization (bad
-  case `floorplan_start_utilization`). With the owed bits that is 159.84 um square, 25,549
-  um2 at 54.7%, **over the die-area goal of 22,862 um2** (which holds about 7,080 um2 of
-  cells at 54%); the top's outline follows from the slice (two rows of four with the 40 um
-  spine) and is over its goal of 234,500 um2 as well (see "Die area" below).
-- Flow changes for the misses of the layout of release 1.2 without the late-list patch
-  (commit f5f176f, not yet judged on a finished layout): port buffers are moved to their
-  pins after global placement (the slice's `desc_data[47]` at 106.2 ps at SS had its buffer
-  95 um from the pin); the ECO's trim pass now runs after the shift pass (the shift pass's
-  hold buffer `hold33012` cost the top's `hw_data[57]` capture 22.6 ps of setup where
-  sign-off read 68 ps of hold margin); the top's clock trunk starts each side's run from its
-  own buffer and repeats every 64 um (62.1 and 61.8 ps at SS before, limit 60).
-- That layout (commit 852a4c8) ran to the end: the slice's sign-off run failed on one output
-  transition, the top's on setup (-22.6 ps at SS on 45 ingress endpoints), and the own
-  checks on the top's trunk slews, flat timing (-47.7 ps, the same ingress paths) and the
-  clock-trunk layers (runs record, sections "The layout of release 1.2"). It is superseded.
+  so the rest of an aborted list can land later. An aborted command's page release makes
+  the qwords of its page owed, and a write to an owed qword is stored but neither marked nor
+  counted, whichever command holds it. Where the walk ends at a next-page pointer that has
+  not landed, a record for that page end (four in a slice) takes the pointer when it lands
+  and makes the page that it names owed, following further pointers. Cases `late_list`,
+  `late_list_order`, `late_list_page_end`, `late_list_many`, `late_list_ahead` and scenarios
+  in `disable`; `make late-lists-before` and `make sweepers-before` show them failing on the
+  RTL without the patch and on its first form with list sweepers (`eco/sweepers/rtl.patch`,
+  outside the build).
+- `eco/owed_counts/`: each qword counts the writes that have landed on it less those that
+  aborted lists still owe it, from -2 to 2 (a second bit beside its lane-written and owed
+  bits), and the slice's walks that are not aborted wait while a late pointer waits or its
+  page is being made owed (interface chapter, sections "PRP lists", "Where requests meet"
+  and "Host rules"; slice chapter, section "Owed qwords and late pointers"). It mends three
+  cases in which a later command read an aborted list or lost its own write: a later page of
+  the aborted list landing before its pointer (`late_list_early_page`), a later list landing
+  on the edge after the late pointer (`late_list_behind`), and two aborted lists on the same
+  qwords (`late_list_twice`), each also at twelve contexts. `make owed-before` runs the three
+  on the RTL without the counts, where each fails (B's first descriptor carries A's entry,
+  B waits for ever, B's first descriptor carries A2's entry). Limits that reasoning finds in
+  the counts (a third stacked aborted list, one record for each page end, an aborted walk
+  taking an older list's write as its pointer, a list qword written twice) are listed in
+  `tb/pending` (`late_list_limits`); no case shows them.
+- Size: the slice synthesizes to 93,592 cells and 10,668.3 um2 (owed qwords alone 71,281
+  and 8,361.1; without a late-list mend 48,068 and 5,869.5). A first form of the counts,
+  three bits in two's complement from -4 to 3, synthesized to 14,827.4 um2 (runs record,
+  section "Owed counts").
+- Floorplan: the slice is sized at the specification's 54% of its synthesized area, its side
+  rounded down to the 2.16 um step, which the floorplan check tests (bad case
+  `floorplan_start_utilization`): 172.80 um square, 29,860 um2 at 54.5%, the die-area goal.
+  The top's outline follows from the slice (two rows of four with the 40 um spine), within
+  its goal of 297,400 um2 (771.12 by 385.60 um, 297,344 um2).
+- Landing checks on commit 1abae92 (CI, clean clone, empty HOME, 44.9 minutes beside the
+  slice's route): model tests (64), both levels' lock, design, bench, coverage (slice 98.3% of
+  lines and 98.1% of branches, top 98.6% and 98.4%) and mutants pass, as do `repairs-before`,
+  `late-lists-before`, `sweepers-before`, `owed-before`, `bench-12`, the flow check and the
+  top's early check. Mutants: slice 30 of 30 and 20 of 20 in control (mutant 24, a second bit's
+  term inverted, survived the run on commit 489376b and is caught since `owed_pages` joined
+  `disable`); top 28 of 30 and 19 of 20. The top's survivors are 0 (bit 7 of `8'hFF <<
+  range_low[2:0]` stuck at 1, which is 1 for every shift from 0 to 7, so no test can show it),
+  3 (the reset of `next_page_aligned_q`, which no test can show either) and 107 (`bank_read`,
+  see "What is closed and what is open").
+- Known misses of the last finished slice (slice-eco-13, on the owed-qword RTL before the
+  counts, superseded): setup -28.9 ps on 3 endpoints of bank 1's offer-pointer registers, 8
+  pins over the 100 ps transition limit after the trim pass's reroute, and port skew (41 of
+  705 `core_clk` port registers more than 55.55 ps from the mean, from the func pass's sizing
+  and split of two register-trunk buffers). The trim pass's in-place setup repair and the
+  touch pass after it (commits 09eb9a8, d5957de) have not yet run in a build that finished;
+  the port skew is not mended (runs record, sections "The trim pass's in-place setup repair"
+  and "Scan reorder fault").
+- Scan reorder fault, found by the slice's sign-off run on slice-eco-13 and mended (commits
+  f38dc8a, 0eb0725): the tree stage's reorder relinked a chain's end through a placement
+  buffer that also fed `u_ring_node.reg_addr[0]`; the end is now relinked only through a
+  buffer path that serves the chain alone, and the reorder stops its stage if any functional
+  input reaches another source.
 - The clock-trunk layer report (hand-over rule: below the trunk layers only the vias of a
-  stack at a pin) still fails on the flow's trunks, 6,438 shapes outside M5-M6 in the
-  previous slice final and 6,208 outside M6-M7 at the top; three attempts at a mend missed
-  or did not finish (`tb/pending`, `clock_trunk_layers`; `flow/trunk_stacks/` holds the
-  third, outside the build).
+  stack at a pin) still fails on the flow's trunks, 6,438 shapes outside M5-M6 in a slice
+  final and 6,208 outside M6-M7 at the top; three attempts at a mend missed or did not finish
+  (`tb/pending`, `clock_trunk_layers`; `flow/trunk_stacks/` holds the third, outside the
+  build).
 - The functional ECO that first carried release 1.2 on release 1.1's finished slice is set
   aside; its files stay in the tree outside the build and CI, and run as they stand at commit
   c27414d (`doc/eco.rst`, section "Functional ECO").
-- The layout of the owed-qword RTL (runs record, section "The layout of the owed-qword RTL"):
-  the slice meets setup after its tree's repair (16,122 um2, 63%) and the top after placement
-  (210,181 um2, 81%). Both routes finished without violations (top-route-12, 79.0 minutes;
-  slice-route-13, 154.8 minutes, 35.5 GB peak). On the slice's extracted route setup read
-  -40.7 ps and hold -56.7 ps; after its ECO's func pass and reroute, and the trunk and shift
-  passes, setup read -56.4 ps on 566 endpoints, and the trim pass's `repair_timing` stopped on
-  RSZ-0074.
-- The trim pass now repairs setup in place (commit 09eb9a8; floorplan chapter, ECO section):
-  cells of the paths under its margin take SLVT in their own footprint (no wire changes),
-  the slowest stages are sized up, and launch registers with room are clocked one leaf buffer
-  earlier. On slice-eco-13 it took setup from -56.4 ps to -7.0 ps before its reroute; after
-  it the finish read -28.95 ps on 3 endpoints (bank 1's `offer_pointer_low_q[10]` and
-  `offer_pointer_ok_q`, whose resized cells' new routes cost about 24 ps, and a group clock
-  gate's enable at -3.7 ps), and 8 pins came out over 100 ps (worst 107 ps at SS). A touch
-  pass after the trim (commit d5957de) repeats the in-place steps on the trim's extraction;
-  in a session on those finals its swaps took the two worst to -21.1 and -6.7 ps. The same
-  run failed port skew (41 of 705 `core_clk` port registers more than 55.55 ps from the mean
-  at SS, worst `u_segmenter.desc_data[60]` at 59.0 ps). All three are open (runs record,
-  section "The trim pass's in-place setup repair").
 - The sign-off runs' `record` check compares with the figures recorded on release 1.1's
-  finals (`runs/signoff.csv`), which the owed-qword slice changes (71,281 cells against
-  47,261, die area and wire length); the figures are recorded again once release 1.2 passes.
-- Scan reorder fault, found by the slice's sign-off run on slice-eco-13 (`equiv`: 1 of 9,160
-  registers' next states differ, `u_ring_node.reg_addr[0]`; `crossings`: an unlisted crossing
-  from `ring_out_data[24]`): the tree stage's reorder of the scan chains by clock leaf
-  relinked the chain's end through a placement buffer that also fed the register interface's
-  address capture. The end is now relinked only through a buffer path that serves the chain
-  alone, and the reorder stops its stage if any functional input reaches another source than
-  before; the previous relink fails that check on the slice's tree database (runs record,
-  section "Scan reorder fault"). Both levels are laid out again from global placement with
-  it; the slice-eco-13 finals and the top's ECO on them are superseded.
-- Die area: both levels miss their goals with the owed-qword slice at 54% (slice 25,549
-  um2 against 22,862; top 258,711 um2 against 234,500), listed in `tb/pending`
-  (`sqe_slice:goals:die_area_um2`, `sqe_top:goals:die_area_um2`).
+  finals (`runs/signoff.csv`); they are recorded again once release 1.2 passes.
 - Not run on the current RTL and flow: the layout to its finals, the sign-off runs, the own
   checks, the release runs with the lock and the hand-off.
 
@@ -250,7 +219,7 @@ trim pass repairs the setup that a moved trunk costs (`runs/closure-4.rst`,
 
 Open, with no failing check:
 
-- Mutant survivor: top mutant 104 (control; 106 on the release 1.2 RTL), `bank_read` stuck at 0 in
+- Mutant survivor: top mutant 104 (control; 107 on the current release 1.2 RTL), `bank_read` stuck at 0 in
   the write pin of one CMB lane's macro (`rtl/sqe_cmb_bank.sv`, line 177,
   slice 3, bank 1, lane 3), so that a list read of that lane also writes
   the waiting write's data over the word just read. The read returns the
@@ -308,6 +277,7 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make sources` | the release 1.2 copy of the RTL, bench, model and cases in `build/src` (the patches of `eco/` applied) |
 | `make repairs-before` | the cases of the release 1.2 repairs on its RTL without the repairs, where each must fail |
 | `make late-lists-before` | `late_list` and `disable` on the RTL without the late-list patch, where both must fail |
+| `make owed-before` | the three owed-count cases at four and twelve contexts on the RTL without the counts, where each must fail |
 | `make sweepers-before` | the four newer late-list cases on the RTL with list sweepers, where each must fail |
 | `make release-1.1-race` | the disable and next-page claim race on release 1.1 (fails, see `tb/pending`) |
 
