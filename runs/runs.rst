@@ -853,6 +853,16 @@ sign-off command's figures are in the sign-off record.
      - M6 213, M7 144 (at the south slices' clock pins)
      - n/a
      - n/a
+   * - slice-route-15
+     - sqe_slice
+     - commit 70a3ed0, flow of 0eb0725 (owed counts, 172.80 um square)
+     - detailed route
+     - -7.76 (global routes)
+     - -35
+     - +5.5 (global routes)
+     - 0
+     - 0 (router)
+     - 19,245 (65%)
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
