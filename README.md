@@ -21,11 +21,14 @@ aborted command's list that lands after the abort from being read by a later com
 qwords, and since commit 70a3ed0 a count of owed and landed writes for each qword). Its
 specification, RTL patches and bench pass the landing checks (`make test`, see below). Its
 layout, with every mend, runs from synthesis in `make signoff` and has not finished:
-in a release checkout, synthesis, both placements and both trees are done; the slice's
-route (slice-route-15) runs; the top's first route on the new slices (top-route-13) stopped on
-global-route overflow at the four south slices' clock pins, which the top's floorplan now
-avoids (commit 15ea1ed), and the top is placed again. The ECO chains, finishes, sign-off runs,
-own checks, release runs and hand-off are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
+in a release checkout, synthesis, both placements and both trees are done, and the
+slice's route (slice-route-15) finished without violations (155.7 minutes; setup -7.76 ps and
+hold +5.5 ps on its global routes). The top's first route on the new slices (top-route-13)
+stopped on global-route overflow at the four south slices' clock pins, which the top's
+floorplan now avoids (commit 15ea1ed); its second (top-route-14) routed globally without
+overflow. At this commit the slice's ECO chain (its func pass read setup -47.0 ps and hold
++2.8 ps on the extracted route) and the top's route were running. The finishes, the sign-off
+runs, the own checks, the release runs and the hand-off are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
 
@@ -81,8 +84,9 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   `floorplan_start_utilization`): 172.80 um square, 29,860 um2 at 54.5%, the die-area goal.
   The top's outline follows from the slice (two rows of four with the 40 um spine), within
   its goal of 297,400 um2 (771.12 by 385.60 um, 297,344 um2).
-- Landing checks on commit 1abae92 (CI, clean clone, empty HOME, 44.9 minutes beside the
-  slice's route): model tests (64), both levels' lock, design, bench, coverage (slice 98.3% of
+- Landing checks on commit 79ea6be, which holds every code change of this branch (CI, clean
+  clone, empty HOME, 46.8 minutes beside the slice's ECO and the top's route; 44.9 minutes on
+  1abae92 with the same figures): model tests (64), both levels' lock, design, bench, coverage (slice 98.3% of
   lines and 98.1% of branches, top 98.6% and 98.4%) and mutants pass, as do `repairs-before`,
   `late-lists-before`, `sweepers-before`, `owed-before`, `bench-12`, the flow check and the
   top's early check. Mutants: slice 30 of 30 and 20 of 20 in control (mutant 24, a second bit's
@@ -98,7 +102,9 @@ that copy, so `make signoff` builds and judges release 1.2. Record: `runs/releas
   and split of two register-trunk buffers). The trim pass's in-place setup repair and the
   touch pass after it (commits 09eb9a8, d5957de) have not yet run in a build that finished;
   the port skew is not mended (runs record, sections "The trim pass's in-place setup repair"
-  and "Scan reorder fault").
+  and "Scan reorder fault"). On the new slice the func pass again sized up
+  `clkbuf_regs_0_core_clk` and split 9 slow clock nets, so the port skew is to be judged on its
+  finals.
 - Scan reorder fault, found by the slice's sign-off run on slice-eco-13 and mended (commits
   f38dc8a, 0eb0725): the tree stage's reorder relinked a chain's end through a placement
   buffer that also fed `u_ring_node.reg_addr[0]`; the end is now relinked only through a
