@@ -863,6 +863,16 @@ sign-off command's figures are in the sign-off record.
      - 0
      - 0 (router)
      - 19,245 (65%)
+   * - top-route-14
+     - sqe_top
+     - commit 70a3ed0, flow of 15ea1ed (south row at 0.24 um), views of slice-cts-14
+     - detailed route
+     - 0.00 (global routes)
+     - 0
+     - -7.7 (global routes)
+     - 0
+     - 0 (router)
+     - n/a
 
 Area is the placed cell area over the core (for the top, the eight slices
 count as macros; from top-place-5 on, the design area with the slices). Each run has a record below, with the lines of the
