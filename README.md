@@ -25,9 +25,10 @@ in a release checkout, synthesis, both placements and both trees are done, and t
 slice's route (slice-route-15) finished without violations (155.7 minutes; setup -7.76 ps and
 hold +5.5 ps on its global routes). The top's first route on the new slices (top-route-13)
 stopped on global-route overflow at the four south slices' clock pins, which the top's
-floorplan now avoids (commit 15ea1ed); its second (top-route-14) routed globally without
-overflow. At this commit the slice's ECO chain (its func pass read setup -47.0 ps and hold
-+2.8 ps on the extracted route) and the top's route were running. The finishes, the sign-off
+floorplan now avoids (commit 15ea1ed); its second (top-route-14) finished without overflow
+or violations (103.3 minutes). The slice's ECO chain has run its func and trunk passes (the
+func pass read setup -47.0 ps and hold +2.8 ps on the extracted route) and was running its
+shift pass at this commit. The rest of that chain, the finishes, the top's ECO, the sign-off
 runs, the own checks, the release runs and the hand-off are not run. Release 1.2 has no sign-off figure. The figures under Targets are release 1.1's.
 
 ## Release 1.2, in progress
